@@ -1,0 +1,630 @@
+.. ----------------------------------------------------------------------
+.. specification.rst  Motion field unit, functional specification
+.. ----------------------------------------------------------------------
+
+===========================================
+Tubingen-MFMV motion field unit
+===========================================
+
+1 Design
+========
+
+The unit stores the motion of each decoded frame in compressed form and
+projects the saved motion of up to three earlier frames onto the current frame,
+one superblock row (64 luma rows, called a band here) at a time, as the motion
+field estimation process of the AV1 Bitstream and Decoding Process
+Specification (section 7.9) requires. It serves four tile-column pipes over
+frames up to 4,096 pixels wide and 2,176 pixels tall.
+
+Four identical slices (``mfmv_slice``, instances ``u_slice0`` to ``u_slice3``
+from west to east) each own a 1,024-pixel column of the frame, which is 128
+columns of 8x8 positions. A slice compresses the motion records that the pipes
+save, decompresses source motion that the DMA engine streams in, projects it
+with ``LANES`` projection lanes and keeps the projected field of one band of
+its column for the pipes to read. The top level (``mfmv_top``) holds the
+AXI4-Lite register block, the sequencer, the DMA read router, the write-back
+path with its two buffers, the read crossbar between pipes and slices, and the
+registers of the edge exchange between neighbouring slices.
+
+The port-level behaviour, the register map and the ordering rules are in the
+interface specification (doc/interface.rst). This document fixes the data
+formats, the algorithms, the units and their budgets.
+
+1.1 Names
+---------
+
+The following names are used by the RTL, the constraints, the flow and the
+sign-off configuration.
+
+============================  ===========================================================
+Item                          Name
+============================  ===========================================================
+Levels                        ``mfmv_slice`` (hardened, four instances), ``mfmv_top``
+Clocks                        ``clk`` (1.125 GHz), ``axil_clk`` (562.5 MHz)
+Resets                        ``rst_n`` (core), ``axil_rst_n`` (register block)
+Modes                         ``func``, ``shift``
+Test ports                    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+Sizing parameter              ``LANES``, projection lanes per slice (1 to 4)
+Bench figures                 ``FIGURE sbrow_cycles``, ``FIGURE lanes``,
+                              ``FIGURE idle_read_latency``
+============================  ===========================================================
+
+1.2 Scope
+---------
+
+The field holds one band of 8 x 128 positions per slice, so the unit serves
+streams with 64x64 superblocks. A stream with 128x128 superblocks needs two
+bands at once and is outside the unit's scope. The choice of source frames
+(which references are projected, in which order and in which direction) is made
+by software, which programs up to three source slots. The unit derives each
+source's scale table from the order hints and performs the projection.
+
+2 Data formats
+==============
+
+2.1 Saved record
+----------------
+
+A saved record holds the motion of one 8x8 position. It is 29 bits wide.
+
+=========  ==========  ========================================================
+Bits       Field       Description
+=========  ==========  ========================================================
+[12:0]     ``mv_col``  horizontal vector component, two's complement, 1/8 pel
+[25:13]    ``mv_row``  vertical vector component, two's complement, 1/8 pel
+[28:26]    ``ref``     reference frame, 1 (LAST) to 7 (ALTREF); 0 for none
+=========  ==========  ========================================================
+
+A record whose ``ref`` is 0 is saved with both components zero, whatever the
+pipe wrote, so that it codes in the shortest format. Every other record is
+saved exactly as written. AV1 saves only vectors whose components lie within
++-4,095, which 13 bits hold.
+
+2.2 Groups and compressed formats
+---------------------------------
+
+Eight records along one row of a band, at columns ``8g`` to ``8g+7`` of a
+slice, form group ``g`` (0 to 15) of that row. The compressor codes each group
+into one to four 64-bit words. The group's bits are numbered from bit 0 of its
+first word upward, so bit ``k`` is bit ``k mod 64`` of word ``k / 64``. Unused
+bits are zero.
+
+Every format starts with the same 38 bits.
+
+=========  ===========  ===================================================
+Bits       Field        Description
+=========  ===========  ===================================================
+[1:0]      ``words``    word count minus 1 (0 to 3)
+[4:2]      ``row``      row of the band (0 to 7)
+[8:5]      ``group``    group within the slice (0 to 15)
+[37:9]     record 0     the first record in full
+=========  ===========  ===================================================
+
+Records 1 to 7 follow from bit 38, each in a field of ``F`` bits, record ``i``
+at bits ``38 + F(i-1)`` upward. A delta is the record's component minus the
+same component of record ``i-1``, as a two's complement number of ``W`` bits,
+and fits when it lies in ``-2^(W-1)`` to ``2^(W-1)-1``.
+
+=======  =====  ====  ====  ======================================================  ====
+Format   Words  F     W     Record field, from its lowest bit                       Bits
+=======  =====  ====  ====  ======================================================  ====
+1        1      0     --    none: all eight records equal record 0                  38
+2        2      12    6     ``dcol`` [5:0], ``drow`` [11:6]                         122
+3        3      21    9     ``dcol`` [8:0], ``drow`` [17:9], ``ref`` [20:18]        185
+4        4      29    --    the record in full, as in 2.1                           241
+=======  =====  ====  ====  ======================================================  ====
+
+Format 2 requires every record to have the ``ref`` of record 0 and every delta
+to fit in 6 bits. Format 3 requires every delta to fit in 9 bits. Format 4, the
+raw fallback, holds any group, so decoding is always exact. The compressor
+chooses the format with the fewest words that holds the group.
+
+2.3 Group index word
+--------------------
+
+The window writer keeps one index word per group of each window half, in the
+256x34 index memory at address ``128h + 16row + group``, where ``h`` is the
+window half.
+
+=========  ============  ===================================================
+Bits       Field         Description
+=========  ============  ===================================================
+[9:0]      ``start``     window address of the group's first word
+[11:10]    ``words``     word count minus 1
+[19:12]    ``mask``      bit ``i`` set when record ``i`` has a nonzero ``ref``
+[33:20]                  zero
+=========  ============  ===================================================
+
+A present bit for each of the 256 index entries is held in flip-flops and is
+cleared when a window half is loaded afresh. A group that is absent, or whose
+mask is zero, is skipped by the decompressor.
+
+2.4 Field position
+------------------
+
+The projected field holds one position per word of the four 256x34 field
+banks. Position (row ``r``, column ``c``) of the slice is in bank ``c mod 4`` at
+address ``32r + c/4``.
+
+=========  ==============  ===================================================
+Bits       Field           Description
+=========  ==============  ===================================================
+[12:0]     ``mv_col``      the source record's horizontal component
+[25:13]    ``mv_row``      the source record's vertical component
+[31:26]    ``ref_offset``  the distance from the source to the record's reference
+                           (1 to 31)
+[33:32]                    zero
+=========  ==============  ===================================================
+
+As in the AV1 process, the field keeps the source vector and its reference
+offset, not the projected vector. A valid bit for each of the 1,024 positions
+is held in flip-flops and cleared at the start of every band. A field read
+returns a 33-bit position, the 32 bits above with the valid bit at [32], or
+zero when the position is not valid.
+
+2.5 Motion context entry
+------------------------
+
+The above-row context memory (256x128) holds one 76-bit entry per 4x4 column,
+at address ``column mod 256`` of the slice that owns the column, in bits
+[75:0] of the word. The unit stores the entry as the pipe wrote it and returns
+it unchanged on a scan read. Its contents are the pipe's own.
+
+3 Saved motion in memory
+========================
+
+Each frame's saved motion occupies one buffer at a 4 KiB aligned base address.
+The buffer holds a length table and one segment for each band and slice.
+
+==================================  =========  ==========================================
+Offset from the base (bytes)        Size       Contents
+==================================  =========  ==========================================
+``16b``                             16         lengths of band ``b``: bits [16s+15:16s]
+                                               hold slice ``s``'s segment length in words,
+                                               bits [127:64] are zero
+``0x400 + 0x1000 (4b + s)``         4,096      segment of band ``b``, slice ``s``
+==================================  =========  ==========================================
+
+A segment holds the compressed groups of one band and slice, each group's words
+in order and the groups one after the other, at most 128 groups of up to four
+words, so 512 words. Each group carries its own row and group number, and the
+order of groups in a segment is the order in which the compressor coded them.
+A segment of odd length is padded to a whole 16-byte beat with a zero word. A
+band whose slice holds no column of the frame has a segment of length zero.
+A frame of ``B`` bands therefore needs ``0x400 + 0x4000 B`` bytes, 558 KiB at
+34 bands.
+
+Word ``k`` of a segment lies at byte ``8k`` of the segment. In a 128-bit beat,
+the lower address is in bits [63:0].
+
+4 Operation
+===========
+
+4.1 Frame
+---------
+
+Software writes the next frame's parameters (frame size, order hints, the
+three source slots, the save buffer's base, the active pipes) and then sets
+``CTRL.start``. At that moment the sequencer copies the complete parameter
+set into its own registers in the ``clk`` domain and derives each source's
+table (4.2). Writes to the registers while the frame runs change only the next
+frame's copy.
+
+The frame is processed band by band. For band ``b`` the sequencer:
+
+1. starts the band in every slice, which clears the valid bits and edge ranks;
+2. streams each enabled source's segment of band ``b`` into the window of each
+   slice, and starts its projection (4.3), one source after the other in slot
+   order, loading the next source while the current one is projected;
+3. opens the band for field reads in each slice when the slice and both its
+   neighbours have finished every source, and the edge exchange between them
+   is empty (4.5);
+4. waits until every active pipe has sent its band mark for band ``b`` (4.6);
+5. ends the band's save: each slice's compressor codes its staged halves and
+   ends its segment, and the write-back path writes the segments and then the
+   band's length entry.
+
+Step 2 of band ``b+1`` starts after step 4 of band ``b``. The first source of
+band ``b+1`` is prefetched into the free window half while band ``b`` is open
+for reads. When every band is done and all write-back beats are accepted, the
+frame is done: ``STATUS.done`` is set and ``irq`` rises if enabled.
+
+4.2 Source table
+----------------
+
+For each enabled source slot ``k`` the sequencer computes, with the AV1
+function ``get_relative_dist`` over ``ORDER.hint_bits`` bits:
+
+* ``num = get_relative_dist(src_hint, cur_hint)``, negated when the slot's
+  ``backward`` bit is set;
+* for each reference ``j`` from 1 to 7, ``den = get_relative_dist(src_hint,
+  saved_hint[j])``;
+* entry ``j`` is valid when ``0 < den <= 31`` and ``|num| <= 31``;
+* ``scale = num * div_mult[den]``, where ``div_mult`` is the 32-entry
+  reciprocal table of the AV1 specification (16,384 / ``den``, rounded as
+  listed there);
+* ``ref_offset = den``.
+
+``backward`` is set for sources before the current frame in display order
+(LAST and LAST2), which the AV1 process projects with a negative sign. A table
+entry is 26 bits: valid [25], ``ref_offset`` [24:20], ``scale`` [19:0] as a
+two's complement number. ``scale`` lies within +-31 x 16,384 = +-507,904,
+which needs 20 bits.
+
+4.3 Projection
+--------------
+
+A slice projects the records of its band in scan order: row 0 to 7, and in
+each row group 0 to 15, record 0 to 7. For the record at row ``r`` and column
+``c = 8g + i`` with a nonzero ``ref`` whose table entry is valid:
+
+1. each component ``v`` gives ``p = v x scale``, rounded as
+   ``Round2Signed(p, 14)`` and clipped to +-16,383;
+2. each projected component ``q`` gives the offset ``q >> 6`` when ``q >= 0``,
+   else ``-((-q) >> 6)``, in 8x8 positions;
+3. the target is ``(r + dr, c + dc)``, or ``(r - dr, c - dc)`` for a backward
+   source;
+4. the target is dropped unless its row lies in 0 to 7 and below the frame's
+   last row, and its column lies in ``8g - 8`` to ``8g + 15`` and within the
+   frame;
+5. otherwise the target position receives the record's vector and the entry's
+   ``ref_offset``.
+
+A target column below 0 lies in the west neighbour's last group, and one above
+127 in the east neighbour's first group. Such targets leave the slice through
+its exchange ports (4.4). Targets outside the frame's west or east edge are
+dropped at the top.
+
+With ``LANES`` lanes a slice projects ``LANES`` records a cycle. The product
+``p`` fits in 33 bits: 13 x 20 bits signed.
+
+4.4 Collision rule
+------------------
+
+Where several records project to one position, the AV1 process keeps the last
+one written, which is the latest source slot and, within a source, the latest
+record in the frame's raster scan. Interior positions (columns 8 to 119)
+receive only the slice's own records, which arrive in scan order, so every
+write there replaces the old contents without a read.
+
+Positions in columns 0 to 7 and 120 to 127 (the edge groups, 128 positions)
+also receive records of a neighbour. For these the slice keeps a rank of 7
+bits in flip-flops: source slot [6:5], source row [4:2], origin [1:0] (0 west
+neighbour, 1 own, 2 east neighbour). A vector is written when its rank is
+higher than or equal to the stored rank, or the position is not valid. Equal
+ranks come from one origin, which delivers its records in scan order, so the
+later one is kept. In raster order a row's west neighbour comes before the
+slice itself and the east neighbour after it, which the origin encodes.
+
+4.5 Band opening
+----------------
+
+Slice ``s`` opens band ``b`` for field reads when slices ``s-1``, ``s`` and
+``s+1`` (those that exist) have finished every source of band ``b``, every
+exchange register between them is empty, and each of those slices reports that
+its lanes, exchange inputs and bank write queues are empty. A field read of a
+band that is not open waits at its pipe port (see the interface
+specification), so it never blocks other traffic on the crossbar.
+
+4.6 Band barrier
+----------------
+
+Each pipe marks its last motion write of a band with the write's ``last``
+bit. A pipe that has sent its mark has its further motion writes held at its
+port until every active pipe has sent the mark and the band's save has ended.
+Pipes that are not active are not waited for. This keeps each band's saved
+records in that band's segments, whatever the pipes' relative progress, and
+frees the field for the next band's projection.
+
+4.7 Compression and save
+------------------------
+
+Each motion write of kind 0 carries half a group: four records at row ``r``
+and columns ``4h`` to ``4h+3`` of the frame. The slice that owns the columns
+keeps one staged half per pipe. A group is coded when its second half arrives
+from the same pipe. A staged half that is not completed, because the pipe sent
+a half of another group or the band's save ended, is coded with the missing
+four records zero. The coded words go to the write-back path in order.
+
+The write-back path writes each slice's words of band ``b`` to its segment in
+bursts of up to eight beats, with one descriptor each, and, when all four
+slices' segments of the band are written, one beat with the band's lengths
+(section 3). Saving is skipped when ``CTRL.save`` is clear.
+
+4.8 Reads
+---------
+
+A scan read returns the context entry of one 4x4 column. A field read returns
+two adjacent positions, columns ``2p`` and ``2p+1`` of row ``r`` of a band,
+which lie in two different field banks and are read in one cycle. Without
+contention both return within 8 cycles of the request at the block's ports
+(9.2).
+
+5 Slice
+=======
+
+5.1 Units
+---------
+
+The slice contains the following units, in data-flow order.
+
+=====================  ==============================================================
+Unit                   Function
+=====================  ==============================================================
+window writer          takes DMA beats, writes the window banks, parses each group's
+                       first word and writes the group index
+decompressor           reads a group's words from the four banks in one cycle and
+                       unpacks eight records
+projection lanes       per record: table look-up, two 13 x 20 bit products, rounding,
+                       clipping, target and range check
+collision resolver     merges the lanes' targets, ranks edge positions, queues one
+                       write per field bank
+exchange ports         send targets in a neighbour's edge group, take the neighbour's
+read ports             scan reads from the context memory, field reads from the banks
+compressor             per-pipe half-group staging, format choice, word output
+=====================  ==============================================================
+
+5.2 Memories
+------------
+
+The slice contains ten macros of the ASAP7 platform. They have typical views
+only, so their timing carries a 10% derate and every figure that rests on them
+is an estimate.
+
+=================  ===================  =====  ============  ===================================
+Instance group     Macro                Count  Size (um)     Contents
+=================  ===================  =====  ============  ===================================
+window banks       ``fakeram_256x64``   4      16.72 x 42    two window halves of 512 words,
+                                                             word ``a`` in bank ``a mod 4`` at
+                                                             address ``a / 4``
+group index        ``fakeram7_256x34``  1      8.93 x 42     index words (2.3)
+field banks        ``fakeram7_256x34``  4      8.93 x 42     field positions (2.4)
+above-row context  ``fakeram_256x128``  1      16.72 x 84    context entries (2.5)
+=================  ===================  =====  ============  ===================================
+
+Window address ``a`` is 10 bits: the half in bit 9 and the word within the
+half below. A group's up to four words are consecutive, so they lie in four
+different banks and are read in one cycle. Every macro is reached through one
+wrapper module, which also holds its enable and write enable low during scan
+shift (``scan_en`` high).
+
+The window banks and the index are single-port. Decompressor reads have
+priority. The window writer holds up to two DMA beats and writes a beat's two
+words in a cycle in which the decompressor leaves their banks free. Index
+writes wait in a queue of 16 entries behind the decompressor's index reads.
+The context memory is shared by scan reads, which have priority, and context
+writes.
+
+5.3 Projection pipeline
+-----------------------
+
+The following table gives the planned stages. ``LANES`` records enter P4 each
+cycle.
+
+=======  ===============================================================
+Stage    Work
+=======  ===============================================================
+P0       index read
+P1       index register
+P2       bank address, window bank read
+P3       bank data register
+P4       unpack into eight records, record select for the lanes
+P5       reference check, table select
+P6, P7   two 13 x 20 bit products per lane, in two stages
+P8       rounding, clipping, offset, target and range check
+P9       resolver merge, edge rank compare, bank queue
+P10      field bank write
+=======  ===============================================================
+
+The macros' read data arrives late in the cycle (about 220 ps typical, some
+300 ps at the slow corner with the derate), so every macro output is
+registered before any logic.
+
+5.4 Slice boundary
+------------------
+
+The slice's ports toward the top are listed below; they are internal to the
+unit. All are synchronous to ``clk``. Streams use valid and ready.
+
+=====================  ====  =====  ===============================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ===============================================
+``clk``, ``rst_n``     in    1      clock, synchronous reset (registered in the top)
+``scan_en``            in    1      scan shift enable
+``test_mode``          in    1      test mode
+``scan_in``            in    12     scan chain inputs
+``scan_out``           out   12     scan chain outputs
+``cfg_cols``           in    8      columns of the frame in this slice (0 to 128)
+``cfg_rows``           in    4      rows of the frame in the current band (0 to 8)
+``band_start``         in    1      pulse: clear valid bits and edge ranks
+``win_*``              in    --     DMA beat: ``data`` 128, ``words`` 2 (valid
+                                    words), ``half`` 1, ``end`` 1 (segment end)
+``src_*``              in    --     projection start: ``half`` 1, ``slot`` 2,
+                                    ``backward`` 1, ``table`` 182 (7 entries, 4.2)
+``src_done``           out   1      pulse: a source's projection has finished
+``idle``               out   1      lanes, exchange inputs and bank queues empty
+``west_out_*``,        out   42     exchange vector to a neighbour (5.5)
+``east_out_*``
+``west_in_*``,         in    42     exchange vector from a neighbour
+``east_in_*``
+``mw_*``               in    --     motion write: ``data`` 128, ``pipe`` 2
+``save_end``           in    1      pulse: end the band's save
+``cw_*``               out   --     compressed words: ``data`` 64, ``end`` 1
+``fr_*``               in    --     field read: ``row`` 3, ``pair`` 6, ``tag`` 2
+``frr_*``              out   --     field response: ``data`` 66, ``tag`` 2
+``sr_*``               in    --     scan read: ``col`` 8, ``tag`` 2
+``srr_*``              out   --     scan response: ``data`` 76, ``tag`` 2
+=====================  ====  =====  ===============================================
+
+The read ports have no ready: a request presented with ``fr_valid`` or
+``sr_valid`` returns its response exactly three cycles later, one each a cycle.
+The top sends a read only when it has room for the response.
+
+5.5 Exchange vector
+-------------------
+
+=========  ==============  ===========================================
+Bits       Field           Description
+=========  ==============  ===========================================
+[25:0]     ``mv``          source vector, ``mv_row`` [25:13], ``mv_col`` [12:0]
+[30:26]    ``ref_offset``  reference offset
+[33:31]    ``col``         column within the receiver's edge group
+[36:34]    ``row``         target row
+[39:37]    ``src_row``     source row, for the rank
+[41:40]    ``slot``        source slot, for the rank
+=========  ==============  ===========================================
+
+A vector sent west lands in the receiver's columns 120 to 127 and gets origin
+2 (east neighbour) there; one sent east lands in columns 0 to 7 with origin 0.
+The receiver drops a vector whose column lies beyond its ``cfg_cols``.
+
+6 Top
+=====
+
+The top contains these units.
+
+=====================  ==============================================================
+Unit                   Function
+=====================  ==============================================================
+register block         AXI4-Lite slave on ``axil_clk``: next frame's parameters,
+                       control, status, interrupt enable
+sequencer              on ``clk``: copies the parameters at frame start, derives
+                       the source tables, runs the band sequence (4.1)
+DMA read router        issues read descriptors, lengths first and then bursts of up
+                       to eight beats rotated over the slices; steers each returned
+                       beat by its tag and drops beats that no descriptor owns
+write-back path        collects the slices' words in two ``fakeram_256x64`` buffers
+                       and writes them in bursts, then the length beats
+read crossbar          routes each pipe's motion writes, scan reads and field reads to
+                       the slice that owns the column, and the responses back
+edge exchange          one register stage each way between neighbouring slices,
+                       dropping vectors at the frame's west and east edges
+reset and test         reset registers for each domain, scan port distribution
+=====================  ==============================================================
+
+The read crossbar arbitrates each slice's read ports and motion write port
+round robin over the pipes. The write-back path's buffers are single-port and
+hold slices 0 and 1 (buffer 0) and slices 2 and 3 (buffer 1), 128 words each.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+``clk`` runs at 1.125 GHz (888.9 ps). ``axil_clk`` runs at 562.5 MHz and is
+``clk`` divided by two in the SoC's clock generator, with coincident rising
+edges. Every input is synchronous to one of them, so the unit has no
+asynchronous crossing. Paths between the two clocks are timed as synchronous,
+with the skew between the two clock pins (at most 30 ps, as the integration
+notes state) added to their setup and hold uncertainty in both directions.
+
+7.2 Resets
+----------
+
+Both resets are active low and synchronous to their clocks, because no ASAP7
+scan flip-flop has an asynchronous reset. Each is registered in the top before
+it is distributed. A reset of one domain alone returns that domain to its
+reset state, and the ports of that domain accept no transfer until the reset
+has ended. The interface specification states what each port shows and what
+the other domain sees.
+
+7.3 Modes, scan and clock gating
+--------------------------------
+
+In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
+both clocks run at 200 MHz from the tester. Every flip-flop is scanned, in
+chains of at most 600 flip-flops, each chain in one clock domain: 12 chains in
+each slice and 8 in the top (6 on ``clk``, 2 on ``axil_clk``), so the top has 56
+scan inputs and outputs. Scan is inserted after synthesis; the RTL declares the
+scan ports and ties the outputs low.
+
+Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on
+``scan_en``. The wrapper also opens the gate while its domain's reset is
+asserted, so that a synchronous reset reaches the gated registers.
+
+8 Floorplan
+===========
+
+8.1 Slice
+---------
+
+Utilization is the standard cells' area, taps included, over the core area
+less the macros, measured after placement. At 56% and an estimated 3,400 um2
+of cells, the core is about 12,200 um2 besides the macros. The outline is about
+1.4 times as tall as wide and is fixed at RTL freeze from the first placement.
+
+The macros stand in three columns about 126 um tall, with two logic channels
+of about 20 um between them, and every pin edge faces a channel. The west
+column, flush with the west edge and mirrored so that its pins face east, holds
+window banks 0 to 2. The centre column stands back to back: its west part holds
+window bank 3 and the index with their pins facing the first channel, where the
+window writer and the decompressor sit, and its east part, mirrored, holds
+field banks 0 to 2 facing the second channel, where the lanes, the resolver
+and the read ports sit. The east column, flush with the east edge, holds the
+context memory and field bank 3 with their pins facing the second channel.
+
+The ports toward the top (crossbar, DMA, write-back, sequencer and test) are on
+the south edge, the exchange ports on the west and east edges at one height. Signals use M1
+to M6; the grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
+are the M6 straps.
+
+8.2 Top
+-------
+
+The slices stand west to east in column order, with channels of at most 10 um
+between them and at the north, west and east edges. The pipe ports are on the
+north edge above their slices, in pipe order. The south strip holds the DMA
+ports and the top logic along them, the write-back buffers beside the DMA
+ports, and the register block at its west end beside the AXI4-Lite and
+interrupt pins on the west edge. Its height, about 50 to 60 um, is set by the
+crossbar's horizontal wires. Signals use M1 to M7; M8 and M9 carry the supply
+mesh. The clock enters at the middle of the south strip.
+
+9 Budgets
+=========
+
+9.1 Throughput
+--------------
+
+One band holds 1,024 records of each source in each slice. Three sources at
+two records a cycle take 1,536 cycles, plus the pipeline fill, about 1,540
+cycles, against a goal of 1,600 cycles scaled to two lanes. At 2:1 compression
+a group averages two words, so a source is 256 words a slice and 1,024 words
+for the four slices, which the 128-bit DMA stream delivers in 512 cycles, the
+same time that two lanes take. The window therefore holds the next source
+while the current one is projected. With more than two lanes the DMA stream
+binds unless the data compresses better, so three or four lanes are measured
+on data compressed at 3:1 or 4:1.
+
+The bench prints ``FIGURE lanes`` and ``FIGURE sbrow_cycles``, counted from
+the start of a band whose first source is prefetched, as in steady operation,
+to the last slice's completion, with a DMA model that never stalls.
+
+9.2 Read latency
+----------------
+
+Scan and field reads return within 8 cycles at the ports without contention.
+The cycles are spent on the pipe port's input register, the crossbar to the
+slice, the slice's input register, the macro read, the slice's response
+register, the crossbar return and the output register, 7 cycles, with one in
+reserve. The bench prints ``FIGURE idle_read_latency``, the longest latency
+that it saw for a read with no other request to that slice.
+
+9.3 Timing
+----------
+
+The period is 888.9 ps. After 25 ps of setup uncertainty a pipe port path
+inside the unit has 509 ps, a DMA port path 419 ps and an AXI4-Lite path
+953 ps of its 1,778 ps period. ``rst_n`` and ``irq`` use the DMA budget,
+``axil_rst_n`` the AXI4-Lite one. The slice's port budgets follow from the
+top's: every slice input and output is registered at the slice boundary, and
+the top's crossbar and exchange registers leave half a period on each side.
+
+9.4 Power and IR drop
+---------------------
+
+The static drop budget of 2.5% a rail is shared: 0.5% inside a slice and 2.0%
+from the top's supply points to the slices' pins. The macros count at full
+activity (256x64 at 1.5 mW, 256x34 at 1.0 mW, 256x128 at 2.5 mW), so a slice's
+ten macros draw 13.5 mW.

@@ -1,0 +1,551 @@
+# ----------------------------------------------------------------------
+# test_model.py  Self-test of the reference model
+# ----------------------------------------------------------------------
+
+import filecmp
+import os
+import random
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import make_cases
+import mfmv_model as model
+from mfmv_model import Record, ZERO_RECORD, TableEntry
+
+
+UNIT_ENTRY = TableEntry(True, 1, 16384)
+UNIT_TABLE = [model.INVALID_ENTRY] + [UNIT_ENTRY] * 7
+
+
+def empty_grid(rows=8):
+    return [[ZERO_RECORD] * model.FRAME_COLUMNS for _ in range(rows)]
+
+
+# ----------------------------------------------------------------------
+# Group coding
+# ----------------------------------------------------------------------
+
+class GroupCodingTest(unittest.TestCase):
+
+    def check_round_trip(self, records, form):
+        self.assertEqual(model.choose_format(records), form)
+        words = model.encode_group(6, 13, records)
+        self.assertEqual(len(words), form)
+        row, group, decoded = model.decode_group(words + [0xFFFF] * 3)
+        self.assertEqual((row, group), (6, 13))
+        self.assertEqual(decoded, [model.saved_record(r) for r in records])
+
+    def test_format_1_round_trip(self):
+        self.check_round_trip([Record(4, -4095, 4095)] * 8, 1)
+        self.check_round_trip([ZERO_RECORD] * 8, 1)
+
+    def test_format_2_round_trip(self):
+        cols = [0, 31, -1, -33, -2, 29, 29, -2]
+        rows = [-4095, -4064, -4095, -4095, -4064, -4095, -4064, -4095]
+        self.check_round_trip([Record(2, r, c) for r, c in zip(rows, cols)], 2)
+
+    def test_format_3_round_trip(self):
+        cols = [100, 355, 99, -157, 98, 98, 0, 255]
+        records = [Record(1 + i % 7, 10 * i, c) for i, c in enumerate(cols)]
+        records[5] = Record(0, 0, 0)
+        self.check_round_trip(records, 3)
+
+    def test_format_4_round_trip(self):
+        records = [Record(i % 8, 4095 - 1000 * i, -4095 + 1100 * i)
+                   for i in range(8)]
+        self.check_round_trip(records, 4)
+
+    def test_format_choice_limits(self):
+        def form(delta, ref=1):
+            records = [Record(1, 0, 0)] * 4 + [Record(ref, 0, delta)] * 4
+            return model.choose_format(records)
+
+        self.assertEqual(form(31), 2)
+        self.assertEqual(form(-32), 2)
+        self.assertEqual(form(32), 3)
+        self.assertEqual(form(-33), 3)
+        self.assertEqual(form(255), 3)
+        self.assertEqual(form(-256), 3)
+        self.assertEqual(form(256), 4)
+        self.assertEqual(form(-257), 4)
+        self.assertEqual(form(0, ref=2), 3)
+        self.assertEqual(form(300, ref=2), 4)
+
+    def test_record_without_reference_saves_zero(self):
+        records = [Record(0, 1234, -77)] * 8
+        self.assertEqual(model.encode_group(0, 0, records), [0])
+        records = [Record(3, 5, 5)] * 7 + [Record(0, 4000, 4000)]
+        self.assertEqual(model.choose_format(records), 3)
+
+    def test_exact_words(self):
+        # Format 1: row 5, group 9, record ref 3, mv_row -1, mv_col 2
+        words = model.encode_group(5, 9, [Record(3, -1, 2)] * 8)
+        self.assertEqual(words, [0x1FFFC00534])
+
+        # Format 2: record 1 moves by drow +1, dcol -1, the rest repeat it
+        records = [Record(1, 0, 0)] + [Record(1, 1, -1)] * 7
+        words = model.encode_group(0, 0, records)
+        self.assertEqual(words, [0x1FC800000001, 0])
+
+        # Format 4: record 7 ends at bit 240, in the fourth word
+        records = [ZERO_RECORD] * 7 + [Record(7, 4095, -4096)]
+        words = model.encode_group(0, 0, records)
+        self.assertEqual(words, [3, 0, 0, 0x1DFFF000 << 20])
+
+
+# ----------------------------------------------------------------------
+# Saved motion in memory
+# ----------------------------------------------------------------------
+
+class MemoryTest(unittest.TestCase):
+
+    def test_layout_and_reload(self):
+        base = 0x7_0000_0000
+        first = model.encode_group(1, 2, [Record(1, 8, 8)] * 8)
+        second = model.encode_group(7, 15, [Record(2, 0, i) for i in range(8)])
+        segments = {(1, 3): first + second}
+        beats = model.memory_beats(base, segments, 2)
+
+        self.assertEqual(beats[base], 0)
+        self.assertEqual(beats[base + 16], 3 << 48)
+        segment = base + 0x400 + 0x1000 * 7
+        self.assertEqual(beats[segment], first[0] | second[0] << 64)
+        self.assertEqual(beats[segment + 16], second[1])
+        self.assertEqual(len(beats), 2 + 2)
+
+        grid = model.load_saved_frame(beats, base, 2)
+        self.assertEqual(grid[9][3 * 128 + 16 + 5], Record(1, 8, 8))
+        self.assertEqual(grid[15][3 * 128 + 120 + 6], Record(2, 0, 6))
+        self.assertEqual(grid[9][3 * 128 + 15], ZERO_RECORD)
+
+    def test_later_copy_of_a_group_stands(self):
+        base = 0x2_0000_0000
+        old = model.encode_group(0, 0, [Record(1, 1, 1)] * 8)
+        new = model.encode_group(0, 0, [Record(2, 2, 2)] * 8)
+        beats = model.memory_beats(base, {(0, 0): old + new}, 1)
+        grid = model.load_saved_frame(beats, base, 1)
+        self.assertEqual(grid[0][0], Record(2, 2, 2))
+
+
+# ----------------------------------------------------------------------
+# Source table
+# ----------------------------------------------------------------------
+
+class TableTest(unittest.TestCase):
+
+    def test_relative_dist(self):
+        self.assertEqual(model.relative_dist(2, 126, 7), 4)
+        self.assertEqual(model.relative_dist(126, 2, 7), -4)
+        self.assertEqual(model.relative_dist(0, 64, 7), -64)
+        self.assertEqual(model.relative_dist(63, 0, 7), 63)
+        self.assertEqual(model.relative_dist(1, 0, 1), -1)
+
+    def test_unit_scale(self):
+        table = model.source_table(10, 7, 11, False, (10,) * 7)
+        # Flipping the expected scale to 16383 made this test fail once,
+        # which showed that it checks the table
+        self.assertEqual(table[1], TableEntry(True, 1, 16384))
+
+        table = model.source_table(10, 7, 9, True, (8,) * 7)
+        self.assertEqual(table[3], TableEntry(True, 1, 16384))
+
+    def test_validity(self):
+        hints = (9, 74, 75, 104, 105, 106, 73)
+        table = model.source_table(100, 7, 105, False, hints)
+        self.assertEqual(table[1], model.INVALID_ENTRY)
+        self.assertEqual(table[2], TableEntry(True, 31, 5 * 528))
+        self.assertEqual(table[3], TableEntry(True, 30, 5 * 546))
+        self.assertEqual(table[4], TableEntry(True, 1, 5 * 16384))
+        self.assertEqual(table[5], model.INVALID_ENTRY)
+        self.assertEqual(table[6], model.INVALID_ENTRY)
+        self.assertEqual(table[7], model.INVALID_ENTRY)
+
+        table = model.source_table(0, 8, 32, False, (31,) * 7)
+        self.assertFalse(any(entry.valid for entry in table))
+        table = model.source_table(0, 8, 31, True, (30,) * 7)
+        self.assertEqual(table[7], TableEntry(True, 1, -31 * 16384))
+
+    def test_packed_entry(self):
+        entry = TableEntry(True, 1, -31 * 16384)
+        self.assertEqual(model.pack_table_entry(entry),
+                         1 << 25 | 1 << 20 | 0x84000)
+        self.assertEqual(model.pack_table_entry(model.INVALID_ENTRY), 0)
+
+
+# ----------------------------------------------------------------------
+# Projection
+# ----------------------------------------------------------------------
+
+class ProjectionTest(unittest.TestCase):
+
+    def target(self, record, row8=3, col8=20, backward=False, rows=8,
+               cols=512, entry=UNIT_ENTRY):
+        return model.project_record(record, entry, backward, row8, col8,
+                                    rows, cols)
+
+    def test_one_position(self):
+        self.assertEqual(self.target(Record(1, 0, 64)), (3, 21))
+        self.assertEqual(self.target(Record(1, 0, 63)), (3, 20))
+        self.assertEqual(self.target(Record(1, 0, -64)), (3, 19))
+        self.assertEqual(self.target(Record(1, 0, -63)), (3, 20))
+        self.assertEqual(self.target(Record(1, 128, 0)), (5, 20))
+        self.assertEqual(self.target(Record(1, 64, 64), backward=True),
+                         (2, 19))
+
+    def test_rounding_and_clip(self):
+        self.assertEqual(model.round2signed(8192, 14), 1)
+        self.assertEqual(model.round2signed(8191, 14), 0)
+        self.assertEqual(model.round2signed(-8192, 14), -1)
+        self.assertEqual(model.round2signed(-8191, 14), 0)
+        self.assertEqual(model.project_component(4095, 31 * 16384), 16383)
+        self.assertEqual(model.project_component(-4095, 31 * 16384), -16383)
+        self.assertEqual(model.project_component(3, 31 * 8192), 47)
+        self.assertEqual(model.project_component(-3, 31 * 8192), -47)
+
+    def test_reach(self):
+        # group of column 20 covers 16 to 23, so targets 8 to 31 are kept
+        self.assertEqual(self.target(Record(1, 0, -12 * 64)), (3, 8))
+        self.assertIsNone(self.target(Record(1, 0, -13 * 64)))
+        self.assertEqual(self.target(Record(1, 0, 11 * 64)), (3, 31))
+        self.assertIsNone(self.target(Record(1, 0, 12 * 64)))
+
+        self.assertIsNone(self.target(Record(1, -4 * 64, 0)))
+        self.assertEqual(self.target(Record(1, 4 * 64, 0)), (7, 20))
+        self.assertIsNone(self.target(Record(1, 5 * 64, 0)))
+        self.assertIsNone(self.target(Record(1, 2 * 64, 0), rows=5))
+        self.assertEqual(self.target(Record(1, -64, 0), row8=8, rows=12),
+                         None)
+
+        self.assertIsNone(self.target(Record(1, 0, -64), col8=0))
+        self.assertIsNone(self.target(Record(1, 0, 64), col8=99, cols=100))
+        self.assertEqual(self.target(Record(1, 0, 64), col8=98, cols=100),
+                         (3, 99))
+
+    def test_skipped_records(self):
+        self.assertIsNone(self.target(ZERO_RECORD))
+        self.assertIsNone(self.target(Record(1, 0, 0),
+                                      entry=model.INVALID_ENTRY))
+
+
+# ----------------------------------------------------------------------
+# Collision rule
+# ----------------------------------------------------------------------
+
+def slice_field(sources, band, rows, cols, rng, strict=False):
+    """Field built as the slices build it, with edge ranks.
+
+    Each slice sees three streams (west neighbour, own, east neighbour),
+    each in its scan order, merged in a random interleaving.
+    """
+    streams = {}
+    first_row = band * model.BAND_ROWS
+    for slot, source in enumerate(sources):
+        if source is None:
+            continue
+        grid, table, backward = source
+        for row8 in range(first_row, min(first_row + 8, rows)):
+            for col8 in range(cols):
+                record = grid[row8][col8]
+                entry = table[record.ref]
+                target = model.project_record(record, entry, backward,
+                                              row8, col8, rows, cols)
+                if target is None:
+                    continue
+                sender = col8 // model.SLICE_COLUMNS
+                receiver = target[1] // model.SLICE_COLUMNS
+                origin = 1 + sender - receiver
+                assert origin in (0, 1, 2)
+                event = ((slot, row8 - first_row, origin), target,
+                         model.Position(record.mv_row, record.mv_col,
+                                        entry.ref_offset))
+                streams.setdefault((receiver, origin), []).append(event)
+
+    field = {}
+    for receiver in range(model.SLICES):
+        pending = [list(streams.get((receiver, origin), []))
+                   for origin in range(3)]
+        ranks = {}
+        while any(pending):
+            choice = rng.choice([i for i in range(3) if pending[i]])
+            rank, target, position = pending[choice].pop(0)
+            column = target[1] % model.SLICE_COLUMNS
+            if 8 <= column < 120:
+                assert rank[2] == 1
+                field[target] = position
+                continue
+            stored = ranks.get(target)
+            if stored is None or rank > stored or (rank == stored
+                                                   and not strict):
+                ranks[target] = rank
+                field[target] = position
+    return field
+
+
+def tie_sources():
+    """One forward source at scale 16,384: same-row ties on edge groups."""
+    grid = empty_grid()
+
+    def place(row8, col8, target_col, jitter):
+        move = target_col - col8
+        mv_col = 64 * move + (jitter if move >= 0 else -jitter)
+        grid[row8][col8] = Record(1, 0, mv_col)
+
+    # Slice 1 column 2: west 126, local 132 and 134
+    place(2, 126, 130, 1)
+    place(2, 132, 130, 2)
+    place(2, 134, 130, 3)
+    # Slice 1 column 125: local 244 and 246, east 257 and 260
+    place(2, 244, 253, 4)
+    place(2, 246, 253, 5)
+    place(2, 257, 253, 6)
+    place(2, 260, 253, 7)
+    return [(grid, UNIT_TABLE, False)]
+
+
+class CollisionTest(unittest.TestCase):
+
+    def test_raster_winners(self):
+        field, count = model.project_band(0, tie_sources(), 8, 512)
+        self.assertEqual(count, 7)
+        self.assertEqual(field[(2, 130)].mv_col, -4 * 64 - 3)
+        self.assertEqual(field[(2, 253)].mv_col, -7 * 64 - 7)
+
+    def test_later_slot_wins(self):
+        late = empty_grid()
+        late[0][127] = Record(1, 2 * 64, 3 * 64 + 9)
+        sources = tie_sources() + [None, (late, UNIT_TABLE, False)]
+        field, _ = model.project_band(0, sources, 8, 512)
+        self.assertEqual(field[(2, 130)].mv_col, 3 * 64 + 9)
+
+    def test_slice_ranks_match_raster(self):
+        rng = random.Random(5)
+        expected, _ = model.project_band(0, tie_sources(), 8, 512)
+        for _ in range(20):
+            self.assertEqual(slice_field(tie_sources(), 0, 8, 512, rng),
+                             expected)
+
+    def test_strict_rank_loses_ties(self):
+        rng = random.Random(6)
+        expected, _ = model.project_band(0, tie_sources(), 8, 512)
+        self.assertNotEqual(slice_field(tie_sources(), 0, 8, 512, rng,
+                                        strict=True), expected)
+
+    def test_random_sources_match_raster(self):
+        rng = random.Random(7)
+        table = model.source_table(40, 7, 42, False,
+                                   (41, 40, 38, 34, 45, 42, 12))
+        sources = []
+        for slot in range(3):
+            grid = empty_grid(16)
+            for row8 in range(13):
+                for col8 in range(500):
+                    if rng.random() < 0.7:
+                        grid[row8][col8] = Record(rng.randint(0, 7),
+                                                  rng.randint(-200, 200),
+                                                  rng.randint(-600, 600))
+            sources.append((grid, table, slot == 0))
+        for band in range(2):
+            expected, count = model.project_band(band, sources, 13, 500)
+            self.assertGreater(count, 1000)
+            self.assertEqual(slice_field(sources, band, 13, 500, rng),
+                             expected)
+
+    def test_edge_case_winners(self):
+        case = [c for c in make_cases.CASES if c["name"] == "d1"][0]
+        built = make_cases.build_case(case)
+        field = built["fields"][0]
+        slots = make_cases.shifted_slots(case["slots"], case["shift"], 7)
+        grids = make_cases.edge_frames(case, slots)
+
+        def winner(target, slot, row8, col8):
+            record = grids[slot][row8][col8]
+            self.assertEqual((field[target].mv_row, field[target].mv_col),
+                             (record.mv_row, record.mv_col))
+
+        winner((2, 130), 1, 2, 134)
+        winner((3, 133), 1, 3, 127)
+        winner((3, 130), 0, 3, 136)
+        winner((4, 250), 1, 4, 260)
+        winner((5, 252), 1, 5, 259)
+        winner((6, 251), 1, 6, 245)
+        winner((5, 258), 1, 6, 254)
+        winner((1, 260), 2, 0, 255)
+        winner((1, 261), 1, 0, 252)
+        winner((7, 380), 2, 0, 378)
+        winner((6, 381), 1, 6, 384)
+        winner((0, 386), 1, 0, 390)
+        winner((3, 124), 1, 3, 130)
+        winner((0, 302), 1, 7, 302)
+        winner((2, 511), 1, 2, 511)
+        self.assertEqual(built["summary"][2], 40)
+
+        rng = random.Random(8)
+        sources = [(grids[k], model.source_table(40, 7, s["src_hint"],
+                                                 s["backward"],
+                                                 s["saved_hints"]),
+                    s["backward"]) for k, s in enumerate(slots)]
+        self.assertEqual(slice_field(sources, 0, 8, 512, rng), field)
+
+
+# ----------------------------------------------------------------------
+# Field reads and motion writes
+# ----------------------------------------------------------------------
+
+class PortTest(unittest.TestCase):
+
+    def test_field_read(self):
+        field = {(9, 6): model.Position(-1, 2, 31)}
+        low = 1 << 32 | 31 << 26 | 0x1FFF << 13 | 2
+        self.assertEqual(model.field_read(field, 1, 1, 3), low)
+        self.assertEqual(model.field_read(field, 1, 1, 2), 0)
+        field = {(9, 7): model.Position(0, -4095, 1)}
+        high = 1 << 32 | 1 << 26 | 0x1001
+        self.assertEqual(model.field_read(field, 1, 1, 3), high << 33)
+
+    def test_write_words(self):
+        records = [Record(1, -2, 3), ZERO_RECORD, Record(7, 4095, -4096),
+                   Record(0, 5, 5)]
+        word = model.records_write(6, 101, records, True)
+        self.assertEqual(model.parse_write(word), (0, 6, 101, records))
+        self.assertTrue(model.write_is_last(word))
+        word = model.context_write(1023, (1 << 76) - 1, False)
+        self.assertEqual(model.parse_write(word), (1, 1023, (1 << 76) - 1))
+        self.assertEqual(word >> 126, 2)
+
+    def test_save_staging(self):
+        a = [Record(1, 0, i) for i in range(4)]
+        b = [Record(2, 0, i) for i in range(4)]
+        stale = [Record(0, 99, -99)] * 4
+        writes = [
+            (0, model.records_write(0, 0, a, False)),
+            (0, model.context_write(5, 1, False)),
+            (0, model.records_write(0, 1, stale, False)),
+            (1, model.records_write(1, 40, a, False)),
+            (1, model.records_write(1, 30, b, False)),
+            (1, model.records_write(1, 41, b, False)),
+            (1, model.records_write(1, 31, a, False)),
+            (0, model.records_write(2, 2, b, False)),
+            (0, model.records_write(3, 4, a, False)),
+            (0, model.records_write(4, 5, b, False)),
+            (2, model.records_write(3, 6, b, True)),
+        ]
+        coded = model.save_band(writes, 0x3)
+        decoded = {(s, row, group): model.decode_group(words)[2]
+                   for s, row, group, words in coded}
+        self.assertEqual(len(coded), 6)
+        self.assertEqual(decoded[(0, 0, 0)], a + [ZERO_RECORD] * 4)
+        self.assertEqual(decoded[(1, 1, 4)], a + b)
+        self.assertEqual(decoded[(0, 1, 15)], b + a)
+        self.assertEqual(decoded[(0, 2, 1)], b + [ZERO_RECORD] * 4)
+        self.assertEqual(decoded[(0, 3, 2)], a + [ZERO_RECORD] * 4)
+        self.assertEqual(decoded[(0, 4, 2)], [ZERO_RECORD] * 4 + b)
+
+
+# ----------------------------------------------------------------------
+# Generated cases
+# ----------------------------------------------------------------------
+
+class CaseTest(unittest.TestCase):
+
+    def test_small_case(self):
+        case = [c for c in make_cases.CASES if c["name"] == "small"][0]
+        built = make_cases.build_case(case)
+        self.assertEqual(make_cases.build_case(case)["writes"],
+                         built["writes"])
+
+        marks = {}
+        for index, (band, pipe, word) in enumerate(built["writes"]):
+            if model.write_is_last(word):
+                marks.setdefault((band, pipe), []).append(index)
+        self.assertEqual(list(marks), [(0, 0)])
+        self.assertEqual(marks[(0, 0)], [len(built["writes"]) - 1])
+
+        self.assertEqual(built["params"][4], len(built["regs"]))
+        self.assertEqual(sum(built["lengths"].values()),
+                         sum(len(w) for w in built["groups"].values()))
+        self.assertEqual(len(built["groups"]), 8 * 16)
+
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    assert lines[0] == make_cases.HEADER_LINE
+    return [int(line, 16) for line in lines[1:] if line]
+
+
+class CaseFileTest(unittest.TestCase):
+
+    def test_committed_cases_current(self):
+        with tempfile.TemporaryDirectory() as scratch:
+            for case in make_cases.CASES:
+                fresh = os.path.join(scratch, case["name"])
+                make_cases.write_case(fresh, make_cases.build_case(case))
+                committed = os.path.join(make_cases.CASES_DIR, case["name"])
+                names = sorted(os.listdir(fresh))
+                match, mismatch, errors = filecmp.cmpfiles(
+                    fresh, committed, names, shallow=False)
+                self.assertEqual((mismatch, errors), ([], []), case["name"])
+
+    def test_narrow_files_decode(self):
+        directory = os.path.join(make_cases.CASES_DIR, "narrow")
+        params = read_hex(os.path.join(directory, "params.hex"))
+        cols, rows, bands, pipes = params[0:4]
+        registers = {value >> 32: value & 0xFFFFFFFF
+                     for value in read_hex(os.path.join(directory,
+                                                        "regs.hex"))}
+        self.assertEqual(registers[0x008], cols | rows << 16)
+        order = registers[0x00C]
+        cur_hint = order & 0xFF
+        hint_bits = (order >> 8) & 0xF
+
+        beats = {value >> 128: value & ((1 << 128) - 1)
+                 for value in read_hex(os.path.join(directory, "mem.hex"))}
+        self.assertEqual(len(beats), params[5])
+        sources = []
+        for k in range(3):
+            control = registers[0x020 + 32 * k]
+            hints = registers[0x024 + 32 * k] | registers[0x028 + 32 * k] << 32
+            saved = [(hints >> (8 * j)) & 0xFF for j in range(7)]
+            base = (registers[0x030 + 32 * k] << 32
+                    | registers[0x02C + 32 * k] & 0xFFFFF000)
+            if not control & 1:
+                sources.append(None)
+                continue
+            table = model.source_table(cur_hint, hint_bits,
+                                       (control >> 8) & 0xFF,
+                                       bool(control & 2), saved)
+            grid = model.load_saved_frame(beats, base, bands)
+            sources.append((grid, table, bool(control & 2)))
+        self.assertIsNone(sources[1])
+
+        field_lines = read_hex(os.path.join(directory, "field.hex"))
+        self.assertEqual(len(field_lines), bands * 2048)
+        for band in range(bands):
+            field, _ = model.project_band(band, sources, rows, cols)
+            for row in range(8):
+                for pair in range(256):
+                    self.assertEqual(
+                        field_lines[band * 2048 + row * 256 + pair],
+                        model.field_read(field, band, row, pair))
+
+        writes = read_hex(os.path.join(directory, "writes.hex"))
+        self.assertEqual(len(writes), params[6])
+        groups = read_hex(os.path.join(directory, "groups.hex"))
+        lengths = read_hex(os.path.join(directory, "lengths.hex"))
+        for band in range(bands):
+            band_writes = [((w >> 128) & 3, w & ((1 << 128) - 1))
+                           for w in writes if w >> 130 == band]
+            totals = [0] * 4
+            for s, row, group, words in model.save_band(band_writes, pipes):
+                index = band * 512 + row * 64 + 16 * s + group
+                self.assertEqual(groups[index], model.group_value(words))
+                totals[s] += len(words)
+            self.assertEqual(lengths[4 * band:4 * band + 4], totals)
+            self.assertEqual(totals[1:], [0, 0, 0])
+
+
+if __name__ == "__main__":
+    unittest.main()

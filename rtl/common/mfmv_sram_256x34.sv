@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------
+// mfmv_sram_256x34.sv  Single-port 256x34 SRAM wrapper
+// ----------------------------------------------------------------------
+
+module mfmv_sram_256x34 (
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0]    address,
+  input  logic [33:0]   write_data,
+  output logic [33:0]   read_data
+);
+
+  // Hold the macro idle while scan shifts through the logic around it
+  logic macro_enable;
+  logic macro_write;
+
+  assign macro_enable = enable & ~scan_en;
+  assign macro_write  = write & ~scan_en;
+
+  fakeram7_256x34 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

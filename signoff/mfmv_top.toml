@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# mfmv_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------
+
+include  = "signoff/mfmv_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/mfmv_top/1_synth.v"
+odb   = "build/mfmv_top/6_final.odb"
+gds   = "build/mfmv_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mfmv_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mfmv_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "mfmv_slice"
+lef  = "build/mfmv_slice/mfmv_slice.lef"
+gds  = "build/mfmv_slice/6_final.gds"
+lib  = { slow = "build/mfmv_slice/mfmv_slice_slow.lib", typical = "build/mfmv_slice/mfmv_slice_typical.lib", fast = "build/mfmv_slice/mfmv_slice_fast.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
