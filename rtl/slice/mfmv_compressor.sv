@@ -1,0 +1,193 @@
+// ----------------------------------------------------------------------
+// mfmv_compressor.sv  Half-group staging per pipe and save flush
+// ----------------------------------------------------------------------
+
+module mfmv_compressor (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // saved-record writes of kind 0
+  input  logic              write_valid,
+  output logic              write_ready,
+  input  logic [127:0]      write_data,
+  input  logic [1:0]        write_pipe,
+
+  input  logic              save_end,
+
+  // coded words
+  output logic              cw_valid,
+  input  logic              cw_ready,
+  output logic [63:0]       cw_data,
+  output logic              cw_end
+);
+
+  // ----------------------------------------------------------------------
+  // Incoming half
+  // ----------------------------------------------------------------------
+
+  logic [2:0]         write_row;
+  logic [3:0]         write_group;
+  logic               write_side;
+  logic [115:0]       write_records;
+
+  assign write_row   = write_data[118:116];
+  assign write_group = write_data[123:120];
+  assign write_side  = write_data[119];
+
+  // A record without a reference is saved as zero
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (write_data[29 * j + 26 +: 3] == 3'd0) begin
+        write_records[29 * j +: 29] = 29'd0;
+      end else begin
+        write_records[29 * j +: 29] = write_data[29 * j +: 29];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Staged halves
+  // ----------------------------------------------------------------------
+
+  logic [3:0]         staged_valid;
+  logic [3:0][2:0]    staged_row;
+  logic [3:0][3:0]    staged_group;
+  logic [3:0]         staged_side;
+  logic [3:0][115:0]  staged_records;
+
+  // save flush
+  logic               flush_pending;
+  logic               flush_started;
+  logic [2:0]         flush_pipe;
+  logic               flush_step;
+  logic               flush_job;
+  logic               flush_done;
+
+  // job register toward the coder
+  logic               job_valid;
+  logic               job_ready;
+  logic [231:0]       job_records;
+  logic [2:0]         job_row;
+  logic [3:0]         job_group;
+  logic               job_end;
+  logic               job_room;
+
+  // selected pipe's staged half
+  logic [1:0]         pipe;
+  logic               pipe_valid;
+  logic [115:0]       pipe_records;
+  logic               partner;
+  logic               write_accept;
+  logic               write_job;
+  logic [115:0]       other_half;
+
+  assign job_room = ~job_valid | job_ready;
+
+  assign pipe         = flush_started ? flush_pipe[1:0] : write_pipe;
+  assign pipe_valid   = staged_valid[pipe];
+  assign pipe_records = staged_records[pipe];
+  assign partner      = pipe_valid
+                      & (staged_row[pipe] == write_row)
+                      & (staged_group[pipe] == write_group)
+                      & (staged_side[pipe] != write_side);
+
+  assign write_ready  = ~flush_started & (~pipe_valid | job_room);
+  assign write_accept = write_valid & write_ready;
+  assign write_job    = write_accept & pipe_valid;
+
+  // The flush waits for a write already in the slice, which precedes the save end
+  assign flush_step = flush_started & (flush_pipe != 3'd4) & (~pipe_valid | job_room);
+  assign flush_job  = flush_step & pipe_valid;
+  assign flush_done = flush_started & (flush_pipe == 3'd4) & job_room;
+
+  assign other_half = (write_job & partner) ? write_records : 116'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid  <= 4'd0;
+      flush_pending <= 1'b0;
+      flush_started <= 1'b0;
+      flush_pipe    <= 3'd0;
+    end else begin
+      if (write_accept) begin
+        staged_valid[pipe] <= ~partner;
+      end
+      if (flush_job) begin
+        staged_valid[pipe] <= 1'b0;
+      end
+
+      if (save_end) begin
+        flush_pending <= 1'b1;
+      end else if (flush_done) begin
+        flush_pending <= 1'b0;
+      end
+      if (flush_pending & ~flush_started & ~write_valid) begin
+        flush_started <= 1'b1;
+      end else if (flush_done) begin
+        flush_started <= 1'b0;
+      end
+      if (flush_step) begin
+        flush_pipe <= flush_pipe + 3'd1;
+      end else if (flush_done) begin
+        flush_pipe <= 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_accept & ~partner) begin
+      staged_row[pipe]     <= write_row;
+      staged_group[pipe]   <= write_group;
+      staged_side[pipe]    <= write_side;
+      staged_records[pipe] <= write_records;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Job register
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+    end else begin
+      job_valid <= write_job | flush_job | flush_done | (job_valid & ~job_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_job | flush_job) begin
+      job_row   <= staged_row[pipe];
+      job_group <= staged_group[pipe];
+      job_end   <= 1'b0;
+      if (staged_side[pipe]) begin
+        job_records <= {pipe_records, other_half};
+      end else begin
+        job_records <= {other_half, pipe_records};
+      end
+    end else if (flush_done) begin
+      job_end     <= 1'b1;
+      job_records <= 232'd0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Format choice and word output
+  // ----------------------------------------------------------------------
+
+  mfmv_group_coder u_coder (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .job_valid   (job_valid),
+    .job_ready   (job_ready),
+    .job_records (job_records),
+    .job_row     (job_row),
+    .job_group   (job_group),
+    .job_end     (job_end),
+    .cw_valid    (cw_valid),
+    .cw_ready    (cw_ready),
+    .cw_data     (cw_data),
+    .cw_end      (cw_end)
+  );
+
+endmodule

@@ -1,0 +1,543 @@
+// ----------------------------------------------------------------------
+// mfmv_decompressor.sv  Window walk and group unpacking
+// ----------------------------------------------------------------------
+
+module mfmv_decompressor (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // source commands
+  input  logic              src_valid,
+  output logic              src_ready,
+  input  logic              src_half,
+  input  logic [1:0]        src_slot,
+  input  logic              src_backward,
+  input  logic [181:0]      src_table,
+  output logic              src_done,
+
+  // window writer state
+  input  logic [255:0]      present,
+  input  logic [1:0]        loaded,
+  output logic [1:0]        half_release,
+
+  // index reads
+  output logic              index_read,
+  output logic [7:0]        index_read_address,
+  input  logic [33:0]       index_read_data,
+
+  // window bank reads
+  output logic [3:0]        bank_read,
+  output logic [3:0][7:0]   bank_read_address,
+  input  logic [3:0][63:0]  bank_read_data,
+
+  // groups to the projection unit
+  output logic              grp_valid,
+  input  logic              grp_ready,
+  output logic [231:0]      grp_records,
+  output logic [2:0]        grp_row,
+  output logic [3:0]        grp_group,
+  output logic [7:0]        grp_mask,
+  output logic [1:0]        grp_slot,
+  output logic              grp_backward,
+  output logic [181:0]      grp_table,
+
+  output logic              idle
+);
+
+  // ----------------------------------------------------------------------
+  // Carry-save sums
+  // ----------------------------------------------------------------------
+
+  // Three or four operands are reduced to two first, so that each sum holds one carry chain
+  function automatic logic [12:0] sum3(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c);
+    logic [12:0] bit_sum;
+    logic [11:0] carry;
+    bit_sum = a ^ b ^ c;
+    carry   = (a[11:0] & b[11:0]) | (a[11:0] & c[11:0]) | (b[11:0] & c[11:0]);
+    return bit_sum + {carry, 1'b0};
+  endfunction
+
+  function automatic logic [12:0] sum4(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c, input logic [12:0] d);
+    logic [12:0] bit_sum;
+    logic [11:0] carry;
+    bit_sum = a ^ b ^ c;
+    carry   = (a[11:0] & b[11:0]) | (a[11:0] & c[11:0]) | (b[11:0] & c[11:0]);
+    return sum3(bit_sum, {carry, 1'b0}, d);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Source commands
+  // ----------------------------------------------------------------------
+
+  logic [1:0]         outstanding;
+  logic [1:0]         walked;
+  logic [1:0]         draining;
+  logic               oldest;
+  logic [1:0][1:0]    half_slot;
+  logic [1:0]         half_backward;
+  logic [1:0][181:0]  half_table;
+
+  logic               src_accept;
+  logic [1:0]         half_busy;
+  logic [1:0]         finish;
+
+  assign src_ready  = ~(outstanding[0] & outstanding[1]);
+  assign src_accept = src_valid & src_ready;
+
+  // Sources finish in acceptance order, so only the oldest may report
+  assign finish[0] = draining[0] & ~half_busy[0] & (~oldest | ~outstanding[1]);
+  assign finish[1] = draining[1] & ~half_busy[1] & (oldest | ~outstanding[0]) & ~finish[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding  <= 2'b00;
+      oldest       <= 1'b0;
+      half_release <= 2'b00;
+    end else begin
+      half_release <= finish;
+      for (int h = 0; h < 2; h++) begin
+        if (src_accept & (src_half == h[0])) begin
+          outstanding[h] <= 1'b1;
+        end else if (finish[h]) begin
+          outstanding[h] <= 1'b0;
+        end
+      end
+      if (src_accept & (outstanding == 2'b00)) begin
+        oldest <= src_half;
+      end else if (finish[0]) begin
+        oldest <= 1'b1;
+      end else if (finish[1]) begin
+        oldest <= 1'b0;
+      end
+    end
+  end
+
+  assign src_done = half_release[0] | half_release[1];
+
+  always_ff @(posedge clk) begin
+    if (src_accept) begin
+      half_slot[src_half]     <= src_slot;
+      half_backward[src_half] <= src_backward;
+      half_table[src_half]    <= src_table;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Walk over the present groups of a half
+  // ----------------------------------------------------------------------
+
+  logic               walking;
+  logic               walk_half;
+  logic [127:0]       pending;
+  logic               candidate;
+  logic               candidate_valid;
+  logic               walk_start;
+  logic               walk_end;
+
+  always_comb begin
+    if (outstanding[oldest] & ~walked[oldest]) begin
+      candidate       = oldest;
+      candidate_valid = 1'b1;
+    end else begin
+      candidate       = ~oldest;
+      candidate_valid = outstanding[~oldest] & ~walked[~oldest];
+    end
+  end
+
+  assign walk_start = ~walking & candidate_valid & loaded[candidate];
+  assign walk_end   = walking & (pending == 128'd0);
+
+  // lowest pending position, row first
+  logic [7:0]         row_any;
+  logic [2:0]         first_row;
+  logic [15:0]        row_bits;
+  logic [3:0]         first_group;
+  logic [6:0]         pick_position;
+  logic               pick;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      row_any[r] = |pending[16 * r +: 16];
+    end
+    first_row = 3'd0;
+    for (int r = 7; r >= 0; r--) begin
+      if (row_any[r]) begin
+        first_row = r[2:0];
+      end
+    end
+    row_bits = pending[16 * first_row +: 16];
+    first_group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (row_bits[g]) begin
+        first_group = g[3:0];
+      end
+    end
+    pick_position = {first_row, first_group};
+  end
+
+  // probe stage, ahead of the index read
+  logic               probe_valid;
+  logic [6:0]         probe_position;
+  logic               probe_half;
+  logic               index_go;
+
+  assign pick = walking & ~walk_end & (~probe_valid | index_go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walking     <= 1'b0;
+      walk_half   <= 1'b0;
+      walked      <= 2'b00;
+      draining    <= 2'b00;
+      probe_valid <= 1'b0;
+    end else begin
+      if (walk_start) begin
+        walking   <= 1'b1;
+        walk_half <= candidate;
+      end else if (walk_end) begin
+        walking <= 1'b0;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (finish[h]) begin
+          walked[h]   <= 1'b0;
+          draining[h] <= 1'b0;
+        end else begin
+          if (walk_start & (candidate == h[0])) begin
+            walked[h] <= 1'b1;
+          end
+          if (walk_end & (walk_half == h[0])) begin
+            draining[h] <= 1'b1;
+          end
+        end
+      end
+      if (pick) begin
+        probe_valid <= 1'b1;
+      end else if (index_go) begin
+        probe_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      pending <= candidate ? present[255:128] : present[127:0];
+    end else if (pick) begin
+      pending[pick_position] <= 1'b0;
+    end
+    if (pick) begin
+      probe_position <= pick_position;
+      probe_half     <= walk_half;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Index read, index register queue
+  // ----------------------------------------------------------------------
+
+  // Credits count index reads in flight and queued, so that a read always finds room
+  logic [1:0]         index_credits;
+  logic               index_flight_valid;
+  logic               index_flight_half;
+
+  logic [1:0][20:0]   index_queue;
+  logic               index_queue_write;
+  logic               index_queue_read;
+  logic [1:0]         index_queue_count;
+  logic               index_pop;
+
+  logic               head_valid;
+  logic [9:0]         head_start;
+  logic [1:0]         head_words;
+  logic [7:0]         head_mask;
+  logic               head_half;
+
+  assign index_go           = probe_valid & (index_credits != 2'd2);
+  assign index_read         = index_go;
+  assign index_read_address = {probe_half, probe_position};
+
+  assign head_valid = index_queue_count != 2'd0;
+  assign {head_half, head_mask, head_words, head_start} = index_queue[index_queue_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_flight_valid <= 1'b0;
+      index_credits      <= 2'd0;
+      index_queue_write  <= 1'b0;
+      index_queue_read   <= 1'b0;
+      index_queue_count  <= 2'd0;
+    end else begin
+      index_flight_valid <= index_go;
+      index_credits      <= index_credits + {1'b0, index_go} - {1'b0, index_pop};
+      if (index_flight_valid) begin
+        index_queue_write <= ~index_queue_write;
+      end
+      if (index_pop) begin
+        index_queue_read <= ~index_queue_read;
+      end
+      index_queue_count <= index_queue_count + {1'b0, index_flight_valid} - {1'b0, index_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (index_go) begin
+      index_flight_half <= probe_half;
+    end
+    if (index_flight_valid) begin
+      index_queue[index_queue_write] <= {index_flight_half, index_read_data[19:0]};
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Bank read
+  // ----------------------------------------------------------------------
+
+  // Credits count groups from the bank read to the output register, which has four slots
+  logic [2:0]         data_credits;
+  logic               bank_go;
+  logic               bank_flight_valid;
+  logic [1:0]         bank_flight_start;
+  logic [1:0]         bank_flight_format;
+  logic               bank_flight_half;
+  logic               group_handoff;
+
+  assign bank_go       = head_valid & (head_mask != 8'd0) & (data_credits != 3'd4);
+  assign index_pop     = head_valid & ((head_mask == 8'd0) | bank_go);
+  assign group_handoff = grp_valid & grp_ready;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] offset;
+      offset               = b[1:0] - head_start[1:0];
+      bank_read[b]         = bank_go & (offset <= head_words);
+      bank_read_address[b] = head_start[9:2] + {7'd0, b[1:0] < head_start[1:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_credits      <= 3'd0;
+      bank_flight_valid <= 1'b0;
+    end else begin
+      data_credits      <= data_credits + {2'd0, bank_go} - {2'd0, group_handoff};
+      bank_flight_valid <= bank_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_go) begin
+      bank_flight_start  <= head_start[1:0];
+      bank_flight_format <= head_words;
+      bank_flight_half   <= head_half;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Bank data register, unpack stages, output register
+  // ----------------------------------------------------------------------
+
+  logic               data_valid;
+  logic [3:0][63:0]   data_banks;
+  logic [3:0][3:0]    data_select;
+  logic [3:0]         data_format;
+  logic               data_half;
+
+  // fields: record 0, then per record a delta pair or the raw vector, and the ref
+  logic               field_valid;
+  logic [28:0]        field_first;
+  logic [7:1][25:0]   field_slot;
+  logic [7:1][2:0]    field_ref;
+  logic               field_raw;
+  logic [2:0]         field_row;
+  logic [3:0]         field_group;
+  logic               field_half;
+
+  // partial sums of the deltas from record 1
+  logic               partial_valid;
+  logic [28:0]        partial_first;
+  logic [7:1][25:0]   partial_slot;
+  logic [7:1][2:0]    partial_ref;
+  logic               partial_raw;
+  logic [2:0]         partial_row;
+  logic [3:0]         partial_group;
+  logic               partial_half;
+
+  logic               out_half;
+
+  logic               out_free;
+  logic               partial_move;
+  logic               partial_free;
+  logic               field_move;
+  logic               field_free;
+  logic               data_move;
+
+  assign out_free     = ~grp_valid | grp_ready;
+  assign partial_move = partial_valid & out_free;
+  assign partial_free = ~partial_valid | partial_move;
+  assign field_move   = field_valid & partial_free;
+  assign field_free   = ~field_valid | field_move;
+  assign data_move    = data_valid & field_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_valid    <= 1'b0;
+      field_valid   <= 1'b0;
+      partial_valid <= 1'b0;
+      grp_valid     <= 1'b0;
+    end else begin
+      data_valid    <= bank_flight_valid | (data_valid & ~data_move);
+      field_valid   <= data_move | (field_valid & ~field_move);
+      partial_valid <= field_move | (partial_valid & ~partial_move);
+      grp_valid     <= partial_move | (grp_valid & ~grp_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // One-hot word selects and format, since each drives a few hundred unpack bits
+    if (bank_flight_valid) begin
+      data_banks <= bank_read_data;
+      data_half  <= bank_flight_half;
+      for (int j = 0; j < 4; j++) begin
+        for (int b = 0; b < 4; b++) begin
+          data_select[j][b] <= bank_flight_start + j[1:0] == b[1:0];
+        end
+        data_format[j] <= bank_flight_format == j[1:0];
+      end
+    end
+  end
+
+  // word order and field extraction
+  logic [255:0]       group_bits;
+  logic [7:1][25:0]   slot;
+  logic [7:1][2:0]    slot_ref;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      group_bits[64 * j +: 64] = 64'd0;
+      for (int b = 0; b < 4; b++) begin
+        group_bits[64 * j +: 64] = group_bits[64 * j +: 64] | ({64{data_select[j][b]}} & data_banks[b]);
+      end
+    end
+    for (int i = 1; i < 8; i++) begin
+      logic [11:0] short_field;
+      logic [20:0] long_field;
+      logic [28:0] raw_field;
+      short_field = group_bits[38 + 12 * (i - 1) +: 12];
+      long_field  = group_bits[38 + 21 * (i - 1) +: 21];
+      raw_field   = group_bits[38 + 29 * (i - 1) +: 29];
+      slot[i]     = ({26{data_format[1]}} & {{7{short_field[11]}}, short_field[11:6], {7{short_field[5]}}, short_field[5:0]})
+                  | ({26{data_format[2]}} & {{4{long_field[17]}}, long_field[17:9], {4{long_field[8]}}, long_field[8:0]})
+                  | ({26{data_format[3]}} & raw_field[25:0]);
+      slot_ref[i] = ({3{data_format[0] | data_format[1]}} & group_bits[37:35])
+                  | ({3{data_format[2]}} & long_field[20:18])
+                  | ({3{data_format[3]}} & raw_field[28:26]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_move) begin
+      field_first <= group_bits[37:9];
+      field_slot  <= slot;
+      field_ref   <= slot_ref;
+      field_raw   <= data_format[3];
+      field_row   <= group_bits[4:2];
+      field_group <= group_bits[8:5];
+      field_half  <= data_half;
+    end
+  end
+
+  // partial sums over records 1 to 4 and 5 to 7
+  logic [7:1][25:0]   partial;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [7:1][12:0] delta;
+      for (int i = 1; i < 8; i++) begin
+        delta[i] = field_slot[i][13 * c +: 13];
+      end
+      partial[1][13 * c +: 13] = delta[1];
+      partial[2][13 * c +: 13] = delta[1] + delta[2];
+      partial[3][13 * c +: 13] = sum3(delta[1], delta[2], delta[3]);
+      partial[4][13 * c +: 13] = sum4(delta[1], delta[2], delta[3], delta[4]);
+      partial[5][13 * c +: 13] = delta[5];
+      partial[6][13 * c +: 13] = delta[5] + delta[6];
+      partial[7][13 * c +: 13] = sum3(delta[5], delta[6], delta[7]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (field_move) begin
+      partial_first <= field_first;
+      partial_slot  <= field_raw ? field_slot : partial;
+      partial_ref   <= field_ref;
+      partial_raw   <= field_raw;
+      partial_row   <= field_row;
+      partial_group <= field_group;
+      partial_half  <= field_half;
+    end
+  end
+
+  // running sums from record 0
+  logic [7:0][28:0]   record;
+
+  always_comb begin
+    record[0] = partial_first;
+    for (int i = 1; i < 8; i++) begin
+      logic [12:0] sum_col;
+      logic [12:0] sum_row;
+      if (i < 5) begin
+        sum_col = partial_first[12:0] + partial_slot[i][12:0];
+        sum_row = partial_first[25:13] + partial_slot[i][25:13];
+      end else begin
+        sum_col = sum3(partial_first[12:0], partial_slot[4][12:0], partial_slot[i][12:0]);
+        sum_row = sum3(partial_first[25:13], partial_slot[4][25:13], partial_slot[i][25:13]);
+      end
+      if (partial_raw) begin
+        record[i] = {partial_ref[i], partial_slot[i]};
+      end else begin
+        record[i] = {partial_ref[i], sum_row, sum_col};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_move) begin
+      grp_records <= record;
+      grp_row     <= partial_row;
+      grp_group   <= partial_group;
+      out_half    <= partial_half;
+      for (int i = 0; i < 8; i++) begin
+        grp_mask[i] <= record[i][28:26] != 3'd0;
+      end
+    end
+  end
+
+  assign grp_slot     = half_slot[out_half];
+  assign grp_backward = half_backward[out_half];
+  assign grp_table    = half_table[out_half];
+
+  // ----------------------------------------------------------------------
+  // Groups in flight per half
+  // ----------------------------------------------------------------------
+
+  logic [1:0]         queue_holds;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      queue_holds[h] = ((index_queue_count != 2'd0) & (index_queue[index_queue_read][20] == h[0]))
+                     | ((index_queue_count == 2'd2) & (index_queue[~index_queue_read][20] == h[0]));
+      half_busy[h] = (probe_valid & (probe_half == h[0]))
+                   | (index_flight_valid & (index_flight_half == h[0]))
+                   | queue_holds[h]
+                   | (bank_flight_valid & (bank_flight_half == h[0]))
+                   | (data_valid & (data_half == h[0]))
+                   | (field_valid & (field_half == h[0]))
+                   | (partial_valid & (partial_half == h[0]))
+                   | (grp_valid & (out_half == h[0]))
+                   | (walking & (walk_half == h[0]));
+    end
+  end
+
+  assign idle = ~walking & ~probe_valid & ~index_flight_valid & (index_queue_count == 2'd0)
+              & ~bank_flight_valid & ~data_valid & ~field_valid & ~partial_valid & ~grp_valid;
+
+endmodule

@@ -1,0 +1,167 @@
+// ----------------------------------------------------------------------
+// mfmv_group_coder.sv  Group format choice, packing and word output
+// ----------------------------------------------------------------------
+
+module mfmv_group_coder (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // groups to code, or the end marker
+  input  logic              job_valid,
+  output logic              job_ready,
+  input  logic [231:0]      job_records,
+  input  logic [2:0]        job_row,
+  input  logic [3:0]        job_group,
+  input  logic              job_end,
+
+  // coded words
+  output logic              cw_valid,
+  input  logic              cw_ready,
+  output logic [63:0]       cw_data,
+  output logic              cw_end
+);
+
+  // ----------------------------------------------------------------------
+  // Deltas and fit checks
+  // ----------------------------------------------------------------------
+
+  logic [7:1][8:0]    delta_col;
+  logic [7:1][8:0]    delta_row;
+  logic [7:1]         fit_narrow;
+  logic [7:1]         fit_medium;
+  logic [7:1]         same_ref;
+  logic [7:1]         same_record;
+
+  always_comb begin
+    for (int i = 1; i < 8; i++) begin
+      logic [28:0] current;
+      logic [25:0] previous;
+      logic [13:0] col;
+      logic [13:0] row;
+      current        = job_records[29 * i +: 29];
+      previous       = job_records[29 * (i - 1) +: 26];
+      col            = {current[12], current[12:0]} - {previous[12], previous[12:0]};
+      row            = {current[25], current[25:13]} - {previous[25], previous[25:13]};
+      delta_col[i]   = col[8:0];
+      delta_row[i]   = row[8:0];
+      fit_narrow[i]  = ((col[13:5] == 9'h000) | (col[13:5] == 9'h1FF))
+                     & ((row[13:5] == 9'h000) | (row[13:5] == 9'h1FF));
+      fit_medium[i]  = ((col[13:8] == 6'h00) | (col[13:8] == 6'h3F))
+                     & ((row[13:8] == 6'h00) | (row[13:8] == 6'h3F));
+      same_ref[i]    = current[28:26] == job_records[28:26];
+      same_record[i] = current == job_records[28:0];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Fit register
+  // ----------------------------------------------------------------------
+
+  logic               fit_valid;
+  logic [231:0]       fit_records;
+  logic [7:1][8:0]    fit_col;
+  logic [7:1][8:0]    fit_row;
+  logic [7:1]         fit_narrow_all;
+  logic [7:1]         fit_medium_all;
+  logic [7:1]         fit_same_ref;
+  logic [7:1]         fit_same_record;
+  logic [2:0]         fit_band_row;
+  logic [3:0]         fit_group;
+  logic               fit_end;
+
+  logic [2:0]         word_count;
+  logic               fit_move;
+
+  assign fit_move  = fit_valid & (word_count == 3'd0);
+  assign job_ready = ~fit_valid | fit_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_valid <= 1'b0;
+    end else begin
+      fit_valid <= (job_valid & job_ready) | (fit_valid & ~fit_move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid & job_ready) begin
+      fit_records     <= job_records;
+      fit_col         <= delta_col;
+      fit_row         <= delta_row;
+      fit_narrow_all  <= fit_narrow;
+      fit_medium_all  <= fit_medium;
+      fit_same_ref    <= same_ref;
+      fit_same_record <= same_record;
+      fit_band_row    <= job_row;
+      fit_group       <= job_group;
+      fit_end         <= job_end;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Format choice and packing
+  // ----------------------------------------------------------------------
+
+  logic [1:0]         format;
+  logic [255:0]       packed_bits;
+
+  always_comb begin
+    if (&fit_same_record) begin
+      format = 2'd0;
+    end else if ((&fit_same_ref) & (&fit_narrow_all)) begin
+      format = 2'd1;
+    end else if (&fit_medium_all) begin
+      format = 2'd2;
+    end else begin
+      format = 2'd3;
+    end
+
+    packed_bits        = 256'd0;
+    packed_bits[1:0]   = format;
+    packed_bits[4:2]   = fit_band_row;
+    packed_bits[8:5]   = fit_group;
+    packed_bits[37:9]  = fit_records[28:0];
+    for (int i = 1; i < 8; i++) begin
+      case (format)
+        2'd1: packed_bits[38 + 12 * (i - 1) +: 12] = {fit_row[i][5:0], fit_col[i][5:0]};
+        2'd2: packed_bits[38 + 21 * (i - 1) +: 21] = {fit_records[29 * i + 26 +: 3], fit_row[i], fit_col[i]};
+        2'd3: packed_bits[38 + 29 * (i - 1) +: 29] = fit_records[29 * i +: 29];
+        default: ;
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Word output
+  // ----------------------------------------------------------------------
+
+  logic [3:0][63:0]   words;
+  logic               end_marker;
+  logic               word_taken;
+
+  assign cw_valid   = word_count != 3'd0;
+  assign cw_data    = words[0];
+  assign cw_end     = end_marker;
+  assign word_taken = cw_valid & cw_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= 3'd0;
+      end_marker <= 1'b0;
+    end else if (fit_move) begin
+      word_count <= fit_end ? 3'd1 : {1'b0, format} + 3'd1;
+      end_marker <= fit_end;
+    end else if (word_taken) begin
+      word_count <= word_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fit_move) begin
+      words <= fit_end ? 256'd0 : packed_bits;
+    end else if (word_taken) begin
+      words <= {64'd0, words[3:1]};
+    end
+  end
+
+endmodule

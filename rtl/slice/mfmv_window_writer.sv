@@ -1,0 +1,430 @@
+// ----------------------------------------------------------------------
+// mfmv_window_writer.sv  Window bank writes and group index
+// ----------------------------------------------------------------------
+
+module mfmv_window_writer (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // DMA beats
+  input  logic              win_valid,
+  output logic              win_ready,
+  input  logic [127:0]      win_data,
+  input  logic [1:0]        win_words,
+  input  logic              win_half,
+  input  logic              win_end,
+
+  // decompressor reads, which take priority
+  input  logic              index_read,
+  input  logic [7:0]        index_read_address,
+  input  logic [3:0]        bank_read,
+  input  logic [3:0][7:0]   bank_read_address,
+
+  // half state
+  input  logic [1:0]        half_release,
+  output logic [255:0]      present,
+  output logic [1:0]        loaded,
+
+  // index macro
+  output logic              index_enable,
+  output logic              index_write,
+  output logic [7:0]        index_address,
+  output logic [33:0]       index_write_data,
+
+  // window bank macros
+  output logic [3:0]        bank_enable,
+  output logic [3:0]        bank_write,
+  output logic [3:0][7:0]   bank_address,
+  output logic [3:0][63:0]  bank_write_data
+);
+
+  // ----------------------------------------------------------------------
+  // Reference mask of one word of a group
+  // ----------------------------------------------------------------------
+
+  // Bit i is set when record i's ref lies in this word and is nonzero
+  function automatic logic [7:0] word_mask(input logic [63:0] word, input logic [1:0] format, input logic [1:0] index);
+    logic [7:0] mask;
+    mask = 8'd0;
+    case ({format, index})
+      4'b00_00: mask = {8{|word[37:35]}};
+      4'b01_00: mask = {8{|word[37:35]}};
+      4'b10_00: mask[1:0] = {|word[58:56], |word[37:35]};
+      4'b10_01: mask[4:2] = {|word[57:55], |word[36:34], |word[15:13]};
+      4'b10_10: mask[7:5] = {|word[56:54], |word[35:33], |word[14:12]};
+      4'b11_00: mask[0] = |word[37:35];
+      4'b11_01: mask[3:1] = {|word[60:58], |word[31:29], |word[2:0]};
+      4'b11_10: mask[5:4] = {|word[54:52], |word[25:23]};
+      4'b11_11: mask[7:6] = {|word[48:46], |word[19:17]};
+      default: mask = 8'd0;
+    endcase
+    return mask;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Beat buffer
+  // ----------------------------------------------------------------------
+
+  // The head beat always sits in slot 0, so that no select lies in front of the parser
+  logic [1:0][127:0]  beat_data;
+  logic [1:0][1:0]    beat_words;
+  logic [1:0]         beat_half;
+  logic [1:0]         beat_end;
+  logic [1:0]         beat_count;
+
+  logic               beat_push;
+  logic               beat_pop;
+  logic               head_from_input;
+  logic               head_from_second;
+  logic               second_from_input;
+
+  logic               head_valid;
+  logic [127:0]       head_data;
+  logic [1:0]         head_words;
+  logic               head_half;
+  logic               head_end;
+
+  assign win_ready  = beat_count != 2'd2;
+  assign beat_push  = win_valid & win_ready;
+
+  assign head_valid = beat_count != 2'd0;
+  assign head_data  = beat_data[0];
+  assign head_words = beat_words[0];
+  assign head_half  = beat_half[0];
+  assign head_end   = beat_end[0];
+
+  assign head_from_second  = beat_pop & (beat_count == 2'd2);
+  assign head_from_input   = beat_push & ((beat_count == 2'd0) | beat_pop);
+  assign second_from_input = beat_push & (beat_count == 2'd1) & ~beat_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= 2'd0;
+    end else begin
+      beat_count <= beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_second) begin
+      beat_data[0]  <= beat_data[1];
+      beat_words[0] <= beat_words[1];
+      beat_half[0]  <= beat_half[1];
+      beat_end[0]   <= beat_end[1];
+    end else if (head_from_input) begin
+      beat_data[0]  <= win_data;
+      beat_words[0] <= win_words;
+      beat_half[0]  <= win_half;
+      beat_end[0]   <= win_end;
+    end
+    if (second_from_input) begin
+      beat_data[1]  <= win_data;
+      beat_words[1] <= win_words;
+      beat_half[1]  <= win_half;
+      beat_end[1]   <= win_end;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Word addresses and bank slots
+  // ----------------------------------------------------------------------
+
+  logic [1:0][8:0]    word_count;
+  logic [8:0]         head_offset;
+  logic [9:0]         address_low;
+  logic [9:0]         address_high;
+  logic [63:0]        word_low;
+  logic [63:0]        word_high;
+  logic               bank_conflict;
+  logic               queue_room;
+
+  assign head_offset   = word_count[head_half];
+  assign address_low   = {head_half, head_offset};
+  assign address_high  = {head_half, head_offset + {8'd0, head_words[0]}};
+  assign word_low      = head_data[63:0];
+  assign word_high     = head_data[127:64];
+
+  assign bank_conflict = (head_words[0] & bank_read[address_low[1:0]])
+                       | (head_words[1] & bank_read[address_high[1:0]]);
+
+  assign beat_pop      = head_valid & ~bank_conflict & queue_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (beat_pop) begin
+      if (head_end) begin
+        word_count[head_half] <= 9'd0;
+      end else begin
+        word_count[head_half] <= head_offset + {8'd0, head_words[0]} + {8'd0, head_words[1]};
+      end
+    end
+  end
+
+  // bank ports
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic high_slot;
+      logic low_slot;
+      high_slot          = head_words[1] & (address_high[1:0] == b[1:0]);
+      low_slot           = head_words[0] & (address_low[1:0] == b[1:0]);
+      bank_enable[b]     = bank_read[b] | (beat_pop & (low_slot | high_slot));
+      bank_write[b]      = beat_pop & (low_slot | high_slot);
+      bank_write_data[b] = high_slot ? word_high : word_low;
+      if (bank_read[b]) begin
+        bank_address[b] = bank_read_address[b];
+      end else if (high_slot) begin
+        bank_address[b] = address_high[9:2];
+      end else begin
+        bank_address[b] = address_low[9:2];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Group parser
+  // ----------------------------------------------------------------------
+
+  logic               in_group;
+  logic [1:0]         group_format;
+  logic [1:0]         group_index;
+  logic [9:0]         group_start;
+  logic [2:0]         group_row;
+  logic [3:0]         group_number;
+  logic [7:0]         group_mask;
+
+  // low word
+  logic               low_header;
+  logic [1:0]         low_format;
+  logic [1:0]         low_index;
+  logic [9:0]         low_start;
+  logic [2:0]         low_row;
+  logic [3:0]         low_number;
+  logic [7:0]         low_mask;
+  logic               low_last;
+
+  // state after the low word
+  logic               mid_in_group;
+  logic [1:0]         mid_format;
+  logic [1:0]         mid_index;
+  logic [9:0]         mid_start;
+  logic [2:0]         mid_row;
+  logic [3:0]         mid_number;
+  logic [7:0]         mid_mask;
+
+  // high word
+  logic               high_header;
+  logic [1:0]         high_format;
+  logic [1:0]         high_index;
+  logic [9:0]         high_start;
+  logic [2:0]         high_row;
+  logic [3:0]         high_number;
+  logic [7:0]         high_mask;
+  logic               high_last;
+
+  // completed groups of the beat
+  logic               entry_low_valid;
+  logic               entry_high_valid;
+  logic [27:0]        entry_low;
+  logic [27:0]        entry_high;
+
+  always_comb begin
+    low_header = ~in_group;
+    low_format = low_header ? word_low[1:0] : group_format;
+    low_index  = low_header ? 2'd0 : group_index;
+    low_start  = low_header ? address_low : group_start;
+    low_row    = low_header ? word_low[4:2] : group_row;
+    low_number = low_header ? word_low[8:5] : group_number;
+    low_mask   = (low_header ? 8'd0 : group_mask) | word_mask(word_low, low_format, low_index);
+    low_last   = low_index == low_format;
+
+    if (head_words[0]) begin
+      mid_in_group = ~low_last;
+      mid_format   = low_format;
+      mid_index    = low_index + 2'd1;
+      mid_start    = low_start;
+      mid_row      = low_row;
+      mid_number   = low_number;
+      mid_mask     = low_mask;
+    end else begin
+      mid_in_group = in_group;
+      mid_format   = group_format;
+      mid_index    = group_index;
+      mid_start    = group_start;
+      mid_row      = group_row;
+      mid_number   = group_number;
+      mid_mask     = group_mask;
+    end
+
+    high_header = ~mid_in_group;
+    high_format = high_header ? word_high[1:0] : mid_format;
+    high_index  = high_header ? 2'd0 : mid_index;
+    high_start  = high_header ? address_high : mid_start;
+    high_row    = high_header ? word_high[4:2] : mid_row;
+    high_number = high_header ? word_high[8:5] : mid_number;
+    high_mask   = (high_header ? 8'd0 : mid_mask) | word_mask(word_high, high_format, high_index);
+    high_last   = high_index == high_format;
+
+    entry_low_valid  = head_words[0] & low_last;
+    entry_high_valid = head_words[1] & high_last;
+    entry_low        = {head_half, low_row, low_number, low_mask, low_format, low_start};
+    entry_high       = {head_half, high_row, high_number, high_mask, high_format, high_start};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_group <= 1'b0;
+    end else if (beat_pop) begin
+      if (head_end) begin
+        in_group <= 1'b0;
+      end else if (head_words[1]) begin
+        in_group <= ~high_last;
+      end else begin
+        in_group <= mid_in_group;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      if (head_words[1]) begin
+        group_format <= high_format;
+        group_index  <= high_index + 2'd1;
+        group_start  <= high_start;
+        group_row    <= high_row;
+        group_number <= high_number;
+        group_mask   <= high_mask;
+      end else begin
+        group_format <= mid_format;
+        group_index  <= mid_index;
+        group_start  <= mid_start;
+        group_row    <= mid_row;
+        group_number <= mid_number;
+        group_mask   <= mid_mask;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Parsed groups and index write queue
+  // ----------------------------------------------------------------------
+
+  // entry: address [27:20], mask [19:12], words [11:10], start [9:0]
+  logic [1:0]         parsed_valid;
+  logic [1:0][27:0]   parsed_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parsed_valid <= 2'b00;
+    end else begin
+      parsed_valid <= beat_pop ? {entry_high_valid, entry_low_valid} : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      parsed_entry <= {entry_high, entry_low};
+    end
+  end
+
+  logic [15:0][27:0]  queue;
+  logic [3:0]         queue_write;
+  logic [3:0]         queue_read;
+  logic [4:0]         queue_count;
+  logic [1:0]         queue_push_count;
+  logic               queue_pop;
+  logic [27:0]        queue_head;
+
+  // Room for two parsed groups and the two of the next beat
+  assign queue_room       = queue_count <= 5'd12;
+  assign queue_push_count = {1'b0, parsed_valid[0]} + {1'b0, parsed_valid[1]};
+  assign queue_pop        = ~index_read & (queue_count != 5'd0);
+  assign queue_head       = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 4'd0;
+      queue_read  <= 4'd0;
+      queue_count <= 5'd0;
+    end else begin
+      queue_write <= queue_write + {2'd0, queue_push_count};
+      queue_read  <= queue_read + {3'd0, queue_pop};
+      queue_count <= queue_count + {3'd0, queue_push_count} - {4'd0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parsed_valid[0]) begin
+      queue[queue_write] <= parsed_entry[0];
+    end else if (parsed_valid[1]) begin
+      queue[queue_write] <= parsed_entry[1];
+    end
+    if (parsed_valid[0] & parsed_valid[1]) begin
+      queue[queue_write + 4'd1] <= parsed_entry[1];
+    end
+  end
+
+  // index port
+  assign index_enable     = index_read | queue_pop;
+  assign index_write      = queue_pop;
+  assign index_address    = index_read ? index_read_address : queue_head[27:20];
+  assign index_write_data = {14'd0, queue_head[19:12], queue_head[11:10], queue_head[9:0]};
+
+  // ----------------------------------------------------------------------
+  // Present bits and loaded halves
+  // ----------------------------------------------------------------------
+
+  // A half counts as loaded once its end beat is written and the index queue has drained.
+  // The present bit follows the index write by a cycle, which keeps the queue select off
+  // the 256 present flops.
+  logic [1:0]         end_seen;
+  logic               index_settled;
+  logic               mark_valid;
+  logic [7:0]         mark_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      mark_address <= queue_head[27:20];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      present <= '0;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (half_release[i / 128]) begin
+          present[i] <= 1'b0;
+        end else if (mark_valid & (mark_address == i[7:0])) begin
+          present[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_seen <= 2'b00;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (half_release[h]) begin
+          end_seen[h] <= 1'b0;
+        end else if (beat_pop & head_end & (head_half == h[0])) begin
+          end_seen[h] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign index_settled = (queue_count == 5'd0) & (parsed_valid == 2'b00) & ~mark_valid;
+  assign loaded        = end_seen & {2{index_settled}};
+
+endmodule

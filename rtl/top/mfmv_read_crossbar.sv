@@ -1,0 +1,302 @@
+// ----------------------------------------------------------------------
+// mfmv_read_crossbar.sv  Pipe requests to slices and responses back
+// ----------------------------------------------------------------------
+
+module mfmv_read_crossbar #(
+  parameter int SCAN_SPILL  = 1,
+  parameter int FIELD_SPILL = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // pipes
+  input  logic [3:0]        mw_valid,
+  output logic [3:0]        mw_ready,
+  input  logic [3:0][127:0] mw_data,
+  input  logic [3:0]        sr_valid,
+  output logic [3:0]        sr_ready,
+  input  logic [3:0][9:0]   sr_col,
+  output logic [3:0]        srr_valid,
+  input  logic [3:0]        srr_ready,
+  output logic [3:0][75:0]  srr_data,
+  input  logic [3:0]        fr_valid,
+  output logic [3:0]        fr_ready,
+  input  logic [3:0][5:0]   fr_band,
+  input  logic [3:0][2:0]   fr_row,
+  input  logic [3:0][7:0]   fr_pair,
+  output logic [3:0]        frr_valid,
+  input  logic [3:0]        frr_ready,
+  output logic [3:0][65:0]  frr_data,
+
+  // sequencer
+  input  logic [3:0]        pipe_active,
+  input  logic              mark_clear,
+  output logic [3:0]        pipe_marked,
+  input  logic              running,
+  input  logic [5:0]        band,
+  input  logic [5:0]        band_next,
+  input  logic              band_next_exists,
+  input  logic [3:0]        slice_open,
+  input  logic              read_hold,
+  output logic              writes_drained,
+  output logic              reads_drained,
+
+  // slices
+  output logic [3:0]        slice_mw_valid,
+  input  logic [3:0]        slice_mw_ready,
+  output logic [3:0][127:0] slice_mw_data,
+  output logic [3:0][1:0]   slice_mw_pipe,
+  output logic [3:0]        slice_sr_valid,
+  output logic [3:0][7:0]   slice_sr_col,
+  output logic [3:0][1:0]   slice_sr_tag,
+  input  logic [3:0]        slice_srr_valid,
+  input  logic [3:0][75:0]  slice_srr_data,
+  input  logic [3:0][1:0]   slice_srr_tag,
+  output logic [3:0]        slice_fr_valid,
+  output logic [3:0][2:0]   slice_fr_row,
+  output logic [3:0][5:0]   slice_fr_pair,
+  output logic [3:0][1:0]   slice_fr_tag,
+  input  logic [3:0]        slice_frr_valid,
+  input  logic [3:0][65:0]  slice_frr_data,
+  input  logic [3:0][1:0]   slice_frr_tag
+);
+
+  // ----------------------------------------------------------------------
+  // Pipe ports
+  // ----------------------------------------------------------------------
+
+  logic [3:0]        write_valid;
+  logic [3:0][127:0] write_data;
+  logic [3:0][1:0]   write_slice;
+  logic [3:0]        write_grant;
+  logic [3:0]        scan_valid;
+  logic [3:0][9:0]   scan_col;
+  logic [3:0]        scan_grant;
+  logic [3:0]        field_valid;
+  logic [3:0][2:0]   field_row;
+  logic [3:0][7:0]   field_pair;
+  logic [3:0]        field_grant;
+  logic [3:0]        scan_return_valid;
+  logic [3:0][75:0]  scan_return_data;
+  logic [3:0]        field_return_valid;
+  logic [3:0][65:0]  field_return_data;
+  logic [3:0]        write_empty;
+  logic [3:0]        field_empty;
+
+  for (genvar p = 0; p < 4; p++) begin : g_pipe
+    mfmv_pipe_port #(
+      .SCAN_SPILL  (SCAN_SPILL),
+      .FIELD_SPILL (FIELD_SPILL)
+    ) u_pipe_port (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .mw_valid           (mw_valid[p]),
+      .mw_ready           (mw_ready[p]),
+      .mw_data            (mw_data[p]),
+      .sr_valid           (sr_valid[p]),
+      .sr_ready           (sr_ready[p]),
+      .sr_col             (sr_col[p]),
+      .srr_valid          (srr_valid[p]),
+      .srr_ready          (srr_ready[p]),
+      .srr_data           (srr_data[p]),
+      .fr_valid           (fr_valid[p]),
+      .fr_ready           (fr_ready[p]),
+      .fr_band            (fr_band[p]),
+      .fr_row             (fr_row[p]),
+      .fr_pair            (fr_pair[p]),
+      .frr_valid          (frr_valid[p]),
+      .frr_ready          (frr_ready[p]),
+      .frr_data           (frr_data[p]),
+      .active             (pipe_active[p]),
+      .mark_clear         (mark_clear),
+      .marked             (pipe_marked[p]),
+      .running            (running),
+      .band               (band),
+      .band_next          (band_next),
+      .band_next_exists   (band_next_exists),
+      .slice_open         (slice_open),
+      .read_hold          (read_hold),
+      .write_valid        (write_valid[p]),
+      .write_data         (write_data[p]),
+      .write_slice        (write_slice[p]),
+      .write_grant        (write_grant[p]),
+      .scan_valid         (scan_valid[p]),
+      .scan_col           (scan_col[p]),
+      .scan_grant         (scan_grant[p]),
+      .field_valid        (field_valid[p]),
+      .field_row          (field_row[p]),
+      .field_pair         (field_pair[p]),
+      .field_grant        (field_grant[p]),
+      .scan_return_valid  (scan_return_valid[p]),
+      .scan_return_data   (scan_return_data[p]),
+      .field_return_valid (field_return_valid[p]),
+      .field_return_data  (field_return_data[p]),
+      .write_empty        (write_empty[p]),
+      .field_empty        (field_empty[p])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // Slice ports: round robin over the pipes, registered toward the slice
+  // ----------------------------------------------------------------------
+
+  logic [3:0][3:0] write_request;
+  logic [3:0][3:0] write_winner;
+  logic [3:0]      write_slot_free;
+  logic [3:0][3:0] scan_request;
+  logic [3:0][3:0] scan_winner;
+  logic [3:0][3:0] field_request;
+  logic [3:0][3:0] field_winner;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        write_request[s][p] = write_valid[p] & (write_slice[p] == 2'(s));
+        scan_request[s][p]  = scan_valid[p] & (scan_col[p][9:8] == 2'(s));
+        field_request[s][p] = field_valid[p] & (field_pair[p][7:6] == 2'(s));
+      end
+      write_slot_free[s] = ~slice_mw_valid[s] | slice_mw_ready[s];
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    mfmv_round_robin u_write_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (write_request[s]),
+      .advance (write_slot_free[s]),
+      .grant   (write_winner[s])
+    );
+
+    mfmv_round_robin u_scan_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (scan_request[s]),
+      .advance (1'b1),
+      .grant   (scan_winner[s])
+    );
+
+    mfmv_round_robin u_field_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (field_request[s]),
+      .advance (1'b1),
+      .grant   (field_winner[s])
+    );
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      write_grant[p] = 1'b0;
+      scan_grant[p]  = 1'b0;
+      field_grant[p] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        write_grant[p] = write_grant[p] | (write_winner[s][p] & write_slot_free[s]);
+        scan_grant[p]  = scan_grant[p] | scan_winner[s][p];
+        field_grant[p] = field_grant[p] | field_winner[s][p];
+      end
+    end
+  end
+
+  // motion write registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_mw_valid <= 4'd0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (write_slot_free[s]) begin
+          slice_mw_valid[s] <= (write_winner[s] != 4'd0);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (write_slot_free[s] && write_winner[s][p]) begin
+          slice_mw_data[s] <= write_data[p];
+          slice_mw_pipe[s] <= 2'(p);
+        end
+      end
+    end
+  end
+
+  // read request registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_sr_valid <= 4'd0;
+      slice_fr_valid <= 4'd0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        slice_sr_valid[s] <= (scan_winner[s] != 4'd0);
+        slice_fr_valid[s] <= (field_winner[s] != 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (scan_winner[s][p]) begin
+          slice_sr_col[s] <= scan_col[p][7:0];
+          slice_sr_tag[s] <= 2'(p);
+        end
+        if (field_winner[s][p]) begin
+          slice_fr_row[s]  <= field_row[p];
+          slice_fr_pair[s] <= field_pair[p][5:0];
+          slice_fr_tag[s]  <= 2'(p);
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Responses: each pipe selects the slice it sent to three cycles before
+  // ----------------------------------------------------------------------
+
+  logic [3:0][3:0][2:0] scan_route;
+  logic [3:0][3:0][2:0] field_route;
+  logic [3:0][1:0]      scan_source;
+  logic [3:0][1:0]      field_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_route  <= '0;
+      field_route <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        scan_route[p]  <= {scan_route[p][2:0], {scan_grant[p], scan_col[p][9:8]}};
+        field_route[p] <= {field_route[p][2:0], {field_grant[p], field_pair[p][7:6]}};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      scan_source[p]        = scan_route[p][3][1:0];
+      field_source[p]       = field_route[p][3][1:0];
+      scan_return_valid[p]  = scan_route[p][3][2] & slice_srr_valid[scan_source[p]]
+                            & (slice_srr_tag[scan_source[p]] == 2'(p));
+      field_return_valid[p] = field_route[p][3][2] & slice_frr_valid[field_source[p]]
+                            & (slice_frr_tag[field_source[p]] == 2'(p));
+      scan_return_data[p]   = slice_srr_data[scan_source[p]];
+      field_return_data[p]  = field_return_valid[p] ? slice_frr_data[field_source[p]] : 66'd0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Drain state for the band barrier
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_drained <= 1'b0;
+      reads_drained  <= 1'b0;
+    end else begin
+      writes_drained <= (&write_empty) & ~(|slice_mw_valid);
+      reads_drained  <= &field_empty;
+    end
+  end
+
+endmodule

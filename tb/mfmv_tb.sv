@@ -1,0 +1,1995 @@
+// ----------------------------------------------------------------------
+// mfmv_tb.sv  Self-checking testbench of the motion field unit
+// ----------------------------------------------------------------------
+
+module mfmv_tb;
+
+  // ====================================================================
+  // Limits and register addresses
+  // ====================================================================
+
+  localparam int MAX_BANDS   = 8;
+  localparam int MAX_REGS    = 64;
+  localparam int MAX_BEATS   = 32768;
+  localparam int MAX_WRITES  = 32768;
+  localparam int SHOW_ERRORS = 20;
+  localparam int LOOK_BACK   = 64;
+
+  localparam logic [11:0] REG_CTRL    = 12'h000;
+  localparam logic [11:0] REG_STATUS  = 12'h004;
+  localparam logic [11:0] REG_FRAME   = 12'h008;
+  localparam logic [11:0] REG_ORDER   = 12'h00C;
+  localparam logic [11:0] REG_SAVE_LO = 12'h010;
+  localparam logic [11:0] REG_SAVE_HI = 12'h014;
+
+  // ====================================================================
+  // Ports of the unit
+  // ====================================================================
+
+  logic              clk;
+  logic              rst_n;
+  logic              axil_clk;
+  logic              axil_rst_n;
+  logic              irq;
+  logic              scan_en;
+  logic              test_mode;
+  logic [55:0]       scan_in;
+  logic [55:0]       scan_out;
+
+  logic [3:0]        mw_valid;
+  logic [3:0]        mw_ready;
+  logic [3:0][127:0] mw_data;
+  logic [3:0]        sr_valid;
+  logic [3:0]        sr_ready;
+  logic [3:0][9:0]   sr_col;
+  logic [3:0]        srr_valid;
+  logic [3:0]        srr_ready;
+  logic [3:0][75:0]  srr_data;
+  logic [3:0]        fr_valid;
+  logic [3:0]        fr_ready;
+  logic [3:0][5:0]   fr_band;
+  logic [3:0][2:0]   fr_row;
+  logic [3:0][7:0]   fr_pair;
+  logic [3:0]        frr_valid;
+  logic [3:0]        frr_ready;
+  logic [3:0][65:0]  frr_data;
+
+  logic              dma_rd_desc_valid;
+  logic              dma_rd_desc_ready;
+  logic [63:0]       dma_rd_desc_data;
+  logic              dma_rd_valid;
+  logic              dma_rd_ready;
+  logic [127:0]      dma_rd_data;
+  logic [3:0]        dma_rd_tag;
+  logic              dma_rd_last;
+  logic              dma_wr_desc_valid;
+  logic              dma_wr_desc_ready;
+  logic [63:0]       dma_wr_desc_data;
+  logic              dma_wr_valid;
+  logic              dma_wr_ready;
+  logic [127:0]      dma_wr_data;
+  logic [3:0]        dma_wr_tag;
+  logic              dma_wr_last;
+
+  logic              axil_awvalid;
+  logic              axil_awready;
+  logic [11:0]       axil_awaddr;
+  logic              axil_wvalid;
+  logic              axil_wready;
+  logic [31:0]       axil_wdata;
+  logic [3:0]        axil_wstrb;
+  logic              axil_bvalid;
+  logic              axil_bready;
+  logic [1:0]        axil_bresp;
+  logic              axil_arvalid;
+  logic              axil_arready;
+  logic [11:0]       axil_araddr;
+  logic              axil_rvalid;
+  logic              axil_rready;
+  logic [31:0]       axil_rdata;
+  logic [1:0]        axil_rresp;
+
+  mfmv_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .axil_clk          (axil_clk),
+    .axil_rst_n        (axil_rst_n),
+    .irq               (irq),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .pipe0_mw_valid    (mw_valid[0]),
+    .pipe0_mw_ready    (mw_ready[0]),
+    .pipe0_mw_data     (mw_data[0]),
+    .pipe0_sr_valid    (sr_valid[0]),
+    .pipe0_sr_ready    (sr_ready[0]),
+    .pipe0_sr_col      (sr_col[0]),
+    .pipe0_srr_valid   (srr_valid[0]),
+    .pipe0_srr_ready   (srr_ready[0]),
+    .pipe0_srr_data    (srr_data[0]),
+    .pipe0_fr_valid    (fr_valid[0]),
+    .pipe0_fr_ready    (fr_ready[0]),
+    .pipe0_fr_band     (fr_band[0]),
+    .pipe0_fr_row      (fr_row[0]),
+    .pipe0_fr_pair     (fr_pair[0]),
+    .pipe0_frr_valid   (frr_valid[0]),
+    .pipe0_frr_ready   (frr_ready[0]),
+    .pipe0_frr_data    (frr_data[0]),
+    .pipe1_mw_valid    (mw_valid[1]),
+    .pipe1_mw_ready    (mw_ready[1]),
+    .pipe1_mw_data     (mw_data[1]),
+    .pipe1_sr_valid    (sr_valid[1]),
+    .pipe1_sr_ready    (sr_ready[1]),
+    .pipe1_sr_col      (sr_col[1]),
+    .pipe1_srr_valid   (srr_valid[1]),
+    .pipe1_srr_ready   (srr_ready[1]),
+    .pipe1_srr_data    (srr_data[1]),
+    .pipe1_fr_valid    (fr_valid[1]),
+    .pipe1_fr_ready    (fr_ready[1]),
+    .pipe1_fr_band     (fr_band[1]),
+    .pipe1_fr_row      (fr_row[1]),
+    .pipe1_fr_pair     (fr_pair[1]),
+    .pipe1_frr_valid   (frr_valid[1]),
+    .pipe1_frr_ready   (frr_ready[1]),
+    .pipe1_frr_data    (frr_data[1]),
+    .pipe2_mw_valid    (mw_valid[2]),
+    .pipe2_mw_ready    (mw_ready[2]),
+    .pipe2_mw_data     (mw_data[2]),
+    .pipe2_sr_valid    (sr_valid[2]),
+    .pipe2_sr_ready    (sr_ready[2]),
+    .pipe2_sr_col      (sr_col[2]),
+    .pipe2_srr_valid   (srr_valid[2]),
+    .pipe2_srr_ready   (srr_ready[2]),
+    .pipe2_srr_data    (srr_data[2]),
+    .pipe2_fr_valid    (fr_valid[2]),
+    .pipe2_fr_ready    (fr_ready[2]),
+    .pipe2_fr_band     (fr_band[2]),
+    .pipe2_fr_row      (fr_row[2]),
+    .pipe2_fr_pair     (fr_pair[2]),
+    .pipe2_frr_valid   (frr_valid[2]),
+    .pipe2_frr_ready   (frr_ready[2]),
+    .pipe2_frr_data    (frr_data[2]),
+    .pipe3_mw_valid    (mw_valid[3]),
+    .pipe3_mw_ready    (mw_ready[3]),
+    .pipe3_mw_data     (mw_data[3]),
+    .pipe3_sr_valid    (sr_valid[3]),
+    .pipe3_sr_ready    (sr_ready[3]),
+    .pipe3_sr_col      (sr_col[3]),
+    .pipe3_srr_valid   (srr_valid[3]),
+    .pipe3_srr_ready   (srr_ready[3]),
+    .pipe3_srr_data    (srr_data[3]),
+    .pipe3_fr_valid    (fr_valid[3]),
+    .pipe3_fr_ready    (fr_ready[3]),
+    .pipe3_fr_band     (fr_band[3]),
+    .pipe3_fr_row      (fr_row[3]),
+    .pipe3_fr_pair     (fr_pair[3]),
+    .pipe3_frr_valid   (frr_valid[3]),
+    .pipe3_frr_ready   (frr_ready[3]),
+    .pipe3_frr_data    (frr_data[3]),
+    .dma_rd_desc_valid (dma_rd_desc_valid),
+    .dma_rd_desc_ready (dma_rd_desc_ready),
+    .dma_rd_desc_data  (dma_rd_desc_data),
+    .dma_rd_valid      (dma_rd_valid),
+    .dma_rd_ready      (dma_rd_ready),
+    .dma_rd_data       (dma_rd_data),
+    .dma_rd_tag        (dma_rd_tag),
+    .dma_rd_last       (dma_rd_last),
+    .dma_wr_desc_valid (dma_wr_desc_valid),
+    .dma_wr_desc_ready (dma_wr_desc_ready),
+    .dma_wr_desc_data  (dma_wr_desc_data),
+    .dma_wr_valid      (dma_wr_valid),
+    .dma_wr_ready      (dma_wr_ready),
+    .dma_wr_data       (dma_wr_data),
+    .dma_wr_tag        (dma_wr_tag),
+    .dma_wr_last       (dma_wr_last),
+    .axil_awvalid      (axil_awvalid),
+    .axil_awready      (axil_awready),
+    .axil_awaddr       (axil_awaddr),
+    .axil_wvalid       (axil_wvalid),
+    .axil_wready       (axil_wready),
+    .axil_wdata        (axil_wdata),
+    .axil_wstrb        (axil_wstrb),
+    .axil_bvalid       (axil_bvalid),
+    .axil_bready       (axil_bready),
+    .axil_bresp        (axil_bresp),
+    .axil_arvalid      (axil_arvalid),
+    .axil_arready      (axil_arready),
+    .axil_araddr       (axil_araddr),
+    .axil_rvalid       (axil_rvalid),
+    .axil_rready       (axil_rready),
+    .axil_rdata        (axil_rdata),
+    .axil_rresp        (axil_rresp)
+  );
+
+  // ====================================================================
+  // Run settings and error log
+  // ====================================================================
+
+  string  test_name;
+  string  case_name;
+  string  then_case;
+  string  cases_root;
+  string  phase;
+  real    period_ns;
+  int     seed;
+  int     lanes;
+  int     watchdog_cycles;
+  bit     stalls;
+  bit     axil_mixed;
+  bit     stale_beats;
+  bit     d2_mode;
+  int     errors;
+  int     cyc;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= SHOW_ERRORS)
+      $display("ERROR %0d at cycle %0d (%0.1f ns): %s", errors, cyc, $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic bit chance(int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  // Inputs change at the falling edge of clk and outputs are sampled at
+  // three quarters of the period, so no result depends on the order of
+  // events within a clock edge, in RTL or in a netlist.
+  logic sample;
+
+  initial begin
+    real period;
+    clk      = 1'b0;
+    axil_clk = 1'b0;
+    sample   = 1'b0;
+    cyc      = 0;
+    if (!$value$plusargs("period_ns=%f", period) || period < 0.1 || period > 1000.0) period = 0.8889;
+    #(period / 2.0);
+    forever begin
+      clk      = 1'b1;
+      axil_clk = ~axil_clk;
+      cyc      = cyc + 1;
+      sample   = 1'b0;
+      #(period / 2.0);
+      clk = 1'b0;
+      #(period / 4.0);
+      sample = 1'b1;
+      #(period / 4.0);
+    end
+  end
+
+  task automatic drive_point();
+    @(negedge clk);
+  endtask
+
+  task automatic sample_point();
+    @(posedge sample);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // ====================================================================
+  // Case data
+  // ====================================================================
+
+  logic [31:0]  params      [0:15];
+  logic [43:0]  reg_writes  [0:MAX_REGS-1];
+  logic [175:0] mem_beats   [0:MAX_BEATS-1];
+  logic [135:0] motion      [0:MAX_WRITES-1];
+  logic [65:0]  field_table [0:MAX_BANDS*2048-1];
+  logic [257:0] group_table [0:MAX_BANDS*512-1];
+  logic [15:0]  length_table[0:MAX_BANDS*4-1];
+
+  int           cols;
+  int           rows;
+  int           bands;
+  logic [3:0]   pipes;
+  int           reg_count;
+  int           beat_count;
+  int           write_count;
+  bit           save_on;
+  int           tile_lo [4];
+  int           tile_hi [4];
+  longint       save_base;
+  longint       source_base [3];
+  bit           source_on [3];
+  int           write_first [MAX_BANDS][4];
+  int           write_total [MAX_BANDS][4];
+  bit           group_wanted [MAX_BANDS*512];
+
+  logic [127:0] source_memory [longint];
+  logic [127:0] saved_memory  [longint];
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 0;
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case();
+    string dir;
+    string names [7];
+    bit    missing;
+
+    names = '{"params.hex", "regs.hex", "mem.hex", "writes.hex", "field.hex", "groups.hex", "lengths.hex"};
+    dir = {cases_root, "/", case_name, "/"};
+    missing = 0;
+    foreach (names[i]) begin
+      if (!file_exists({dir, names[i]})) begin
+        $display("case file %s%s is missing", dir, names[i]);
+        missing = 1;
+      end
+    end
+    if (missing) begin
+      $display("BENCH FAIL: case %s cannot be read", case_name);
+      $finish;
+    end
+
+    for (int i = 0; i < 16; i++) params[i] = '0;
+    for (int i = 0; i < MAX_BANDS*2048; i++) field_table[i] = '0;
+    for (int i = 0; i < MAX_BANDS*512; i++) group_table[i] = '0;
+    for (int i = 0; i < MAX_BANDS*4; i++) length_table[i] = '0;
+    $readmemh({dir, "params.hex"}, params);
+
+    cols        = params[0];
+    rows        = params[1];
+    bands       = params[2];
+    pipes       = params[3][3:0];
+    reg_count   = params[4];
+    beat_count  = params[5];
+    write_count = params[6];
+    save_on     = params[7][0];
+    if (bands < 1 || bands > MAX_BANDS || bands != (rows + 7) / 8 || cols < 1 || cols > 512 ||
+        reg_count > MAX_REGS || beat_count > MAX_BEATS || write_count > MAX_WRITES || pipes == 0) begin
+      $display("BENCH FAIL: case %s has parameters out of the bench's range", case_name);
+      $finish;
+    end
+
+    $readmemh({dir, "regs.hex"}, reg_writes);
+    $readmemh({dir, "mem.hex"}, mem_beats);
+    $readmemh({dir, "writes.hex"}, motion);
+    $readmemh({dir, "field.hex"}, field_table);
+    $readmemh({dir, "groups.hex"}, group_table);
+    $readmemh({dir, "lengths.hex"}, length_table);
+
+    // tiles
+    tile_lo[0] = 0;
+    for (int p = 1; p < 4; p++) tile_lo[p] = params[7 + p];
+    for (int p = 0; p < 4; p++) begin
+      tile_hi[p] = cols;
+      for (int q = 0; q < 4; q++) begin
+        if (q != p && pipes[q] && tile_lo[q] > tile_lo[p] && tile_lo[q] < tile_hi[p]) tile_hi[p] = tile_lo[q];
+      end
+    end
+
+    // register image
+    save_base = 0;
+    for (int k = 0; k < 3; k++) begin
+      source_base[k] = 0;
+      source_on[k]   = 0;
+    end
+    for (int i = 0; i < reg_count; i++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      address = reg_writes[i][43:32];
+      data    = reg_writes[i][31:0];
+      if (address == REG_SAVE_LO) save_base[31:12] = data[31:12];
+      if (address == REG_SAVE_HI) save_base[47:32] = data[15:0];
+      for (int k = 0; k < 3; k++) begin
+        if (address == 12'h020 + 12'(32 * k)) source_on[k] = data[0];
+        if (address == 12'h02C + 12'(32 * k)) source_base[k][31:12] = data[31:12];
+        if (address == 12'h030 + 12'(32 * k)) source_base[k][47:32] = data[15:0];
+      end
+    end
+
+    // source memory
+    source_memory.delete();
+    for (int i = 0; i < beat_count; i++) source_memory[longint'(mem_beats[i][175:128])] = mem_beats[i][127:0];
+
+    // motion writes by band and pipe
+    for (int b = 0; b < MAX_BANDS; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        write_first[b][p] = -1;
+        write_total[b][p] = 0;
+      end
+    end
+    for (int i = 0; i < MAX_BANDS*512; i++) group_wanted[i] = 0;
+    for (int i = 0; i < write_count; i++) begin
+      int b;
+      int p;
+      b = motion[i][135:130];
+      p = motion[i][129:128];
+      if (b >= bands) begin
+        fail($sformatf("case: motion write %0d names band %0d", i, b));
+        continue;
+      end
+      if (write_first[b][p] < 0) write_first[b][p] = i;
+      else if (write_first[b][p] + write_total[b][p] != i) fail($sformatf("case: motion writes of band %0d pipe %0d not contiguous", b, p));
+      write_total[b][p]++;
+      if (!motion[i][127] && pipes[p]) group_wanted[b*512 + motion[i][118:116]*64 + motion[i][125:120]] = 1;
+    end
+    for (int b = 0; b < bands; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (!pipes[p]) continue;
+        if (write_total[b][p] == 0) begin
+          fail($sformatf("case: pipe %0d has no motion write in band %0d", p, b));
+          continue;
+        end
+        for (int i = 0; i < write_total[b][p]; i++) begin
+          if (motion[write_first[b][p] + i][126] != (i == write_total[b][p] - 1))
+            fail($sformatf("case: band mark of band %0d pipe %0d misplaced", b, p));
+        end
+      end
+    end
+    for (int i = 0; i < bands*512; i++) begin
+      if (group_table[i] != '0 && !group_wanted[i]) fail($sformatf("case: group %0d expected but never written", i));
+      if (!save_on) group_wanted[i] = 0;
+    end
+    $display("case %s: %0d x %0d positions, %0d bands, pipes %b, %0d beats, %0d motion writes, ratio %0d.%02d",
+             case_name, cols, rows, bands, pipes, beat_count, write_count, params[11] / 100, params[11] % 100);
+  endtask
+
+  // ====================================================================
+  // Reset history and state of the bench
+  // ====================================================================
+
+  logic [7:0] core_history;
+  logic [7:0] axil_history;
+  bit         core_abort;
+  int         drivers_alive;
+  int         mark_edge [MAX_BANDS][4];
+  int         first_slice_read [MAX_BANDS][4];
+  int         first_pipe_read [MAX_BANDS][4];
+  bit         pipe_waiting [4];
+  bit         reads_done [MAX_BANDS][4];
+
+  // Scoreboard of context entries
+  logic [75:0] context_new  [1024];
+  logic [75:0] context_old  [1024];
+  bit          context_known [1024];
+  bit          context_old_known [1024];
+  int          context_edge [1024];
+
+  // Expected responses
+  typedef struct {
+    logic [65:0] data;
+    int          record;
+  } field_expect_t;
+
+  typedef struct {
+    logic [75:0] data;
+    logic [75:0] other;
+    int          mode;
+    int          record;
+  } scan_expect_t;
+
+  field_expect_t field_queue [4][$];
+  scan_expect_t  scan_queue  [4][$];
+
+  // Read latency records
+  int field_checked;
+  int field_valid_seen;
+  int scan_checked;
+  int latency_accept [$];
+  int latency_valid  [$];
+  int slice_reads    [4][$];
+  int slice_writes   [4][$];
+
+  task automatic clear_frame_state();
+    for (int b = 0; b < MAX_BANDS; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        mark_edge[b][p]        = 0;
+        first_slice_read[b][p] = 0;
+        first_pipe_read[b][p]  = 0;
+        reads_done[b][p]       = 0;
+      end
+    end
+    for (int p = 0; p < 4; p++) pipe_waiting[p] = 0;
+  endtask
+
+  function automatic int new_read(int slice, int accepted);
+    latency_accept.push_back(accepted);
+    latency_valid.push_back(0);
+    slice_reads[slice].push_back(latency_accept.size() - 1);
+    return latency_accept.size() - 1;
+  endfunction
+
+  function automatic bit marks_before(int band, int accepted);
+    for (int q = 0; q < 4; q++) begin
+      if (pipes[q] && (mark_edge[band][q] == 0 || mark_edge[band][q] >= accepted)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // ====================================================================
+  // Pipe requests
+  // ====================================================================
+
+  task automatic field_read(int p, int band, int row, int pair, logic [65:0] expect_data, bit served);
+    int accepted;
+    int slice;
+    drive_point();
+    while (stalls && chance(25)) begin
+      fr_valid[p] = 1'b0;
+      drive_point();
+    end
+    fr_valid[p] = 1'b1;
+    fr_band[p]  = 6'(band);
+    fr_row[p]   = 3'(row);
+    fr_pair[p]  = 8'(pair);
+    forever begin
+      sample_point();
+      if (core_abort) return;
+      if (fr_ready[p]) break;
+    end
+    accepted = cyc + 1;
+    slice    = pair / 64;
+    field_queue[p].push_back('{data: expect_data, record: new_read(slice, accepted)});
+    if (served) begin
+      if (first_slice_read[band][slice] == 0) first_slice_read[band][slice] = accepted;
+      if (first_pipe_read[band][p] == 0) first_pipe_read[band][p] = accepted;
+      if (band > 0 && !marks_before(band - 1, accepted))
+        fail($sformatf("pipe %0d field read of band %0d accepted before every mark of band %0d", p, band, band - 1));
+    end
+  endtask
+
+  task automatic field_stop(int p);
+    drive_point();
+    fr_valid[p] = 1'b0;
+  endtask
+
+  task automatic scan_read(int p, int column);
+    int           accepted;
+    scan_expect_t entry;
+    drive_point();
+    while (stalls && chance(25)) begin
+      sr_valid[p] = 1'b0;
+      drive_point();
+    end
+    sr_valid[p] = 1'b1;
+    sr_col[p]   = 10'(column);
+    forever begin
+      sample_point();
+      if (core_abort) return;
+      if (sr_ready[p]) break;
+    end
+    accepted = cyc + 1;
+    entry.data  = context_new[column];
+    entry.other = context_old[column];
+    if (!context_known[column]) entry.mode = 0;
+    else if (accepted - context_edge[column] >= 16) entry.mode = 1;
+    else if (context_old_known[column]) entry.mode = 2;
+    else entry.mode = 3;
+    entry.record = new_read(column / 256, accepted);
+    scan_queue[p].push_back(entry);
+  endtask
+
+  task automatic scan_stop(int p);
+    drive_point();
+    sr_valid[p] = 1'b0;
+  endtask
+
+  task automatic motion_write(int p, int band, logic [127:0] data);
+    int accepted;
+    int column;
+    drive_point();
+    while (stalls && chance(25)) begin
+      mw_valid[p] = 1'b0;
+      drive_point();
+    end
+    mw_valid[p] = 1'b1;
+    mw_data[p]  = data;
+    forever begin
+      sample_point();
+      if (core_abort) return;
+      if (mw_ready[p]) break;
+    end
+    accepted = cyc + 1;
+    if (!pipes[p]) return;
+    if (band > 0 && !marks_before(band - 1, accepted))
+      fail($sformatf("pipe %0d motion write of band %0d accepted before every mark of band %0d", p, band, band - 1));
+    if (data[126]) mark_edge[band][p] = accepted;
+    if (data[127]) begin
+      column = data[85:76];
+      context_old[column]       = context_new[column];
+      context_old_known[column] = context_known[column];
+      context_new[column]       = data[75:0];
+      context_known[column]     = 1;
+      context_edge[column]      = accepted;
+      slice_writes[column / 256].push_back(accepted);
+    end else begin
+      slice_writes[data[125:119] / 32].push_back(accepted);
+    end
+  endtask
+
+  task automatic motion_stop(int p);
+    drive_point();
+    mw_valid[p] = 1'b0;
+  endtask
+
+  task automatic wait_responses(int p);
+    int guard;
+    guard = 0;
+    while ((field_queue[p].size() != 0 || scan_queue[p].size() != 0) && !core_abort) begin
+      sample_point();
+      guard++;
+      if (guard == 4000) begin
+        fail($sformatf("pipe %0d: responses missing after 4000 cycles (%0d field, %0d scan)",
+                       p, field_queue[p].size(), scan_queue[p].size()));
+        field_queue[p].delete();
+        scan_queue[p].delete();
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Pipe driver
+  // ====================================================================
+
+  task automatic send_field_reads(int p, int band, int pause_at);
+    int band_rows;
+    int first_pair;
+    int end_pair;
+    int count;
+    first_pair = tile_lo[p] / 2;
+    end_pair   = (tile_hi[p] + 1) / 2;
+    count      = 0;
+
+    // The east pipe also reads the positions that a projection could reach
+    // beyond the frame's east edge and last row, which must not be valid.
+    band_rows = (rows - 8 * band) < 8 ? (rows - 8 * band) : 8;
+    if (tile_hi[p] == cols) begin
+      band_rows = 8;
+      end_pair  = (cols + 17) / 2 < 256 ? (cols + 17) / 2 : 256;
+    end
+    for (int row = 0; row < band_rows; row++) begin
+      for (int pair = first_pair; pair < end_pair; pair++) begin
+        if (core_abort) return;
+        if (count == pause_at) begin
+          field_stop(p);
+          while (!pipe_waiting[0] && !core_abort) drive_point();
+        end
+        field_read(p, band, row, pair, field_table[band*2048 + row*256 + pair], 1);
+        count++;
+
+        // The first read of a band stands alone, for the idle latency.
+        if (count == 1) begin
+          field_stop(p);
+          wait_responses(p);
+        end
+      end
+    end
+    field_stop(p);
+  endtask
+
+  // Reads leave the field as it is, so row 0 reads the same a second time
+  task automatic repeat_field_reads(int p, int band);
+    for (int pair = tile_lo[p] / 2; pair < (tile_hi[p] + 1) / 2; pair++) begin
+      if (core_abort) return;
+      field_read(p, band, 0, pair, field_table[band*2048 + pair], 1);
+    end
+    field_stop(p);
+  endtask
+
+  task automatic send_scan_reads(int p);
+    int count;
+    count = 0;
+    wait_responses(p);
+    for (int column = 2 * tile_lo[p]; column < 2 * tile_hi[p]; column++) begin
+      if (core_abort) return;
+      scan_read(p, column);
+      count++;
+      if (count == 1) begin
+        scan_stop(p);
+        wait_responses(p);
+      end
+    end
+    scan_stop(p);
+  endtask
+
+  task automatic send_writes(int p, int band);
+    for (int i = 0; i < write_total[band][p]; i++) begin
+      if (core_abort) return;
+      motion_write(p, band, motion[write_first[band][p] + i][127:0]);
+    end
+    motion_stop(p);
+  endtask
+
+  task automatic pipe_band(int p, int band);
+    bit writes_first;
+    int pause_at;
+    writes_first = d2_mode && p == 0 && band == 2;
+    pause_at     = (d2_mode && p == 1 && band == 0) ? 64 : -1;
+
+    if (writes_first) send_writes(p, band);
+
+    // In d2 pipe 1 presents its first read in the cycle after pipe 0's
+    // first read of the band is accepted.
+    if (d2_mode && p == 1 && band >= 1) begin
+      while (first_pipe_read[band][0] == 0 && !core_abort) sample_point();
+    end
+
+    if (d2_mode && p == 0 && band == 1) pipe_waiting[0] = 1;
+    send_field_reads(p, band, pause_at);
+    send_scan_reads(p);
+    repeat_field_reads(p, band);
+
+    // Reads of other bands return zero
+    if (d2_mode && p == 0) begin
+      if (band >= 1) field_read(p, band - 1, 0, tile_lo[p] / 2, '0, 0);
+      if (band + 2 < bands) field_read(p, band + 2, 0, tile_lo[p] / 2, '0, 0);
+      field_read(p, 33, 1, tile_lo[p] / 2 + 1, '0, 0);
+      field_stop(p);
+    end
+    wait_responses(p);
+    reads_done[band][p] = 1;
+
+    // Pipes finish the band far apart
+    if (d2_mode && p == 1) begin
+      if (band == 0) cycles(3000);
+      if (band == 1) cycles(1500);
+      if (band >= 1) begin
+        while (!reads_done[band][0] && !core_abort) drive_point();
+      end
+    end
+
+    if (!writes_first) send_writes(p, band);
+  endtask
+
+  task automatic pipe_run(int p);
+    drivers_alive++;
+    for (int band = 0; band < bands && !core_abort; band++) pipe_band(p, band);
+    drivers_alive--;
+  endtask
+
+  // Writes of a pipe that is not active are accepted and discarded
+  task automatic inactive_writes(int p);
+    logic [127:0] data;
+    drivers_alive++;
+    for (int i = 0; i < 6 && !core_abort; i++) begin
+      data = {$urandom, $urandom, $urandom, $urandom};
+      data[127]     = 1'b0;
+      data[126]     = (i == 5);
+      data[125:119] = 7'(2 * i);
+      data[28:26]   = 3'd1;
+      motion_write(p, 0, data);
+    end
+    motion_stop(p);
+    drivers_alive--;
+  endtask
+
+  // ====================================================================
+  // Response checkers and protocol on the unit's outputs
+  // ====================================================================
+
+  logic [3:0]        last_srr_valid;
+  logic [3:0]        last_srr_ready;
+  logic [3:0][75:0]  last_srr_data;
+  logic [3:0]        last_frr_valid;
+  logic [3:0]        last_frr_ready;
+  logic [3:0][65:0]  last_frr_data;
+  logic              last_rdd_valid;
+  logic              last_rdd_ready;
+  logic [63:0]       last_rdd_data;
+  logic              last_wrd_valid;
+  logic              last_wrd_ready;
+  logic [63:0]       last_wrd_data;
+  logic              last_wr_valid;
+  logic              last_wr_ready;
+  logic [132:0]      last_wr_beat;
+
+  // Outputs are judged only once a reset has acted
+  bit  core_reset_seen;
+  wire core_resting = core_history[3:0] == 4'h0;
+  wire core_live    = core_reset_seen && core_history[5:0] == 6'h3F;
+
+  // Stalls come singly or in long runs, so that every queue fills
+  int stall_run [10];
+
+  function automatic bit stall(int source, int percent);
+    if (!stalls) return 0;
+    if (stall_run[source] > 0) begin
+      stall_run[source]--;
+      return 1;
+    end
+    if (chance(2)) stall_run[source] = 20 + $urandom % 40;
+    return chance(percent);
+  endfunction
+
+  always @(negedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      srr_ready[p] = !stall(p, 30);
+      frr_ready[p] = !stall(4 + p, 30);
+    end
+  end
+
+  always @(posedge sample) begin
+    core_history = {core_history[6:0], rst_n};
+    if (core_resting) core_reset_seen = 1;
+
+    // no transfer while in reset
+    if (core_resting) begin
+      if (mw_ready != 0 || sr_ready != 0 || fr_ready != 0 || srr_valid != 0 || frr_valid != 0)
+        fail($sformatf("pipe port ready or valid high in core reset (mw %b sr %b fr %b srr %b frr %b)",
+                       mw_ready, sr_ready, fr_ready, srr_valid, frr_valid));
+      if (dma_rd_desc_valid || dma_rd_ready || dma_wr_desc_valid || dma_wr_valid)
+        fail("DMA port ready or valid high in core reset");
+      if (irq) fail("irq high in core reset");
+    end
+
+    // responses
+    for (int p = 0; p < 4; p++) begin
+      if (core_live && frr_valid[p]) begin
+        if (field_queue[p].size() == 0) begin
+          fail($sformatf("pipe %0d: field response %h with no read outstanding", p, frr_data[p]));
+        end else begin
+          if (latency_valid[field_queue[p][0].record] == 0) latency_valid[field_queue[p][0].record] = cyc + 1;
+          if (frr_ready[p]) begin
+            field_checked++;
+            if (frr_data[p][32] || frr_data[p][65]) field_valid_seen++;
+            if (frr_data[p] !== field_queue[p][0].data)
+              fail($sformatf("pipe %0d: field mismatch, got %h expected %h", p, frr_data[p], field_queue[p][0].data));
+            void'(field_queue[p].pop_front());
+          end
+        end
+      end
+      if (core_live && srr_valid[p]) begin
+        if (scan_queue[p].size() == 0) begin
+          fail($sformatf("pipe %0d: scan response %h with no read outstanding", p, srr_data[p]));
+        end else begin
+          if (latency_valid[scan_queue[p][0].record] == 0) latency_valid[scan_queue[p][0].record] = cyc + 1;
+          if (srr_ready[p]) begin
+            if (scan_queue[p][0].mode != 0) scan_checked++;
+            case (scan_queue[p][0].mode)
+              1: if (srr_data[p] !== scan_queue[p][0].data)
+                   fail($sformatf("pipe %0d: scan mismatch, got %h expected %h", p, srr_data[p], scan_queue[p][0].data));
+              2: if (srr_data[p] !== scan_queue[p][0].data && srr_data[p] !== scan_queue[p][0].other)
+                   fail($sformatf("pipe %0d: scan mismatch, got %h expected %h or %h", p, srr_data[p],
+                                  scan_queue[p][0].data, scan_queue[p][0].other));
+              default: ;
+            endcase
+            void'(scan_queue[p].pop_front());
+          end
+        end
+      end
+    end
+
+    // valid held until ready, payload stable
+    if (core_live) begin
+      for (int p = 0; p < 4; p++) begin
+        if (last_srr_valid[p] && !last_srr_ready[p] && (!srr_valid[p] || srr_data[p] !== last_srr_data[p]))
+          fail($sformatf("pipe %0d: scan response dropped or changed before ready", p));
+        if (last_frr_valid[p] && !last_frr_ready[p] && (!frr_valid[p] || frr_data[p] !== last_frr_data[p]))
+          fail($sformatf("pipe %0d: field response dropped or changed before ready", p));
+      end
+      if (last_rdd_valid && !last_rdd_ready && (!dma_rd_desc_valid || dma_rd_desc_data !== last_rdd_data))
+        fail("read descriptor dropped or changed before ready");
+      if (last_wrd_valid && !last_wrd_ready && (!dma_wr_desc_valid || dma_wr_desc_data !== last_wrd_data))
+        fail("write descriptor dropped or changed before ready");
+      if (last_wr_valid && !last_wr_ready && (!dma_wr_valid || {dma_wr_data, dma_wr_tag, dma_wr_last} !== last_wr_beat))
+        fail("write beat dropped or changed before ready");
+    end
+    last_srr_valid = srr_valid;
+    last_srr_ready = srr_ready;
+    last_srr_data  = srr_data;
+    last_frr_valid = frr_valid;
+    last_frr_ready = frr_ready;
+    last_frr_data  = frr_data;
+    last_rdd_valid = dma_rd_desc_valid;
+    last_rdd_ready = dma_rd_desc_ready;
+    last_rdd_data  = dma_rd_desc_data;
+    last_wrd_valid = dma_wr_desc_valid;
+    last_wrd_ready = dma_wr_desc_ready;
+    last_wrd_data  = dma_wr_desc_data;
+    last_wr_valid  = dma_wr_valid;
+    last_wr_ready  = dma_wr_ready;
+    last_wr_beat   = {dma_wr_data, dma_wr_tag, dma_wr_last};
+  end
+
+  // ====================================================================
+  // DMA engine model
+  // ====================================================================
+
+  typedef struct {
+    logic [127:0] data;
+    logic [3:0]   tag;
+    bit           last;
+    bit           first;
+  } read_beat_t;
+
+  typedef struct {
+    longint address;
+    int     count;
+    int     tag;
+    int     done;
+  } write_desc_t;
+
+  read_beat_t  read_beats [$];
+  write_desc_t write_descs [$];
+  bit          read_taken;
+  bit          read_freeze;
+  bit          write_freeze;
+  bit          freeze_armed;
+  int          read_descs_seen;
+  int          write_descs_seen;
+  int          write_beats_seen;
+  int          missing_beats;
+  int          dma_stall_percent;
+  int          source_beats_read [3][MAX_BANDS][4];
+  bit          source_length_read [3][MAX_BANDS];
+  int          segment_beats_saved [MAX_BANDS];
+
+  function automatic int source_length(int k, int band, int slice);
+    longint address;
+    address = source_base[k] + 16 * band;
+    if (!source_memory.exists(address)) return 0;
+    return source_memory[address][16*slice +: 16];
+  endfunction
+
+  task automatic reset_dma_counts();
+    read_descs_seen  = 0;
+    write_descs_seen = 0;
+    write_beats_seen = 0;
+    for (int b = 0; b < MAX_BANDS; b++) begin
+      segment_beats_saved[b] = 0;
+      for (int k = 0; k < 3; k++) begin
+        source_length_read[k][b] = 0;
+        for (int s = 0; s < 4; s++) source_beats_read[k][b][s] = 0;
+      end
+    end
+  endtask
+
+  function automatic void check_read_desc(logic [63:0] desc);
+    longint address;
+    int     count;
+    int     tag;
+    bit     owned;
+    address = longint'(desc[47:0]);
+    count   = int'(desc[55:48]) + 1;
+    tag     = desc[59:56];
+    owned   = 0;
+    if (desc[63:60] != 0 || desc[3:0] != 0) fail($sformatf("read descriptor %h malformed", desc));
+    for (int k = 0; k < 3 && !owned; k++) begin
+      longint offset;
+      int     band;
+      int     segment_offset;
+      offset = address - source_base[k];
+      if (!source_on[k] || offset < 0 || offset >= 'sh400 + 'sh4000 * bands) continue;
+      if (tag == 4 && count == 1 && offset < 16 * bands) begin
+        owned = 1;
+        source_length_read[k][offset / 16] = 1;
+      end
+      if (tag < 4 && offset >= 'sh400 && ((offset - 'sh400) >> 12) % 4 == tag && count <= 8 &&
+          ((offset - 'sh400) % 4096) + 16 * count <= 4096) begin
+        owned  = 1;
+        band   = int'((offset - 'sh400) >> 14);
+        segment_offset = int'((offset - 'sh400) % 4096);
+        if (!source_length_read[k][band])
+          fail($sformatf("read descriptor %h: segment read before the length beat of its band", desc));
+        if (segment_offset + 16 * count > 16 * ((source_length(k, band, tag) + 1) / 2))
+          fail($sformatf("read descriptor %h reads past the segment length of %0d words", desc, source_length(k, band, tag)));
+        source_beats_read[k][band][tag] += count;
+      end
+    end
+    if (!owned) fail($sformatf("read descriptor %h names no length beat or segment of an enabled source", desc));
+  endfunction
+
+  // The length beat of a band follows every segment beat of the band
+  function automatic void note_saved_beat(longint address, int tag);
+    longint offset;
+    int     band;
+    int     wanted;
+    offset = address - save_base;
+    if (tag < 4 && offset >= 'sh400 && offset < 'sh400 + 'sh4000 * bands) begin
+      segment_beats_saved[(offset - 'sh400) >> 14]++;
+    end else if (tag == 4 && offset >= 0 && offset < 16 * bands) begin
+      band   = int'(offset / 16);
+      wanted = 0;
+      for (int s = 0; s < 4; s++) wanted += (length_table[4*band + s] + 1) / 2;
+      if (segment_beats_saved[band] != wanted)
+        fail($sformatf("length beat of band %0d written after %0d of its %0d segment beats", band, segment_beats_saved[band], wanted));
+    end
+  endfunction
+
+  function automatic void check_write_desc(logic [63:0] desc);
+    longint offset;
+    int     count;
+    int     tag;
+    bit     owned;
+    offset = longint'(desc[47:0]) - save_base;
+    count  = int'(desc[55:48]) + 1;
+    tag    = desc[59:56];
+    owned  = 0;
+    if (desc[63:60] != 0 || desc[3:0] != 0) fail($sformatf("write descriptor %h malformed", desc));
+    if (!save_on) fail($sformatf("write descriptor %h while saving is off", desc));
+    if (offset >= 0 && tag == 4 && count == 1 && offset < 16 * bands) owned = 1;
+    if (offset >= 64'h400 && offset < 64'h400 + 64'h4000 * bands && tag < 4 && ((offset - 64'h400) >> 12) % 4 == tag &&
+        count <= 8 && ((offset - 64'h400) % 4096) + 16 * count <= 4096) owned = 1;
+    if (!owned) fail($sformatf("write descriptor %h names no length beat or segment of the save buffer", desc));
+  endfunction
+
+  always @(posedge sample) begin
+    if (!rst_n && !stale_beats) begin
+      read_beats.delete();
+      write_descs.delete();
+    end else if (!rst_n) begin
+      write_descs.delete();
+    end else begin
+      if (dma_rd_valid && dma_rd_ready) begin
+        void'(read_beats.pop_front());
+        read_taken = 1;
+      end
+      if (dma_rd_desc_valid && dma_rd_desc_ready) begin
+        longint address;
+        int     count;
+        check_read_desc(dma_rd_desc_data);
+        read_descs_seen++;
+        address = longint'(dma_rd_desc_data[47:0]);
+        count   = int'(dma_rd_desc_data[55:48]) + 1;
+        for (int i = 0; i < count; i++) begin
+          read_beat_t beat;
+          if (source_memory.exists(address + 16 * i)) begin
+            beat.data = source_memory[address + 16 * i];
+          end else begin
+            beat.data = '0;
+            missing_beats++;
+          end
+          beat.tag   = dma_rd_desc_data[59:56];
+          beat.last  = (i == count - 1);
+          beat.first = (i == 0);
+          read_beats.push_back(beat);
+        end
+      end
+      if (dma_wr_valid && write_descs.size() == 0 && !dma_wr_desc_valid && core_live)
+        fail("write beat presented before its descriptor");
+      if (dma_wr_valid && dma_wr_ready) begin
+        if (write_descs.size() == 0) begin
+          fail("write beat accepted with no descriptor");
+        end else begin
+          if (dma_wr_tag != 4'(write_descs[0].tag))
+            fail($sformatf("write beat tag %0d, descriptor tag %0d", dma_wr_tag, write_descs[0].tag));
+          if (dma_wr_last != (write_descs[0].done == write_descs[0].count - 1))
+            fail($sformatf("write beat last %0d at beat %0d of %0d", dma_wr_last, write_descs[0].done, write_descs[0].count));
+          saved_memory[write_descs[0].address + 16 * write_descs[0].done] = dma_wr_data;
+          note_saved_beat(write_descs[0].address + 16 * write_descs[0].done, write_descs[0].tag);
+          write_beats_seen++;
+          write_descs[0].done++;
+          if (write_descs[0].done == write_descs[0].count) void'(write_descs.pop_front());
+        end
+      end
+      if (dma_wr_desc_valid && dma_wr_desc_ready) begin
+        write_desc_t entry;
+        check_write_desc(dma_wr_desc_data);
+        write_descs_seen++;
+        entry.address = longint'(dma_wr_desc_data[47:0]);
+        entry.count   = int'(dma_wr_desc_data[55:48]) + 1;
+        entry.tag     = dma_wr_desc_data[59:56];
+        entry.done    = 0;
+        write_descs.push_back(entry);
+      end
+
+      // Hold both streams in mid-burst before the core reset of d4
+      if (freeze_armed && !read_freeze && dma_rd_valid && dma_rd_ready && !dma_rd_last && dma_rd_tag < 4 &&
+          read_beats.size() >= 1 && !read_beats[0].first) read_freeze = 1;
+      if (freeze_armed && !write_freeze && dma_wr_valid && dma_wr_ready && !dma_wr_last) write_freeze = 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n && !stale_beats) begin
+      dma_rd_valid = 1'b0;
+      read_taken   = 1'b0;
+    end else if (!dma_rd_valid || read_taken) begin
+      read_taken = 1'b0;
+      if (read_beats.size() != 0 && !read_freeze && !stall(8, dma_stall_percent)) begin
+        dma_rd_valid = 1'b1;
+        dma_rd_data  = read_beats[0].data;
+        dma_rd_tag   = read_beats[0].tag;
+        dma_rd_last  = read_beats[0].last;
+      end else begin
+        dma_rd_valid = 1'b0;
+      end
+    end
+    dma_rd_desc_ready = !(dma_stall_percent > 0 && chance(dma_stall_percent));
+    dma_wr_desc_ready = !(dma_stall_percent > 0 && chance(dma_stall_percent));
+    dma_wr_ready      = write_descs.size() != 0 && !write_freeze && !stall(9, dma_stall_percent);
+  end
+
+  // ====================================================================
+  // AXI4-Lite master
+  // ====================================================================
+
+  int read_accept_edge;
+  int writes_accepted;
+  int writes_answered;
+  int reads_accepted;
+  int reads_answered;
+  logic last_bvalid;
+  logic last_bready;
+  logic [1:0] last_bresp;
+  logic last_rvalid;
+  logic last_rready;
+  logic [33:0] last_rbeat;
+
+  bit  axil_reset_seen;
+  wire axil_resting = axil_history[3:0] == 4'h0;
+  wire axil_live    = axil_reset_seen && axil_history[4:0] == 5'h1F;
+
+  // sample point ahead of a rising edge of axil_clk
+  task automatic axil_point();
+    sample_point();
+    while (axil_clk) sample_point();
+  endtask
+
+  always @(negedge clk) begin
+    if (axil_clk) begin
+      axil_bready = !stalls || chance(60);
+      axil_rready = !stalls || chance(60);
+    end
+  end
+
+  always @(posedge sample) begin
+    if (!axil_clk) begin
+      axil_history = {axil_history[6:0], axil_rst_n};
+      if (axil_resting) axil_reset_seen = 1;
+      if (axil_resting && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid))
+        fail("AXI4-Lite ready or valid high in register reset");
+      if (axil_live) begin
+        if (last_bvalid && !last_bready && (!axil_bvalid || axil_bresp !== last_bresp))
+          fail("AXI4-Lite write response dropped or changed before bready");
+        if (last_rvalid && !last_rready && (!axil_rvalid || {axil_rdata, axil_rresp} !== last_rbeat))
+          fail("AXI4-Lite read response dropped or changed before rready");
+        if (axil_bvalid && writes_accepted == writes_answered) fail("AXI4-Lite write response with no write open");
+        if (axil_rvalid && reads_accepted == reads_answered) fail("AXI4-Lite read response with no read open");
+      end
+      if (!axil_rst_n) begin
+        writes_accepted = 0;
+        writes_answered = 0;
+        reads_accepted  = 0;
+        reads_answered  = 0;
+      end
+      if (axil_awvalid && axil_awready) writes_accepted++;
+      if (axil_bvalid && axil_bready) writes_answered++;
+      if (axil_arvalid && axil_arready) reads_accepted++;
+      if (axil_rvalid && axil_rready) reads_answered++;
+      last_bvalid = axil_bvalid;
+      last_bready = axil_bready;
+      last_bresp  = axil_bresp;
+      last_rvalid = axil_rvalid;
+      last_rready = axil_rready;
+      last_rbeat  = {axil_rdata, axil_rresp};
+    end
+  end
+
+  task automatic axil_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    bit address_done;
+    bit data_done;
+    int data_delay;
+    int address_delay;
+    int guard;
+    address_done = 0;
+    data_done    = 0;
+    guard        = 0;
+    drive_point();
+    while (stalls && chance(30)) drive_point();
+    data_delay    = axil_mixed && chance(40) ? 1 + $urandom % 3 : 0;
+    address_delay = axil_mixed && data_delay == 0 && chance(60) ? 1 + $urandom % 3 : 0;
+    axil_awaddr   = address;
+    axil_awvalid  = address_delay == 0;
+    axil_wvalid   = data_delay == 0;
+    axil_wdata    = data;
+    axil_wstrb    = strobe;
+    while (!(address_done && data_done)) begin
+      axil_point();
+      if (axil_awvalid && axil_awready) address_done = 1;
+      if (axil_wvalid && axil_wready) data_done = 1;
+      drive_point();
+      if (address_done) axil_awvalid = 1'b0;
+      if (data_done) axil_wvalid = 1'b0;
+      if (data_delay > 0) begin
+        data_delay--;
+        if (data_delay == 0) axil_wvalid = 1'b1;
+      end
+      if (address_delay > 0) begin
+        address_delay--;
+        if (address_delay == 0) axil_awvalid = 1'b1;
+      end
+      guard++;
+      if (guard == 2000) begin
+        fail($sformatf("AXI4-Lite write to %h not accepted", address));
+        axil_awvalid = 1'b0;
+        axil_wvalid  = 1'b0;
+        return;
+      end
+    end
+    guard = 0;
+    forever begin
+      axil_point();
+      if (axil_bvalid && axil_bready) begin
+        if (axil_bresp != 2'b00) fail($sformatf("AXI4-Lite write to %h responded %0d", address, axil_bresp));
+        break;
+      end
+      guard++;
+      if (guard == 2000) begin
+        fail($sformatf("AXI4-Lite write to %h got no response", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic axil_read(logic [11:0] address, output logic [31:0] data, input bit first_cycle = 0);
+    int guard;
+    guard = 0;
+    data  = '0;
+    if (!first_cycle) begin
+      drive_point();
+      while (stalls && chance(30)) drive_point();
+    end
+    axil_arvalid = 1'b1;
+    axil_araddr  = address;
+    forever begin
+      axil_point();
+      read_accept_edge = cyc + 1;
+      if (axil_arready) break;
+      guard++;
+      if (guard == 2000) begin
+        fail($sformatf("AXI4-Lite read of %h not accepted", address));
+        drive_point();
+        axil_arvalid = 1'b0;
+        return;
+      end
+    end
+    drive_point();
+    axil_arvalid = 1'b0;
+    guard = 0;
+    forever begin
+      axil_point();
+      if (axil_rvalid && axil_rready) begin
+        if (axil_rresp != 2'b00) fail($sformatf("AXI4-Lite read of %h responded %0d", address, axil_rresp));
+        data = axil_rdata;
+        break;
+      end
+      guard++;
+      if (guard == 2000) begin
+        fail($sformatf("AXI4-Lite read of %h got no response", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic axil_expect(logic [11:0] address, logic [31:0] expect_data, string what);
+    logic [31:0] data;
+    axil_read(address, data);
+    if (data !== expect_data) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expect_data));
+  endtask
+
+  // ====================================================================
+  // Frame control
+  // ====================================================================
+
+  task automatic configure(bit irq_enable);
+    logic [31:0] status;
+    for (int i = 0; i < reg_count; i++) axil_write(reg_writes[i][43:32], reg_writes[i][31:0]);
+    axil_write(REG_CTRL, {29'b0, save_on, irq_enable, 1'b1});
+    cycles(10);
+    axil_read(REG_STATUS, status);
+    if (!status[0]) fail($sformatf("STATUS.busy not set 8 cycles after the start (STATUS %h)", status));
+    if (status[1]) fail($sformatf("STATUS.done not cleared by the start (STATUS %h)", status));
+  endtask
+
+  task automatic start_pipes();
+    clear_frame_state();
+    saved_memory.delete();
+    for (int p = 0; p < 4; p++) begin
+      if (pipes[p]) begin
+        fork
+          automatic int q = p;
+          pipe_run(q);
+        join_none
+      end
+    end
+    #0;
+  endtask
+
+  task automatic wait_frame_done(bit use_irq);
+    logic [31:0] status;
+    int guard;
+    phase = "pipes";
+    while (drivers_alive != 0) drive_point();
+    phase = "frame end";
+    guard = 0;
+    if (use_irq) begin
+      while (!irq) begin
+        drive_point();
+        guard++;
+        if (guard == 20000) begin
+          fail("irq not raised 20000 cycles after the last band mark");
+          return;
+        end
+      end
+    end else begin
+      status = '0;
+      while (!status[1]) begin
+        axil_read(REG_STATUS, status);
+        guard++;
+        if (guard == 2000) begin
+          fail("STATUS.done not set long after the last band mark");
+          return;
+        end
+      end
+    end
+    axil_read(REG_STATUS, status);
+    if (status[1:0] != 2'b10) fail($sformatf("STATUS %h at the frame end, expected done and not busy", status));
+    for (int p = 0; p < 4; p++) begin
+      if (field_queue[p].size() != 0 || scan_queue[p].size() != 0) fail($sformatf("pipe %0d: responses outstanding at the frame end", p));
+    end
+    if (read_beats.size() != 0) fail($sformatf("%0d read beats not taken at the frame end", read_beats.size()));
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < bands && source_on[k]; b++) begin
+        if (!source_length_read[k][b]) fail($sformatf("length beat of source %0d band %0d never read", k, b));
+        for (int s = 0; s < 4; s++) begin
+          if (source_beats_read[k][b][s] != (source_length(k, b, s) + 1) / 2)
+            fail($sformatf("source %0d band %0d slice %0d: %0d beats read, segment has %0d", k, b, s,
+                           source_beats_read[k][b][s], (source_length(k, b, s) + 1) / 2));
+        end
+      end
+    end
+    if (write_descs.size() != 0) fail("write beats outstanding when done was set");
+  endtask
+
+  task automatic clear_done();
+    logic [31:0] status;
+    axil_write(REG_STATUS, 32'h2);
+    cycles(8);
+    if (irq) fail("irq high after STATUS.done was cleared");
+    axil_read(REG_STATUS, status);
+    if (status[1:0] != 2'b00) fail($sformatf("STATUS %h after clearing done", status));
+  endtask
+
+  // ====================================================================
+  // Saved motion
+  // ====================================================================
+
+  function automatic logic [63:0] saved_word(longint segment, int index, output bit present);
+    longint address;
+    address = segment + 16 * (index / 2);
+    present = saved_memory.exists(address);
+    if (!present) return '0;
+    return index % 2 ? saved_memory[address][127:64] : saved_memory[address][63:0];
+  endfunction
+
+  task automatic check_save();
+    int  seen [MAX_BANDS*512];
+    int  length;
+    int  groups_found;
+    int  groups_wanted;
+    int  extra;
+
+    if (!save_on) begin
+      if (write_descs_seen != 0) fail($sformatf("%0d write descriptors with saving off", write_descs_seen));
+      return;
+    end
+    for (int i = 0; i < MAX_BANDS*512; i++) seen[i] = 0;
+    groups_found = 0;
+    groups_wanted = 0;
+
+    for (int b = 0; b < bands; b++) begin
+      logic [127:0] lengths;
+      longint       entry;
+      entry = save_base + 16 * b;
+      if (!saved_memory.exists(entry)) begin
+        fail($sformatf("length beat of band %0d never written", b));
+        continue;
+      end
+      lengths = saved_memory[entry];
+      if (lengths[127:64] != 0) fail($sformatf("length beat of band %0d has %h in bits 127:64", b, lengths[127:64]));
+      for (int s = 0; s < 4; s++) begin
+        longint segment;
+        int     k;
+        length  = lengths[16*s +: 16];
+        segment = save_base + 64'h400 + 64'h1000 * (4 * b + s);
+        if (length != length_table[4*b + s])
+          fail($sformatf("band %0d slice %0d: segment length %0d, expected %0d", b, s, length, length_table[4*b + s]));
+        if (length > 512) begin
+          fail($sformatf("band %0d slice %0d: segment length %0d over 512", b, s, length));
+          continue;
+        end
+
+        // walk the groups by their headers
+        k = 0;
+        while (k < length) begin
+          logic [63:0]  words [4];
+          logic [257:0] got;
+          bit           present;
+          int           count;
+          int           row;
+          int           group;
+          int           position;
+          words[0] = saved_word(segment, k, present);
+          if (!present) begin
+            fail($sformatf("band %0d slice %0d: word %0d never written", b, s, k));
+            break;
+          end
+          count = words[0][1:0] + 1;
+          row   = words[0][4:2];
+          group = words[0][8:5];
+          if (k + count > length) begin
+            fail($sformatf("band %0d slice %0d: group at word %0d runs past the length %0d", b, s, k, length));
+            break;
+          end
+          for (int w = 1; w < 4; w++) words[w] = w < count ? saved_word(segment, k + w, present) : '0;
+          got      = {2'(count - 1), words[3], words[2], words[1], words[0]};
+          position = b*512 + row*64 + s*16 + group;
+          seen[position]++;
+          if (!group_wanted[position]) begin
+            fail($sformatf("band %0d slice %0d row %0d group %0d: saved but never written", b, s, row, group));
+          end else if (seen[position] == 1 && got !== group_table[position]) begin
+            fail($sformatf("band %0d slice %0d row %0d group %0d: saved %h, expected %h", b, s, row, group, got, group_table[position]));
+          end
+          groups_found++;
+          k += count;
+        end
+        if (length % 2 == 1) begin
+          bit present;
+          if (saved_word(segment, length, present) != 0 || !present)
+            fail($sformatf("band %0d slice %0d: padding word missing or nonzero", b, s));
+        end
+      end
+    end
+
+    extra = 0;
+    for (int i = 0; i < bands*512; i++) begin
+      if (group_wanted[i]) groups_wanted++;
+      if (group_wanted[i] && seen[i] != 1)
+        fail($sformatf("band %0d row %0d group %0d: saved %0d times, expected once", i / 512, (i / 64) % 8, i % 64, seen[i]));
+    end
+
+    // every written beat lies in a length entry or within a segment
+    foreach (saved_memory[address]) begin
+      longint offset;
+      int     b;
+      int     s;
+      offset = address - save_base;
+      if (offset >= 0 && offset < 16 * bands) continue;
+      if (offset < 'sh400 || offset >= 'sh400 + 'sh4000 * bands) begin
+        extra++;
+        continue;
+      end
+      b = int'((offset - 'sh400) / 'sh4000);
+      s = int'(((offset - 'sh400) / 'sh1000) % 4);
+      if ((offset - 'sh400) % 'sh1000 >= 16 * ((length_table[4*b + s] + 1) / 2)) extra++;
+    end
+    if (extra != 0) fail($sformatf("%0d beats written outside the length table and segments", extra));
+    $display("save: %0d groups found, %0d expected, %0d write descriptors, %0d beats", groups_found, groups_wanted,
+             write_descs_seen, write_beats_seen);
+  endtask
+
+  // ====================================================================
+  // Figures
+  // ====================================================================
+
+  task automatic report_latency();
+    int worst;
+    int samples;
+    worst   = 0;
+    samples = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < slice_reads[s].size(); i++) begin
+        int  r;
+        int  a;
+        int  v;
+        bit  alone;
+        r = slice_reads[s][i];
+        a = latency_accept[r];
+        v = latency_valid[r];
+        if (v == 0) continue;
+        alone = 1;
+        for (int j = i - 1; j >= 0 && alone; j--) begin
+          int o;
+          o = slice_reads[s][j];
+          if (latency_accept[o] < a - LOOK_BACK) break;
+          if (latency_valid[o] == 0 || latency_valid[o] >= a) alone = 0;
+        end
+        for (int j = i + 1; j < slice_reads[s].size() && alone; j++) begin
+          int o;
+          o = slice_reads[s][j];
+          if (latency_accept[o] > v) break;
+          alone = 0;
+        end
+        foreach (slice_writes[s][j]) begin
+          if (slice_writes[s][j] >= a && slice_writes[s][j] <= v) alone = 0;
+        end
+        if (!alone) continue;
+        samples++;
+        if (v - a > worst) worst = v - a;
+        if (v - a > 8) fail($sformatf("slice %0d: read accepted at edge %0d answered at edge %0d, over 8 cycles", s, a, v));
+      end
+    end
+    if (samples == 0) begin
+      if (test_name == "workload") fail("no read without contention was seen, so the idle read latency is unmeasured");
+    end else begin
+      $display("idle read latency over %0d reads", samples);
+      $display("FIGURE idle_read_latency %0d", worst);
+    end
+  endtask
+
+  task automatic report_band_time();
+    int start;
+    int finish;
+    start  = 0;
+    finish = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (pipes[p] && mark_edge[0][p] > start) start = mark_edge[0][p];
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (first_slice_read[1][s] == 0) begin
+        fail($sformatf("no band 1 field read reached slice %0d", s));
+      end else if (first_slice_read[1][s] > finish) begin
+        finish = first_slice_read[1][s];
+      end
+    end
+    if (start != 0 && finish > start) $display("FIGURE sbrow_cycles %0d", finish - start);
+    else fail("band time not measured");
+  endtask
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  task automatic reset_both();
+    rst_n      = 1'b0;
+    axil_rst_n = 1'b0;
+    cycles(16);
+    rst_n      = 1'b1;
+    axil_rst_n = 1'b1;
+    cycles(8);
+  endtask
+
+  // With no frame running every band reads as zero
+  task automatic idle_reads();
+    field_read(0, 0, 0, 0, '0, 0);
+    field_read(0, 1, 7, 1, '0, 0);
+    field_read(0, 33, 3, 255, '0, 0);
+    field_stop(0);
+    wait_responses(0);
+  endtask
+
+  task automatic frame(bit irq_enable);
+    configure(irq_enable);
+    start_pipes();
+    if (test_name == "narrow") begin
+      fork
+        inactive_writes(3);
+      join_none
+      #0;
+    end
+    wait_frame_done(irq_enable);
+    check_save();
+  endtask
+
+  task automatic test_frame();
+    frame(1);
+    if (test_name == "workload") report_band_time();
+    clear_done();
+
+    // a second frame right after the first, with the unit's state kept
+    if (then_case != "") begin
+      case_name = then_case;
+      load_case();
+      reset_dma_counts();
+      frame(1);
+      clear_done();
+    end
+
+    idle_reads();
+  endtask
+
+  // Core reset in mid-traffic, a request in the first cycle after it, then a whole frame
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int          rise_edge;
+    configure(1);
+    start_pipes();
+    phase = "traffic before the core reset";
+    while (first_pipe_read[0][0] == 0) drive_point();
+    cycles(100);
+
+    phase = "core reset";
+    core_abort = 1;
+    drive_point();
+    rst_n = 1'b0;
+    while (drivers_alive != 0) drive_point();
+    for (int p = 0; p < 4; p++) begin
+      mw_valid[p] = 1'b0;
+      sr_valid[p] = 1'b0;
+      fr_valid[p] = 1'b0;
+    end
+    cycles(6);
+    axil_expect(REG_STATUS, 32'h0, "STATUS in core reset");
+    axil_write(REG_CTRL, {29'b0, save_on, 1'b1, 1'b1});
+    cycles(4);
+    for (int p = 0; p < 4; p++) begin
+      field_queue[p].delete();
+      scan_queue[p].delete();
+    end
+    for (int c = 0; c < 1024; c++) begin
+      context_known[c]     = 0;
+      context_old_known[c] = 0;
+    end
+    core_abort = 0;
+
+    // requests in the first cycle after the reset
+    phase = "first cycle after the core reset";
+    drive_point();
+    rise_edge    = cyc + 1;
+    rst_n        = 1'b1;
+    fr_valid[0]  = 1'b1;
+    fr_band[0]   = 6'd0;
+    fr_row[0]    = 3'd0;
+    fr_pair[0]   = 8'd0;
+    sr_valid[1]  = 1'b1;
+    sr_col[1]    = 10'd300;
+    fork
+      begin
+        forever begin
+          sample_point();
+          if (fr_ready[0]) break;
+        end
+        field_queue[0].push_back('{data: '0, record: new_read(0, cyc + 1)});
+        $display("field read accepted %0d cycles after the core reset ended", cyc + 1 - rise_edge);
+        if (cyc + 1 - rise_edge > 4) fail($sformatf("field read accepted %0d cycles after the core reset ended", cyc + 1 - rise_edge));
+        field_stop(0);
+      end
+      begin
+        forever begin
+          sample_point();
+          if (sr_ready[1]) break;
+        end
+        scan_queue[1].push_back('{data: '0, other: '0, mode: 0, record: new_read(1, cyc + 1)});
+        if (cyc + 1 - rise_edge > 4) fail($sformatf("scan read accepted %0d cycles after the core reset ended", cyc + 1 - rise_edge));
+        scan_stop(1);
+      end
+    join
+    wait_responses(0);
+    wait_responses(1);
+    idle_reads();
+    cycles(16);
+    axil_read(REG_STATUS, data);
+    if (data[1:0] != 2'b00) fail($sformatf("STATUS %h after the core reset, with a start written in reset", data));
+    if (irq) fail("irq high after the core reset");
+    if (read_descs_seen == 0) fail("no read descriptor before the core reset");
+    for (int i = 0; i < reg_count; i++)
+      axil_expect(reg_writes[i][43:32], reg_writes[i][31:0] & register_mask(reg_writes[i][43:32]), "kept through the core reset");
+
+    phase = "frame after the core reset";
+    reset_dma_counts();
+    frame(1);
+    clear_done();
+  endtask
+
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    case (address)
+      REG_CTRL:                  return 32'h0000_0006;
+      REG_FRAME:                 return 32'h01FF_03FF;
+      REG_ORDER:                 return 32'h000F_0FFF;
+      REG_SAVE_LO:               return 32'hFFFF_F000;
+      REG_SAVE_HI:               return 32'h0000_FFFF;
+      12'h020, 12'h040, 12'h060: return 32'h0000_FF03;
+      12'h024, 12'h044, 12'h064: return 32'hFFFF_FFFF;
+      12'h028, 12'h048, 12'h068: return 32'h00FF_FFFF;
+      12'h02C, 12'h04C, 12'h06C: return 32'hFFFF_F000;
+      12'h030, 12'h050, 12'h070: return 32'h0000_FFFF;
+      default:                   return 32'h0;
+    endcase
+  endfunction
+
+  // Register reset in mid-frame, with register writes during the frame
+  task automatic test_axil_reset();
+    logic [31:0] data;
+    int          rise_edge;
+    logic [11:0] address;
+
+    // register map
+    phase = "register map";
+    for (int a = 0; a < 12'h80; a += 4) begin
+      logic [31:0] mask;
+      address = 12'(a);
+      mask    = register_mask(address);
+      if (address == REG_STATUS) continue;
+
+      // CTRL.start stays clear here, so no frame begins
+      data = address == REG_CTRL ? 32'hFFFF_FFFE : 32'hFFFF_FFFF;
+      axil_write(address, data);
+      axil_expect(address, data & mask, "all ones");
+      axil_write(address, 32'h0, 4'b0101);
+      axil_expect(address, 32'hFF00_FF00 & mask & data, "bytes 0 and 2 cleared");
+      axil_write(address, 32'h0);
+    end
+    axil_expect(12'hFFC, 32'h0, "unmapped address");
+
+    configure(1);
+    start_pipes();
+
+    // writes during the frame change only the next frame's copy
+    phase = "register writes during the frame";
+    while (first_pipe_read[0][0] == 0) drive_point();
+    axil_write(REG_FRAME, 32'h0010_0020);
+    axil_write(REG_ORDER, 32'h0001_0511);
+    axil_write(REG_SAVE_LO, 32'h0000_0000);
+    axil_write(REG_SAVE_HI, 32'h0000_0055);
+    for (int k = 0; k < 3; k++) begin
+      axil_write(12'h020 + 12'(32 * k), 32'h0000_1203);
+      axil_write(12'h02C + 12'(32 * k), 32'h0000_0000);
+      axil_write(12'h030 + 12'(32 * k), 32'h0000_0066);
+    end
+    axil_write(REG_CTRL, 32'h0000_0007);
+    axil_expect(REG_FRAME, 32'h0010_0020, "written during the frame");
+    axil_expect(REG_SAVE_HI, 32'h0000_0055, "written during the frame");
+    axil_expect(REG_CTRL, 32'h0000_0006, "written during the frame");
+
+    // register reset at the start of band 1
+    phase = "register reset";
+    while (!marks_before(0, cyc + 1) && drivers_alive != 0) drive_point();
+    cycles(20);
+    while (!axil_clk) drive_point();
+    axil_rst_n = 1'b0;
+    cycles(12);
+    while (!axil_clk) drive_point();
+    axil_rst_n = 1'b1;
+    rise_edge  = cyc + 1;
+    axil_read(REG_FRAME, data, 1);
+    $display("AXI4-Lite read accepted %0d axil_clk cycles after the register reset ended", (read_accept_edge - rise_edge) / 2);
+    if ((read_accept_edge - rise_edge) / 2 > 4)
+      fail($sformatf("AXI4-Lite read accepted %0d axil_clk cycles after the register reset ended", (read_accept_edge - rise_edge) / 2));
+    if (data !== 32'h0) fail($sformatf("FRAME reads %h in the first access after the register reset", data));
+    for (int a = 0; a < 12'h80; a += 4) begin
+      address = 12'(a);
+      axil_read(address, data);
+      if (address == REG_STATUS) begin
+        if (data[1:0] != 2'b01) fail($sformatf("STATUS %h after the register reset, the frame should be busy", data));
+        if (data[13:8] < 1 || data[13:8] >= bands) fail($sformatf("STATUS.band %0d after every band 0 mark", data[13:8]));
+      end else if (data !== 32'h0) begin
+        fail($sformatf("register %h reads %h after the register reset", address, data));
+      end
+    end
+
+    // irq_en is now clear, so done must not raise irq
+    phase = "frame after the register reset";
+    wait_frame_done(0);
+    check_save();
+    if (irq) fail("irq high at the frame end with irq_en cleared by the register reset");
+    axil_write(REG_CTRL, 32'h0000_0002);
+    cycles(12);
+    if (!irq) fail("irq low with STATUS.done and CTRL.irq_en set");
+    clear_done();
+    cycles(40);
+    axil_read(REG_STATUS, data);
+    if (data[1:0] != 2'b00) fail($sformatf("STATUS %h: a start written during the frame was not ignored", data));
+  endtask
+
+  // Core reset with both DMA streams in mid-burst and stale read beats kept
+  task automatic test_stale_beats();
+    int guard;
+    configure(1);
+    start_pipes();
+    phase = "waiting for band 1";
+    while (!marks_before(0, cyc + 1)) drive_point();
+    freeze_armed = 1;
+    guard = 0;
+    phase = "waiting for both DMA streams in mid-burst";
+    while (!(read_freeze && write_freeze) && guard < 6000) begin
+      drive_point();
+      guard++;
+    end
+    if (!(read_freeze && write_freeze))
+      fail($sformatf("could not hold both DMA streams in mid-burst (read %0d, write %0d)", read_freeze, write_freeze));
+    $display("core reset with %0d read beats held in the DMA model", read_beats.size());
+
+    core_abort = 1;
+    drive_point();
+    rst_n = 1'b0;
+    while (drivers_alive != 0) drive_point();
+    for (int p = 0; p < 4; p++) begin
+      mw_valid[p] = 1'b0;
+      sr_valid[p] = 1'b0;
+      fr_valid[p] = 1'b0;
+    end
+    cycles(8);
+    freeze_armed = 0;
+    read_freeze  = 0;
+    write_freeze = 0;
+    for (int p = 0; p < 4; p++) begin
+      field_queue[p].delete();
+      scan_queue[p].delete();
+    end
+    for (int c = 0; c < 1024; c++) begin
+      context_known[c]     = 0;
+      context_old_known[c] = 0;
+    end
+    core_abort = 0;
+    drive_point();
+    rst_n = 1'b1;
+
+    // the unit takes and drops the stale beats, since no descriptor owns them
+    phase = "stale beats";
+    guard = 0;
+    while (read_beats.size() != 0 && guard < 400) begin
+      drive_point();
+      guard++;
+    end
+    if (read_beats.size() != 0) fail($sformatf("%0d stale read beats not taken 400 cycles after the core reset", read_beats.size()));
+    read_beats.delete();
+    stale_beats = 0;
+    cycles(8);
+
+    phase = "frame after the core reset";
+    reset_dma_counts();
+    frame(1);
+    clear_done();
+  endtask
+
+  // ====================================================================
+  // Main
+  // ====================================================================
+
+  initial begin
+    rst_n        = 1'b0;
+    axil_rst_n   = 1'b0;
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    scan_in      = '0;
+    mw_valid     = '0;
+    mw_data      = '0;
+    sr_valid     = '0;
+    sr_col       = '0;
+    fr_valid     = '0;
+    fr_band      = '0;
+    fr_row       = '0;
+    fr_pair      = '0;
+    srr_ready    = '0;
+    frr_ready    = '0;
+    dma_rd_desc_ready = 1'b0;
+    dma_rd_valid      = 1'b0;
+    dma_rd_data       = '0;
+    dma_rd_tag        = '0;
+    dma_rd_last       = 1'b0;
+    dma_wr_desc_ready = 1'b0;
+    dma_wr_ready      = 1'b0;
+    axil_awvalid = 1'b0;
+    axil_awaddr  = '0;
+    axil_wvalid  = 1'b0;
+    axil_wdata   = '0;
+    axil_wstrb   = '0;
+    axil_bready  = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_araddr  = '0;
+    axil_rready  = 1'b0;
+    core_history = '1;
+    core_reset_seen = 0;
+    axil_reset_seen = 0;
+    foreach (stall_run[i]) stall_run[i] = 0;
+    axil_history = '1;
+    core_abort   = 0;
+    drivers_alive = 0;
+    field_checked    = 0;
+    field_valid_seen = 0;
+    scan_checked     = 0;
+    errors       = 0;
+    read_taken   = 0;
+    read_freeze  = 0;
+    write_freeze = 0;
+    freeze_armed = 0;
+    reset_dma_counts();
+    missing_beats    = 0;
+    writes_accepted  = 0;
+    writes_answered  = 0;
+    reads_accepted   = 0;
+    reads_answered   = 0;
+    last_srr_valid = '0;
+    last_frr_valid = '0;
+    last_rdd_valid = 1'b0;
+    last_wrd_valid = 1'b0;
+    last_wr_valid  = 1'b0;
+    last_bvalid    = 1'b0;
+    last_rvalid    = 1'b0;
+    for (int c = 0; c < 1024; c++) begin
+      context_new[c]       = '0;
+      context_old[c]       = '0;
+      context_known[c]     = 0;
+      context_old_known[c] = 0;
+      context_edge[c]      = 0;
+    end
+
+    // settings
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 2;
+    if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
+    case (test_name)
+      "workload", "comp4", "raw", "narrow", "tiles960", "d1", "d9", "small": case_name = test_name;
+      "stalls":   case_name = "tiles960";
+      "rst_core": case_name = "small";
+      "rst_axil": case_name = "narrow";
+      "d2":       case_name = "narrow";
+      "d4":       case_name = "narrow";
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if (!$value$plusargs("then=%s", then_case)) then_case = "";
+    stalls            = test_name == "stalls";
+    axil_mixed        = stalls || test_name == "rst_axil";
+    stale_beats       = test_name == "d4";
+    d2_mode           = test_name == "d2";
+    dma_stall_percent = stalls ? 30 : 0;
+    void'($urandom(seed));
+    if (period_ns < 0.1 || period_ns > 1000.0) begin
+      $display("BENCH FAIL: clock period %f ns out of range", period_ns);
+      $finish;
+    end
+    $display("test %s, case %s, clk period %0.4f ns, seed %0d", test_name, case_name, period_ns, seed);
+
+    phase = "case load";
+    load_case();
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 30000 + 10000 * bands * (then_case != "" ? 3 : 1);
+
+    phase = "reset";
+    reset_both();
+    idle_reads();
+    case (test_name)
+      "rst_core": test_core_reset();
+      "rst_axil": test_axil_reset();
+      "d4":       test_stale_beats();
+      default:    test_frame();
+    endcase
+
+    if (missing_beats != 0) $display("note: %0d read beats fell outside the case's memory and returned zero", missing_beats);
+    if (!stalls) report_latency();
+    $display("FIGURE lanes %0d", lanes);
+    $display("checked %0d field responses (%0d with a valid position) and %0d scan responses",
+             field_checked, field_valid_seen, scan_checked);
+    $display("test %s ended at cycle %0d", test_name, cyc);
+    finish_run();
+  end
+
+  // ====================================================================
+  // Watchdog
+  // ====================================================================
+
+  initial begin
+    #1;
+    while (cyc < watchdog_cycles) @(negedge clk);
+    $display("ERROR: watchdog after %0d cycles, during %s", cyc, phase);
+    for (int p = 0; p < 4; p++) begin
+      $display("  pipe %0d: mw_valid %0d mw_ready %0d fr_valid %0d fr_ready %0d band %0d, %0d field and %0d scan reads open",
+               p, mw_valid[p], mw_ready[p], fr_valid[p], fr_ready[p], fr_band[p], field_queue[p].size(), scan_queue[p].size());
+    end
+    $display("  DMA: %0d read beats queued, %0d write descriptors open, %0d read descriptors seen",
+             read_beats.size(), write_descs.size(), read_descs_seen);
+    $display("BENCH FAIL: watchdog during %s", phase);
+    $finish;
+  end
+
+endmodule
