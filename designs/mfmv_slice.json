@@ -1,6 +1,7 @@
 {
   "top": "mfmv_slice",
   "files": [
+    "rtl/common/mfmv_config_pkg.sv",
     "rtl/common/mfmv_clock_gate.sv",
     "rtl/common/mfmv_sram_256x128.sv",
     "rtl/common/mfmv_sram_256x34.sv",

@@ -1923,7 +1923,7 @@ module mfmv_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("lanes=%d", lanes)) lanes = 2;
+    lanes = mfmv_config_pkg::LANES;
     if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
     case (test_name)
       "workload", "comp4", "raw", "narrow", "tiles960", "d1", "d9", "small": case_name = test_name;

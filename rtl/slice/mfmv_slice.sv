@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module mfmv_slice #(
-  parameter int LANES = 2
+  parameter int LANES = mfmv_config_pkg::LANES
 ) (
   input  logic              clk,
   input  logic              rst_n,
