@@ -398,27 +398,37 @@ writes.
 5.3 Projection pipeline
 -----------------------
 
-The following table gives the planned stages. ``LANES`` records enter P4 each
-cycle.
+The following table gives the stages as built. ``LANES`` records enter the
+lanes each cycle.
 
-=======  ===============================================================
-Stage    Work
-=======  ===============================================================
-P0       index read
-P1       index register
-P2       bank address, window bank read
-P3       bank data register
-P4       unpack into eight records, record select for the lanes
-P5       reference check, table select
-P6, P7   two 13 x 20 bit products per lane, in two stages
-P8       rounding, clipping, offset, target and range check
-P9       resolver merge, edge rank compare, bank queue
-P10      field bank write
-=======  ===============================================================
+=============  ===============================================================
+Stages         Work
+=============  ===============================================================
+D1             index read, one position a cycle, groups with a zero mask dropped
+D2             index word register, bank addresses
+D3             window bank read from a register, all four banks in one cycle
+D4             bank data register
+D5 to D7       unpack: fields, partial sums of the deltas, record 0 added
+D8             group register toward the lanes
+L1             record select, reference check, table entry of the source's half
+L2             magnitudes of the components and the scale
+L3             partial products in carry-save form
+L4, L5         the 33-bit sum in two halves, range limits of the offset
+L6             target row and column, reach check
+L7             frame check, lane output register
+R1             edge rank compare and update, bank write queue
+R2             field bank write
+=============  ===============================================================
 
 The macros' read data arrives late in the cycle (about 220 ps typical, some
 300 ps at the slow corner with the derate), so every macro output is
-registered before any logic.
+registered before any logic, except the field read port's AND-OR select of a
+position by its valid bit, which sits between the field bank and the response
+register.
+
+The lanes advance together on a gated clock, whose enable is a register
+computed a cycle ahead from the fill of the bank and exchange queues, so the
+stall never crosses logic before its fanout.
 
 5.4 Slice boundary
 ------------------
@@ -459,6 +469,14 @@ Port                   Dir   Width  Description
 The read ports have no ready: a request presented with ``fr_valid`` or
 ``sr_valid`` returns its response exactly three cycles later, one each a cycle.
 The top sends a read only when it has room for the response.
+
+Every input is registered at the slice's edge and every output comes from a
+register, so each slice port has about half a period of wire on the top's
+side. ``rst_n`` is registered once in the slice, and the top drives it from
+its own first reset stage, so the slice enters reset two cycles after the
+block's reset input, as the top's logic does. ``band_start``, ``cfg_cols``
+and ``cfg_rows`` act a cycle after they arrive. The slice takes a motion
+write at most every second cycle.
 
 5.5 Exchange vector
 -------------------

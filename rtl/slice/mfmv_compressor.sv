@@ -5,6 +5,7 @@
 module mfmv_compressor (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // saved-record writes of kind 0
   input  logic              write_valid,
@@ -134,13 +135,35 @@ module mfmv_compressor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_accept & ~partner) begin
-      staged_row[pipe]     <= write_row;
-      staged_group[pipe]   <= write_group;
-      staged_side[pipe]    <= write_side;
-      staged_records[pipe] <= write_records;
+  // Staged halves and the job register run on gated clocks in place of
+  // load enables
+  for (genvar p = 0; p < 4; p++) begin : g_stage
+    logic         stage_clk;
+
+    mfmv_clock_gate u_stage_gate (
+      .clk          (clk),
+      .enable       (write_accept & ~partner & (pipe == 2'(p))),
+      .reset_active (!rst_n),
+      .scan_en      (scan_en),
+      .gated_clk    (stage_clk)
+    );
+
+    logic [2:0]   row_held;
+    logic [3:0]   group_held;
+    logic         side_held;
+    logic [115:0] records_held;
+
+    always_ff @(posedge stage_clk) begin
+      row_held     <= write_row;
+      group_held   <= write_group;
+      side_held    <= write_side;
+      records_held <= write_records;
     end
+
+    assign staged_row[p]     = row_held;
+    assign staged_group[p]   = group_held;
+    assign staged_side[p]    = side_held;
+    assign staged_records[p] = records_held;
   end
 
   // ----------------------------------------------------------------------
@@ -155,19 +178,26 @@ module mfmv_compressor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_job | flush_job) begin
-      job_row   <= staged_row[pipe];
-      job_group <= staged_group[pipe];
-      job_end   <= 1'b0;
-      if (staged_side[pipe]) begin
-        job_records <= {pipe_records, other_half};
-      end else begin
-        job_records <= {other_half, pipe_records};
-      end
-    end else if (flush_done) begin
-      job_end     <= 1'b1;
+  logic               job_clk;
+
+  mfmv_clock_gate u_job_gate (
+    .clk          (clk),
+    .enable       (write_job | flush_job | flush_done),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_row   <= staged_row[pipe];
+    job_group <= staged_group[pipe];
+    job_end   <= flush_done;
+    if (flush_done) begin
       job_records <= 232'd0;
+    end else if (staged_side[pipe]) begin
+      job_records <= {pipe_records, other_half};
+    end else begin
+      job_records <= {other_half, pipe_records};
     end
   end
 
@@ -178,6 +208,7 @@ module mfmv_compressor (
   mfmv_group_coder u_coder (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .job_valid   (job_valid),
     .job_ready   (job_ready),
     .job_records (job_records),

@@ -25,7 +25,9 @@ module mfmv_context (
   output logic              macro_write,
   output logic [7:0]        macro_address,
   output logic [127:0]      macro_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]      macro_read_data
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   // ----------------------------------------------------------------------

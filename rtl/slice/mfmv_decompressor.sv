@@ -5,6 +5,7 @@
 module mfmv_decompressor (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // source commands
   input  logic              src_valid,
@@ -23,7 +24,9 @@ module mfmv_decompressor (
   // index reads
   output logic              index_read,
   output logic [7:0]        index_read_address,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [33:0]       index_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // window bank reads
   output logic [3:0]        bank_read,
@@ -37,9 +40,13 @@ module mfmv_decompressor (
   output logic [2:0]        grp_row,
   output logic [3:0]        grp_group,
   output logic [7:0]        grp_mask,
-  output logic [1:0]        grp_slot,
-  output logic              grp_backward,
-  output logic [181:0]      grp_table,
+  output logic              grp_half,
+
+  // source parameters of each half, held while the projection uses them
+  output logic [1:0][1:0]   half_slot,
+  output logic [1:0]        half_backward,
+  output logic [1:0][181:0] half_table,
+  input  logic [1:0]        table_busy,
 
   output logic              idle
 );
@@ -73,16 +80,25 @@ module mfmv_decompressor (
   logic [1:0]         walked;
   logic [1:0]         draining;
   logic               oldest;
-  logic [1:0][1:0]    half_slot;
-  logic [1:0]         half_backward;
-  logic [1:0][181:0]  half_table;
 
   logic               src_accept;
   logic [1:0]         half_busy;
   logic [1:0]         finish;
+  logic [1:0]         outstanding_next;
 
-  assign src_ready  = ~(outstanding[0] & outstanding[1]);
   assign src_accept = src_valid & src_ready;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (src_accept & (src_half == h[0])) begin
+        outstanding_next[h] = 1'b1;
+      end else if (finish[h]) begin
+        outstanding_next[h] = 1'b0;
+      end else begin
+        outstanding_next[h] = outstanding[h];
+      end
+    end
+  end
 
   // Sources finish in acceptance order, so only the oldest may report
   assign finish[0] = draining[0] & ~half_busy[0] & (~oldest | ~outstanding[1]);
@@ -93,15 +109,13 @@ module mfmv_decompressor (
       outstanding  <= 2'b00;
       oldest       <= 1'b0;
       half_release <= 2'b00;
+      src_ready    <= 1'b0;
+      src_done     <= 1'b0;
     end else begin
       half_release <= finish;
-      for (int h = 0; h < 2; h++) begin
-        if (src_accept & (src_half == h[0])) begin
-          outstanding[h] <= 1'b1;
-        end else if (finish[h]) begin
-          outstanding[h] <= 1'b0;
-        end
-      end
+      src_done     <= finish != 2'b00;
+      outstanding  <= outstanding_next;
+      src_ready    <= ~(outstanding_next[0] & outstanding_next[1]);
       if (src_accept & (outstanding == 2'b00)) begin
         oldest <= src_half;
       end else if (finish[0]) begin
@@ -112,14 +126,31 @@ module mfmv_decompressor (
     end
   end
 
-  assign src_done = half_release[0] | half_release[1];
+  // Wide registers below run on gated clocks in place of load enables
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic         half_clk;
 
-  always_ff @(posedge clk) begin
-    if (src_accept) begin
-      half_slot[src_half]     <= src_slot;
-      half_backward[src_half] <= src_backward;
-      half_table[src_half]    <= src_table;
+    mfmv_clock_gate u_half_gate (
+      .clk          (clk),
+      .enable       (src_accept & (src_half == 1'(h))),
+      .reset_active (!rst_n),
+      .scan_en      (scan_en),
+      .gated_clk    (half_clk)
+    );
+
+    logic [1:0]   slot_held;
+    logic         backward_held;
+    logic [181:0] table_held;
+
+    always_ff @(posedge half_clk) begin
+      slot_held     <= src_slot;
+      backward_held <= src_backward;
+      table_held    <= src_table;
     end
+
+    assign half_slot[h]     = slot_held;
+    assign half_backward[h] = backward_held;
+    assign half_table[h]    = table_held;
   end
 
   // ----------------------------------------------------------------------
@@ -239,9 +270,9 @@ module mfmv_decompressor (
   logic               index_flight_valid;
   logic               index_flight_half;
 
+  // The head stays in entry 0, so that no select lies before the bank read
   logic [1:0][20:0]   index_queue;
-  logic               index_queue_write;
-  logic               index_queue_read;
+  logic               index_slot;
   logic [1:0]         index_queue_count;
   logic               index_pop;
 
@@ -256,24 +287,17 @@ module mfmv_decompressor (
   assign index_read_address = {probe_half, probe_position};
 
   assign head_valid = index_queue_count != 2'd0;
-  assign {head_half, head_mask, head_words, head_start} = index_queue[index_queue_read];
+  assign {head_half, head_mask, head_words, head_start} = index_queue[0];
+  assign index_slot = index_queue_count[1] | (index_queue_count[0] & ~index_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       index_flight_valid <= 1'b0;
       index_credits      <= 2'd0;
-      index_queue_write  <= 1'b0;
-      index_queue_read   <= 1'b0;
       index_queue_count  <= 2'd0;
     end else begin
       index_flight_valid <= index_go;
       index_credits      <= index_credits + {1'b0, index_go} - {1'b0, index_pop};
-      if (index_flight_valid) begin
-        index_queue_write <= ~index_queue_write;
-      end
-      if (index_pop) begin
-        index_queue_read <= ~index_queue_read;
-      end
       index_queue_count <= index_queue_count + {1'b0, index_flight_valid} - {1'b0, index_pop};
     end
   end
@@ -282,8 +306,11 @@ module mfmv_decompressor (
     if (index_go) begin
       index_flight_half <= probe_half;
     end
+    if (index_pop) begin
+      index_queue[0] <= index_queue[1];
+    end
     if (index_flight_valid) begin
-      index_queue[index_queue_write] <= {index_flight_half, index_read_data[19:0]};
+      index_queue[index_slot] <= {index_flight_half, index_read_data[19:0]};
     end
   end
 
@@ -291,9 +318,14 @@ module mfmv_decompressor (
   // Bank read
   // ----------------------------------------------------------------------
 
-  // Credits count groups from the bank read to the output register, which has four slots
+  // Credits count groups from the bank read to the output register, which has four slots.
+  // The bank read is registered, so that the window writer sees the banks taken from flops.
   logic [2:0]         data_credits;
   logic               bank_go;
+  logic               read_valid;
+  logic [1:0]         read_start;
+  logic [1:0]         read_format;
+  logic               read_half;
   logic               bank_flight_valid;
   logic [1:0]         bank_flight_start;
   logic [1:0]         bank_flight_format;
@@ -304,30 +336,35 @@ module mfmv_decompressor (
   assign index_pop     = head_valid & ((head_mask == 8'd0) | bank_go);
   assign group_handoff = grp_valid & grp_ready;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [1:0] offset;
-      offset               = b[1:0] - head_start[1:0];
-      bank_read[b]         = bank_go & (offset <= head_words);
-      bank_read_address[b] = head_start[9:2] + {7'd0, b[1:0] < head_start[1:0]};
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_credits      <= 3'd0;
+      read_valid        <= 1'b0;
+      bank_read         <= 4'd0;
       bank_flight_valid <= 1'b0;
     end else begin
       data_credits      <= data_credits + {2'd0, bank_go} - {2'd0, group_handoff};
-      bank_flight_valid <= bank_go;
+      read_valid        <= bank_go;
+      bank_flight_valid <= read_valid;
+      for (int b = 0; b < 4; b++) begin
+        bank_read[b] <= bank_go & (2'(b[1:0] - head_start[1:0]) <= head_words);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (bank_go) begin
-      bank_flight_start  <= head_start[1:0];
-      bank_flight_format <= head_words;
-      bank_flight_half   <= head_half;
+      read_start  <= head_start[1:0];
+      read_format <= head_words;
+      read_half   <= head_half;
+      for (int b = 0; b < 4; b++) begin
+        bank_read_address[b] <= head_start[9:2] + {7'd0, b[1:0] < head_start[1:0]};
+      end
+    end
+    if (read_valid) begin
+      bank_flight_start  <= read_start;
+      bank_flight_format <= read_format;
+      bank_flight_half   <= read_half;
     end
   end
 
@@ -361,8 +398,6 @@ module mfmv_decompressor (
   logic [3:0]         partial_group;
   logic               partial_half;
 
-  logic               out_half;
-
   logic               out_free;
   logic               partial_move;
   logic               partial_free;
@@ -391,17 +426,52 @@ module mfmv_decompressor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    // One-hot word selects and format, since each drives a few hundred unpack bits
-    if (bank_flight_valid) begin
-      data_banks <= bank_read_data;
-      data_half  <= bank_flight_half;
-      for (int j = 0; j < 4; j++) begin
-        for (int b = 0; b < 4; b++) begin
-          data_select[j][b] <= bank_flight_start + j[1:0] == b[1:0];
-        end
-        data_format[j] <= bank_flight_format == j[1:0];
+  logic               data_clk;
+  logic               field_clk;
+  logic               partial_clk;
+  logic               out_clk;
+
+  mfmv_clock_gate u_data_gate (
+    .clk          (clk),
+    .enable       (bank_flight_valid),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (data_clk)
+  );
+
+  mfmv_clock_gate u_field_gate (
+    .clk          (clk),
+    .enable       (data_move),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (field_clk)
+  );
+
+  mfmv_clock_gate u_partial_gate (
+    .clk          (clk),
+    .enable       (field_move),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (partial_clk)
+  );
+
+  mfmv_clock_gate u_out_gate (
+    .clk          (clk),
+    .enable       (partial_move),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (out_clk)
+  );
+
+  // One-hot word selects and format, since each drives a few hundred unpack bits
+  always_ff @(posedge data_clk) begin
+    data_banks <= bank_read_data;
+    data_half  <= bank_flight_half;
+    for (int j = 0; j < 4; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        data_select[j][b] <= bank_flight_start + j[1:0] == b[1:0];
       end
+      data_format[j] <= bank_flight_format == j[1:0];
     end
   end
 
@@ -433,16 +503,14 @@ module mfmv_decompressor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_move) begin
-      field_first <= group_bits[37:9];
-      field_slot  <= slot;
-      field_ref   <= slot_ref;
-      field_raw   <= data_format[3];
-      field_row   <= group_bits[4:2];
-      field_group <= group_bits[8:5];
-      field_half  <= data_half;
-    end
+  always_ff @(posedge field_clk) begin
+    field_first <= group_bits[37:9];
+    field_slot  <= slot;
+    field_ref   <= slot_ref;
+    field_raw   <= data_format[3];
+    field_row   <= group_bits[4:2];
+    field_group <= group_bits[8:5];
+    field_half  <= data_half;
   end
 
   // partial sums over records 1 to 4 and 5 to 7
@@ -464,16 +532,14 @@ module mfmv_decompressor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (field_move) begin
-      partial_first <= field_first;
-      partial_slot  <= field_raw ? field_slot : partial;
-      partial_ref   <= field_ref;
-      partial_raw   <= field_raw;
-      partial_row   <= field_row;
-      partial_group <= field_group;
-      partial_half  <= field_half;
-    end
+  always_ff @(posedge partial_clk) begin
+    partial_first <= field_first;
+    partial_slot  <= field_raw ? field_slot : partial;
+    partial_ref   <= field_ref;
+    partial_raw   <= field_raw;
+    partial_row   <= field_row;
+    partial_group <= field_group;
+    partial_half  <= field_half;
   end
 
   // running sums from record 0
@@ -499,21 +565,15 @@ module mfmv_decompressor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_move) begin
-      grp_records <= record;
-      grp_row     <= partial_row;
-      grp_group   <= partial_group;
-      out_half    <= partial_half;
-      for (int i = 0; i < 8; i++) begin
-        grp_mask[i] <= record[i][28:26] != 3'd0;
-      end
+  always_ff @(posedge out_clk) begin
+    grp_records <= record;
+    grp_row     <= partial_row;
+    grp_group   <= partial_group;
+    grp_half    <= partial_half;
+    for (int i = 0; i < 8; i++) begin
+      grp_mask[i] <= record[i][28:26] != 3'd0;
     end
   end
-
-  assign grp_slot     = half_slot[out_half];
-  assign grp_backward = half_backward[out_half];
-  assign grp_table    = half_table[out_half];
 
   // ----------------------------------------------------------------------
   // Groups in flight per half
@@ -523,21 +583,23 @@ module mfmv_decompressor (
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      queue_holds[h] = ((index_queue_count != 2'd0) & (index_queue[index_queue_read][20] == h[0]))
-                     | ((index_queue_count == 2'd2) & (index_queue[~index_queue_read][20] == h[0]));
+      queue_holds[h] = ((index_queue_count != 2'd0) & (index_queue[0][20] == h[0]))
+                     | ((index_queue_count == 2'd2) & (index_queue[1][20] == h[0]));
       half_busy[h] = (probe_valid & (probe_half == h[0]))
                    | (index_flight_valid & (index_flight_half == h[0]))
                    | queue_holds[h]
+                   | (read_valid & (read_half == h[0]))
                    | (bank_flight_valid & (bank_flight_half == h[0]))
                    | (data_valid & (data_half == h[0]))
                    | (field_valid & (field_half == h[0]))
                    | (partial_valid & (partial_half == h[0]))
-                   | (grp_valid & (out_half == h[0]))
+                   | (grp_valid & (grp_half == h[0]))
+                   | table_busy[h]
                    | (walking & (walk_half == h[0]));
     end
   end
 
   assign idle = ~walking & ~probe_valid & ~index_flight_valid & (index_queue_count == 2'd0)
-              & ~bank_flight_valid & ~data_valid & ~field_valid & ~partial_valid & ~grp_valid;
+              & ~read_valid & ~bank_flight_valid & ~data_valid & ~field_valid & ~partial_valid & ~grp_valid;
 
 endmodule

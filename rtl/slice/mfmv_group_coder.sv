@@ -5,6 +5,7 @@
 module mfmv_group_coder (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // groups to code, or the end marker
   input  logic              job_valid,
@@ -69,33 +70,44 @@ module mfmv_group_coder (
   logic [3:0]         fit_group;
   logic               fit_end;
 
-  logic [2:0]         word_count;
-  logic               fit_move;
+  logic [1:0]         word_index;
+  logic               word_load;
+  logic               word_last;
 
-  assign fit_move  = fit_valid & (word_count == 3'd0);
-  assign job_ready = ~fit_valid | fit_move;
+  // The fit register holds a group until its last word has moved to the
+  // output register, which the packing reads one word at a time
+  assign job_ready = ~fit_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fit_valid <= 1'b0;
     end else begin
-      fit_valid <= (job_valid & job_ready) | (fit_valid & ~fit_move);
+      fit_valid <= (job_valid & job_ready) | (fit_valid & ~(word_load & word_last));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_valid & job_ready) begin
-      fit_records     <= job_records;
-      fit_col         <= delta_col;
-      fit_row         <= delta_row;
-      fit_narrow_all  <= fit_narrow;
-      fit_medium_all  <= fit_medium;
-      fit_same_ref    <= same_ref;
-      fit_same_record <= same_record;
-      fit_band_row    <= job_row;
-      fit_group       <= job_group;
-      fit_end         <= job_end;
-    end
+  // The fit register runs on a gated clock in place of a load enable
+  logic               fit_clk;
+
+  mfmv_clock_gate u_fit_gate (
+    .clk          (clk),
+    .enable       (job_valid & job_ready),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk) begin
+    fit_records     <= job_records;
+    fit_col         <= delta_col;
+    fit_row         <= delta_row;
+    fit_narrow_all  <= fit_narrow;
+    fit_medium_all  <= fit_medium;
+    fit_same_ref    <= same_ref;
+    fit_same_record <= same_record;
+    fit_band_row    <= job_row;
+    fit_group       <= job_group;
+    fit_end         <= job_end;
   end
 
   // ----------------------------------------------------------------------
@@ -135,32 +147,30 @@ module mfmv_group_coder (
   // Word output
   // ----------------------------------------------------------------------
 
-  logic [3:0][63:0]   words;
-  logic               end_marker;
-  logic               word_taken;
-
-  assign cw_valid   = word_count != 3'd0;
-  assign cw_data    = words[0];
-  assign cw_end     = end_marker;
-  assign word_taken = cw_valid & cw_ready;
+  // The end marker is one zero word
+  assign word_load = fit_valid & (~cw_valid | cw_ready);
+  assign word_last = fit_end | (word_index == format);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_count <= 3'd0;
-      end_marker <= 1'b0;
-    end else if (fit_move) begin
-      word_count <= fit_end ? 3'd1 : {1'b0, format} + 3'd1;
-      end_marker <= fit_end;
-    end else if (word_taken) begin
-      word_count <= word_count - 3'd1;
+      word_index <= 2'd0;
+      cw_valid   <= 1'b0;
+    end else begin
+      if (word_load) begin
+        word_index <= word_last ? 2'd0 : word_index + 2'd1;
+      end
+      if (word_load) begin
+        cw_valid <= 1'b1;
+      end else if (cw_ready) begin
+        cw_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fit_move) begin
-      words <= fit_end ? 256'd0 : packed_bits;
-    end else if (word_taken) begin
-      words <= {64'd0, words[3:1]};
+    if (word_load) begin
+      cw_data <= fit_end ? 64'd0 : packed_bits[64 * word_index +: 64];
+      cw_end  <= fit_end;
     end
   end
 

@@ -3,63 +3,82 @@
 // ----------------------------------------------------------------------
 
 module mfmv_proj #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          scan_en,
-  input  logic [7:0]    cfg_cols,
-  input  logic [3:0]    cfg_rows,
-  input  logic          band_start,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [7:0]        cfg_cols,
+  input  logic [3:0]        cfg_rows,
+  input  logic              band_start,
 
-  input  logic          grp_valid,
-  output logic          grp_ready,
-  input  logic [231:0]  grp_records,
-  input  logic [2:0]    grp_row,
-  input  logic [3:0]    grp_group,
-  input  logic [7:0]    grp_mask,
-  input  logic [1:0]    grp_slot,
-  input  logic          grp_backward,
-  input  logic [181:0]  grp_table,
-  output logic          idle,
+  input  logic              grp_valid,
+  output logic              grp_ready,
+  input  logic [231:0]      grp_records,
+  input  logic [2:0]        grp_row,
+  input  logic [3:0]        grp_group,
+  input  logic [7:0]        grp_mask,
+  input  logic              grp_half,
+  input  logic [1:0][1:0]   half_slot,
+  input  logic [1:0]        half_backward,
+  input  logic [1:0][181:0] half_table,
+  output logic [1:0]        table_busy,
+  output logic              idle,
 
-  output logic          west_out_valid,
-  input  logic          west_out_ready,
-  output logic [41:0]   west_out_data,
-  output logic          east_out_valid,
-  input  logic          east_out_ready,
-  output logic [41:0]   east_out_data,
-  input  logic          west_in_valid,
-  output logic          west_in_ready,
-  input  logic [41:0]   west_in_data,
-  input  logic          east_in_valid,
-  output logic          east_in_ready,
-  input  logic [41:0]   east_in_data,
+  output logic              west_out_valid,
+  input  logic              west_out_ready,
+  output logic [41:0]       west_out_data,
+  output logic              east_out_valid,
+  input  logic              east_out_ready,
+  output logic [41:0]       east_out_data,
+  input  logic              west_in_valid,
+  output logic              west_in_ready,
+  input  logic [41:0]       west_in_data,
+  input  logic              east_in_valid,
+  output logic              east_in_ready,
+  input  logic [41:0]       east_in_data,
 
-  input  logic          fr_valid,
-  input  logic [2:0]    fr_row,
-  input  logic [5:0]    fr_pair,
-  input  logic [1:0]    fr_tag,
-  output logic          frr_valid,
-  output logic [65:0]   frr_data,
-  output logic [1:0]    frr_tag
+  input  logic              fr_valid,
+  input  logic [2:0]        fr_row,
+  input  logic [5:0]        fr_pair,
+  input  logic [1:0]        fr_tag,
+  output logic              frr_valid,
+  output logic [65:0]       frr_data,
+  output logic [1:0]        frr_tag
 );
 
   localparam int CHUNKS    = (8 + LANES - 1) / LANES;
-  localparam int OUT_DEPTH = LANES + 2;
+  localparam int OUT_DEPTH = 2 * LANES + 1;
 
   // ----------------------------------------------------------------------
   // Stall
   // ----------------------------------------------------------------------
 
-  // Lanes move only when every bank queue and both exchange outputs can
-  // take a full cycle of pushes
-  logic bank_room;
-  logic west_room;
-  logic east_room;
+  // The lanes move in a cycle only when every bank queue and both exchange
+  // outputs had room for two cycles of pushes in the cycle before, so the
+  // stall comes straight from a flop and gates the lane clock
+  logic bank_spare;
+  logic west_spare;
+  logic east_spare;
   logic advance;
+  logic lane_clk;
 
-  assign advance = bank_room & west_room & east_room;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end
+    else begin
+      advance <= bank_spare & west_spare & east_spare;
+    end
+  end
+
+  mfmv_clock_gate u_lane_gate (
+    .clk          (clk),
+    .enable       (advance),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (lane_clk)
+  );
 
   // ----------------------------------------------------------------------
   // P4  group register and record select
@@ -106,15 +125,14 @@ module mfmv_proj #(
     end
   end
 
-  // Group payload, clocked only when a group is taken
+  // Group payload, clocked only when a group is taken. The source's slot,
+  // direction and table stay in the decompressor, named by the half.
   logic         group_clock;
   logic [231:0] group_records;
   logic [2:0]   group_row;
   logic [3:0]   group_number;
   logic [7:0]   group_mask;
-  logic [1:0]   group_slot;
-  logic         group_backward;
-  logic [181:0] group_table;
+  logic         group_half;
 
   mfmv_clock_gate u_group_gate (
     .clk          (clk),
@@ -125,23 +143,17 @@ module mfmv_proj #(
   );
 
   always_ff @(posedge group_clock) begin
-    group_records  <= grp_records;
-    group_row      <= grp_row;
-    group_number   <= grp_group;
-    group_mask     <= grp_mask;
-    group_slot     <= grp_slot;
-    group_backward <= grp_backward;
-    group_table    <= grp_table;
+    group_records <= grp_records;
+    group_row     <= grp_row;
+    group_number  <= grp_group;
+    group_mask    <= grp_mask;
+    group_half    <= grp_half;
   end
 
-  // Record and table entry for each lane
+  // Record for each lane
   logic [LANES-1:0]       lane_in_valid;
   logic [LANES-1:0][28:0] lane_record;
   logic [LANES-1:0]       lane_present;
-  logic [LANES-1:0][25:0] lane_entry;
-  logic [LANES-1:0][25:0] lane_in_vector;
-  logic [LANES-1:0][4:0]  lane_in_ref_offset;
-  logic [LANES-1:0][19:0] lane_in_scale;
   logic [LANES-1:0][2:0]  lane_in_index;
 
   always_comb begin
@@ -156,28 +168,20 @@ module mfmv_proj #(
           lane_in_index[k] = lane_in_index[k] | ({3{chunk_first[c]}} & 3'(LANES * c + k));
         end
       end
-
-      // Reference 0 selects no entry, so it reads as not valid
-      lane_entry[k] = '0;
-      for (int j = 1; j < 8; j++) begin
-        lane_entry[k] = lane_entry[k] | ({26{lane_record[k][28:26] == 3'(j)}} & group_table[26*(j-1) +: 26]);
-      end
-
-      lane_in_valid[k]      = issue & lane_present[k] & lane_entry[k][25];
-      lane_in_vector[k]     = lane_record[k][25:0];
-      lane_in_ref_offset[k] = lane_entry[k][24:20];
-      lane_in_scale[k]      = lane_entry[k][19:0];
+      lane_in_valid[k] = group_held & lane_present[k];
     end
   end
 
   // ----------------------------------------------------------------------
-  // P5 to P8  lanes
+  // P5 to P11  lanes
   // ----------------------------------------------------------------------
 
   // Every lane carries the same next rank; lane 0's copy is used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][6:0]  lane_next_rank;
+  logic [LANES-1:0][6:0]  lane_rank;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [LANES-1:0][1:0]  lane_table_busy;
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       lane_local;
   logic [LANES-1:0]       lane_west;
@@ -185,40 +189,54 @@ module mfmv_proj #(
   logic [LANES-1:0]       lane_edge;
   logic [3*LANES-1:0]     lane_row;
   logic [7*LANES-1:0]     lane_column;
-  logic [7*LANES-1:0]     lane_rank;
+  logic [16*LANES-1:0]    lane_slot_high;
+  logic [8*LANES-1:0]     lane_slot_low;
   logic [31*LANES-1:0]    lane_vector;
   logic [42*LANES-1:0]    lane_exchange;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     mfmv_proj_lane u_lane (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .advance       (advance),
-      .cfg_cols      (cfg_cols),
-      .cfg_rows      (cfg_rows),
-      .in_valid      (lane_in_valid[k]),
-      .in_vector     (lane_in_vector[k]),
-      .in_ref_offset (lane_in_ref_offset[k]),
-      .in_scale      (lane_in_scale[k]),
-      .in_backward   (group_backward),
-      .in_slot       (group_slot),
-      .in_row        (group_row),
-      .in_group      (group_number),
-      .in_index      (lane_in_index[k]),
-      .next_rank     (lane_next_rank[k]),
-      .busy          (lane_busy[k]),
-      .out_local     (lane_local[k]),
-      .out_west      (lane_west[k]),
-      .out_east      (lane_east[k]),
-      .out_edge      (lane_edge[k]),
-      .out_row       (lane_row[3*k +: 3]),
-      .out_column    (lane_column[7*k +: 7]),
-      .out_rank      (lane_rank[7*k +: 7]),
-      .out_vector    (lane_vector[31*k +: 31])
+      .lane_clk          (lane_clk),
+      .rst_n             (rst_n),
+      .cfg_cols          (cfg_cols),
+      .cfg_rows          (cfg_rows),
+      .tables            (half_table),
+      .in_valid          (lane_in_valid[k]),
+      .in_record         (lane_record[k]),
+      .in_half           (group_half),
+      .in_backward       (half_backward[group_half]),
+      .in_slot           (half_slot[group_half]),
+      .in_row            (group_row),
+      .in_group          (group_number),
+      .in_index          (lane_in_index[k]),
+      .table_half_busy_0 (lane_table_busy[k][0]),
+      .table_half_busy_1 (lane_table_busy[k][1]),
+      .next_rank         (lane_next_rank[k]),
+      .busy              (lane_busy[k]),
+      .out_local         (lane_local[k]),
+      .out_west          (lane_west[k]),
+      .out_east          (lane_east[k]),
+      .out_edge          (lane_edge[k]),
+      .out_row           (lane_row[3*k +: 3]),
+      .out_column        (lane_column[7*k +: 7]),
+      .out_rank          (lane_rank[k]),
+      .out_slot_high     (lane_slot_high[16*k +: 16]),
+      .out_slot_low      (lane_slot_low[8*k +: 8]),
+      .out_vector        (lane_vector[31*k +: 31])
     );
 
     // Exchange vector: slot, source row, target row, edge column, vector
-    assign lane_exchange[42*k +: 42] = {lane_rank[7*k+2 +: 5], lane_row[3*k +: 3], lane_column[7*k +: 3], lane_vector[31*k +: 31]};
+    assign lane_exchange[42*k +: 42] = {lane_rank[k][6:2], lane_row[3*k +: 3], lane_column[7*k +: 3], lane_vector[31*k +: 31]};
+  end
+
+  // A half's source parameters stay until its groups have left P5
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      table_busy[h] = group_held & group_half == 1'(h);
+      for (int k = 0; k < LANES; k++) begin
+        table_busy[h] = table_busy[h] | lane_table_busy[k][h];
+      end
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -228,6 +246,7 @@ module mfmv_proj #(
   logic west_out_empty;
   logic east_out_empty;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   mfmv_write_queue #(
     .WIDTH  (42),
     .DEPTH  (OUT_DEPTH),
@@ -240,7 +259,8 @@ module mfmv_proj #(
     .pop        (west_out_ready),
     .head_valid (west_out_valid),
     .head_data  (west_out_data),
-    .room       (west_room),
+    .spare      (west_spare),
+    .full       (),
     .empty      (west_out_empty)
   );
 
@@ -256,90 +276,60 @@ module mfmv_proj #(
     .pop        (east_out_ready),
     .head_valid (east_out_valid),
     .head_data  (east_out_data),
-    .room       (east_room),
+    .spare      (east_spare),
+    .full       (),
     .empty      (east_out_empty)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ----------------------------------------------------------------------
   // Exchange inputs
   // ----------------------------------------------------------------------
 
-  // One register each way; ready comes straight from its flop, so a side
-  // takes at most one vector every second cycle
+  // One register each way, with ready from its own flop, so a side takes
+  // at most one vector every second cycle
   logic        west_full;
   logic        east_full;
   logic [41:0] west_held;
   logic [41:0] east_held;
-  logic        last_from_west;
-  logic        pick_west;
+  logic        west_take;
+  logic        east_take;
+  logic        west_accept;
+  logic        east_accept;
+  logic        west_full_next;
+  logic        east_full_next;
 
-  assign west_in_ready = !west_full;
-  assign east_in_ready = !east_full;
-  assign pick_west     = west_full & (!east_full | !last_from_west);
-
-  // A held vector is chosen in one cycle, which reads its stored rank,
-  // and compared in the next
-  logic        exchange_phase;
-  logic        exchange_west;
-  logic        exchange_taken;
-  logic [41:0] exchange_data;
-  logic [6:0]  exchange_column;
-  logic        next_west;
-  logic [2:0]  next_row;
-  logic [2:0]  next_edge_column;
-
-  assign exchange_data   = exchange_west ? west_held : east_held;
-  assign exchange_column = {exchange_west ? 4'b0000 : 4'b1111, exchange_data[33:31]};
-  assign next_west       = exchange_phase ? exchange_west : pick_west;
-  assign next_row        = next_west ? west_held[36:34] : east_held[36:34];
-  assign next_edge_column = next_west ? west_held[33:31] : east_held[33:31];
+  assign west_accept    = west_in_valid & west_in_ready;
+  assign east_accept    = east_in_valid & east_in_ready;
+  assign west_full_next = west_accept | (west_full & !west_take);
+  assign east_full_next = east_accept | (east_full & !east_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_full      <= 1'b0;
-      east_full      <= 1'b0;
-      last_from_west <= 1'b0;
-      exchange_phase <= 1'b0;
+      west_full     <= 1'b0;
+      east_full     <= 1'b0;
+      west_in_ready <= 1'b0;
+      east_in_ready <= 1'b0;
     end
     else begin
-      if (west_in_valid && !west_full) begin
-        west_full <= 1'b1;
-      end
-      else if (exchange_taken && exchange_west) begin
-        west_full <= 1'b0;
-      end
-
-      if (east_in_valid && !east_full) begin
-        east_full <= 1'b1;
-      end
-      else if (exchange_taken && !exchange_west) begin
-        east_full <= 1'b0;
-      end
-
-      if (!exchange_phase) begin
-        exchange_phase <= west_full | east_full;
-      end
-      else if (exchange_taken) begin
-        exchange_phase <= 1'b0;
-        last_from_west <= exchange_west;
-      end
+      west_full     <= west_full_next;
+      east_full     <= east_full_next;
+      west_in_ready <= !west_full_next;
+      east_in_ready <= !east_full_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!exchange_phase) begin
-      exchange_west <= pick_west;
-    end
-    if (west_in_valid && !west_full) begin
+    if (west_accept) begin
       west_held <= west_in_data;
     end
-    if (east_in_valid && !east_full) begin
+    if (east_accept) begin
       east_held <= east_in_data;
     end
   end
 
   // ----------------------------------------------------------------------
-  // P9  resolver and bank queues
+  // Resolver and bank queues
   // ----------------------------------------------------------------------
 
   logic [3:0]        head_valid;
@@ -352,39 +342,38 @@ module mfmv_proj #(
   mfmv_resolver #(
     .LANES (LANES)
   ) u_resolver (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .band_start      (band_start),
-    .advance         (advance),
-    .room            (bank_room),
-    .lane_valid      (lane_local),
-    .lane_edge       (lane_edge),
-    .lane_row        (lane_row),
-    .lane_column     (lane_column),
-    .lane_rank       (lane_rank),
-    .lane_next_rank  (lane_next_rank[0]),
-    .lane_vector     (lane_vector),
-    .exchange_valid  (exchange_phase),
-    .exchange_keep   ({1'b0, exchange_column} < cfg_cols),
-    .exchange_row    (exchange_data[36:34]),
-    .exchange_column (exchange_column),
-    .exchange_rank   ({exchange_data[41:37], exchange_west ? 2'd0 : 2'd2}),
-    .exchange_vector (exchange_data[30:0]),
-    .exchange_next_east   (!next_west),
-    .exchange_next_row    (next_row),
-    .exchange_next_column (next_edge_column),
-    .exchange_taken  (exchange_taken),
-    .head_valid      (head_valid),
-    .head_write      (head_write),
-    .head_address    (head_address),
-    .head_vector     (head_vector),
-    .head_pop        (head_pop),
-    .empty           (queues_empty)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .band_start     (band_start),
+    .cfg_cols       (cfg_cols),
+    .advance        (advance),
+    .spare          (bank_spare),
+    .lane_valid     (lane_local),
+    .lane_edge      (lane_edge),
+    .lane_row       (lane_row),
+    .lane_column    (lane_column),
+    .lane_slot_high (lane_slot_high),
+    .lane_slot_low  (lane_slot_low),
+    .lane_rank      (lane_rank[0]),
+    .lane_next_rank (lane_next_rank[0]),
+    .lane_vector    (lane_vector),
+    .west_full      (west_full),
+    .west_held      (west_held),
+    .east_full      (east_full),
+    .east_held      (east_held),
+    .west_take      (west_take),
+    .east_take      (east_take),
+    .head_valid     (head_valid),
+    .head_write     (head_write),
+    .head_address   (head_address),
+    .head_vector    (head_vector),
+    .head_pop       (head_pop),
+    .empty          (queues_empty)
   );
 
   // ----------------------------------------------------------------------
-  // P10  field banks and read port
+  // Field banks and read port
   // ----------------------------------------------------------------------
 
   mfmv_field u_field (

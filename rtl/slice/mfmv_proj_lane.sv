@@ -1,70 +1,112 @@
 // ----------------------------------------------------------------------
-// mfmv_proj_lane.sv  Projection lane, stages P5 to P8
+// mfmv_proj_lane.sv  Projection lane, stages P5 to P11
 // ----------------------------------------------------------------------
 
+// Every register of the lane runs on the stall-gated clock, so a stall
+// holds the whole lane without an enable on each flop
 module mfmv_proj_lane (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        advance,
-  input  logic [7:0]  cfg_cols,
-  input  logic [3:0]  cfg_rows,
+  input  logic               lane_clk,
+  input  logic               rst_n,
+  input  logic [7:0]         cfg_cols,
+  input  logic [3:0]         cfg_rows,
+  input  logic [1:0][181:0]  tables,
 
-  input  logic        in_valid,
-  input  logic [25:0] in_vector,
-  input  logic [4:0]  in_ref_offset,
-  input  logic [19:0] in_scale,
-  input  logic        in_backward,
-  input  logic [1:0]  in_slot,
-  input  logic [2:0]  in_row,
-  input  logic [3:0]  in_group,
-  input  logic [2:0]  in_index,
+  input  logic               in_valid,
+  input  logic [28:0]        in_record,
+  input  logic               in_half,
+  input  logic               in_backward,
+  input  logic [1:0]         in_slot,
+  input  logic [2:0]         in_row,
+  input  logic [3:0]         in_group,
+  input  logic [2:0]         in_index,
 
-  output logic [6:0]  next_rank,
-  output logic        busy,
-  output logic        out_local,
-  output logic        out_west,
-  output logic        out_east,
-  output logic        out_edge,
-  output logic [2:0]  out_row,
-  output logic [6:0]  out_column,
-  output logic [6:0]  out_rank,
-  output logic [30:0] out_vector
+  output logic               table_half_busy_0,
+  output logic               table_half_busy_1,
+  output logic [6:0]         next_rank,
+  output logic               busy,
+  output logic               out_local,
+  output logic               out_west,
+  output logic               out_east,
+  output logic               out_edge,
+  output logic [2:0]         out_row,
+  output logic [6:0]         out_column,
+  output logic [6:0]         out_rank,
+  output logic [15:0]        out_slot_high,
+  output logic [7:0]         out_slot_low,
+  output logic [30:0]        out_vector
 );
 
   // ----------------------------------------------------------------------
-  // P5  magnitudes and directions
+  // P5  table entry
   // ----------------------------------------------------------------------
 
   logic        p5_valid;
-  logic [25:0] p5_vector;
-  logic [4:0]  p5_ref_offset;
-  logic [19:0] p5_scale;
+  logic [28:0] p5_record;
+  logic        p5_half;
   logic        p5_backward;
-  logic [1:0]  p5_slot;
-  logic [2:0]  p5_row;
-  logic [3:0]  p5_group;
-  logic [2:0]  p5_index;
+  logic [4:0]  p5_rank;
+  logic [6:0]  p5_column;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       p5_valid <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       p5_valid <= in_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p5_vector     <= in_vector;
-      p5_ref_offset <= in_ref_offset;
-      p5_scale      <= in_scale;
-      p5_backward   <= in_backward;
-      p5_slot       <= in_slot;
-      p5_row        <= in_row;
-      p5_group      <= in_group;
-      p5_index      <= in_index;
+  always_ff @(posedge lane_clk) begin
+    p5_record   <= in_record;
+    p5_half     <= in_half;
+    p5_backward <= in_backward;
+    p5_rank     <= {in_slot, in_row};
+    p5_column   <= {in_group, in_index};
+  end
+
+  assign table_half_busy_0 = p5_valid & !p5_half;
+  assign table_half_busy_1 = p5_valid & p5_half;
+
+  // Reference 0 selects no entry, so it reads as not valid
+  logic [25:0] entry;
+
+  always_comb begin
+    entry = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int j = 1; j < 8; j++) begin
+        entry = entry | ({26{p5_half == 1'(h) && p5_record[28:26] == 3'(j)}} & tables[h][26*(j-1) +: 26]);
+      end
     end
+  end
+
+  // ----------------------------------------------------------------------
+  // P6  magnitudes and directions
+  // ----------------------------------------------------------------------
+
+  logic        p6_valid;
+  logic [25:0] p6_vector;
+  logic [4:0]  p6_ref_offset;
+  logic [19:0] p6_scale;
+  logic        p6_backward;
+  logic [4:0]  p6_rank;
+  logic [6:0]  p6_column;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      p6_valid <= 1'b0;
+    end
+    else begin
+      p6_valid <= p5_valid & entry[25];
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    p6_vector     <= p5_record[25:0];
+    p6_ref_offset <= entry[24:20];
+    p6_scale      <= entry[19:0];
+    p6_backward   <= p5_backward;
+    p6_rank       <= p5_rank;
+    p6_column     <= p5_column;
   end
 
   logic [12:0] row_component;
@@ -75,63 +117,55 @@ module mfmv_proj_lane (
   logic        row_negative;
   logic        col_negative;
 
-  assign row_component = p5_vector[25:13];
-  assign col_component = p5_vector[12:0];
+  assign row_component = p6_vector[25:13];
+  assign col_component = p6_vector[12:0];
 
   // A component of -4096 gives 4096, which still fits the unsigned 13 bits
   assign row_magnitude   = row_component[12] ? 13'(-row_component) : row_component;
   assign col_magnitude   = col_component[12] ? 13'(-col_component) : col_component;
-  assign scale_magnitude = p5_scale[19] ? 20'(-p5_scale) : p5_scale;
+  assign scale_magnitude = p6_scale[19] ? 20'(-p6_scale) : p6_scale;
 
   // Step direction, reversed for a backward source
-  assign row_negative = row_component[12] ^ p5_scale[19] ^ p5_backward;
-  assign col_negative = col_component[12] ^ p5_scale[19] ^ p5_backward;
+  assign row_negative = row_component[12] ^ p6_scale[19] ^ p6_backward;
+  assign col_negative = col_component[12] ^ p6_scale[19] ^ p6_backward;
 
   // ----------------------------------------------------------------------
-  // P6  partial products
+  // P7  partial products
   // ----------------------------------------------------------------------
 
-  logic        p6_valid;
-  logic [25:0] p6_vector;
-  logic [4:0]  p6_ref_offset;
-  logic [1:0]  p6_slot;
-  logic [2:0]  p6_row;
-  logic [3:0]  p6_group;
-  logic [2:0]  p6_index;
-  logic [12:0] p6_row_magnitude;
-  logic [12:0] p6_col_magnitude;
-  logic [19:0] p6_scale_magnitude;
-  logic        p6_row_negative;
-  logic        p6_col_negative;
+  logic        p7_valid;
+  logic [30:0] p7_vector;
+  logic [4:0]  p7_rank;
+  logic [6:0]  p7_column;
+  logic [12:0] p7_row_magnitude;
+  logic [12:0] p7_col_magnitude;
+  logic [19:0] p7_scale_magnitude;
+  logic        p7_row_negative;
+  logic        p7_col_negative;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
-      p6_valid <= 1'b0;
+      p7_valid <= 1'b0;
     end
-    else if (advance) begin
-      p6_valid <= p5_valid;
+    else begin
+      p7_valid <= p6_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p6_vector          <= p5_vector;
-      p6_ref_offset      <= p5_ref_offset;
-      p6_slot            <= p5_slot;
-      p6_row             <= p5_row;
-      p6_group           <= p5_group;
-      p6_index           <= p5_index;
-      p6_row_magnitude   <= row_magnitude;
-      p6_col_magnitude   <= col_magnitude;
-      p6_scale_magnitude <= scale_magnitude;
-      p6_row_negative    <= row_negative;
-      p6_col_negative    <= col_negative;
-    end
+  always_ff @(posedge lane_clk) begin
+    p7_vector          <= {p6_ref_offset, p6_vector};
+    p7_rank            <= p6_rank;
+    p7_column          <= p6_column;
+    p7_row_magnitude   <= row_magnitude;
+    p7_col_magnitude   <= col_magnitude;
+    p7_scale_magnitude <= scale_magnitude;
+    p7_row_negative    <= row_negative;
+    p7_col_negative    <= col_negative;
   end
 
   // Carry-save sum of the 13 partial products and the rounding constant,
-  // so that only one carry-propagate add remains for P7. The magnitudes
-  // keep every sum below 2^33, so carries out of bit 32 can be dropped.
+  // so that only one carry-propagate add remains. The magnitudes keep
+  // every sum below 2^33, so carries out of bit 32 can be dropped.
   function automatic logic [65:0] compress(input logic [32:0] first, input logic [32:0] second, input logic [32:0] third);
     logic [32:0] sum;
     logic [32:0] carry;
@@ -175,178 +209,245 @@ module mfmv_proj_lane (
   logic [65:0] row_rows;
   logic [65:0] col_rows;
 
-  assign row_rows = product_rows(p6_row_magnitude, p6_scale_magnitude);
-  assign col_rows = product_rows(p6_col_magnitude, p6_scale_magnitude);
+  assign row_rows = product_rows(p7_row_magnitude, p7_scale_magnitude);
+  assign col_rows = product_rows(p7_col_magnitude, p7_scale_magnitude);
 
   // ----------------------------------------------------------------------
-  // P7  product, rounding and clipping
-  // ----------------------------------------------------------------------
-
-  logic        p7_valid;
-  logic [25:0] p7_vector;
-  logic [4:0]  p7_ref_offset;
-  logic [1:0]  p7_slot;
-  logic [2:0]  p7_row;
-  logic [3:0]  p7_group;
-  logic [2:0]  p7_index;
-  logic [65:0] p7_row_rows;
-  logic [65:0] p7_col_rows;
-  logic        p7_row_negative;
-  logic        p7_col_negative;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p7_valid <= 1'b0;
-    end
-    else if (advance) begin
-      p7_valid <= p6_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p7_vector       <= p6_vector;
-      p7_ref_offset   <= p6_ref_offset;
-      p7_slot         <= p6_slot;
-      p7_row          <= p6_row;
-      p7_group        <= p6_group;
-      p7_index        <= p6_index;
-      p7_row_rows     <= row_rows;
-      p7_col_rows     <= col_rows;
-      p7_row_negative <= p6_row_negative;
-      p7_col_negative <= p6_col_negative;
-    end
-  end
-
-  // The rounding and both shifts fold into one sum on the magnitude:
-  // the step is min((|p| + 8192) >> 20, 255) positions, and only steps
-  // below 16 can stay in range. The low 20 bits only carry into the step.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] row_sum;
-  logic [32:0] col_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        row_far;
-  logic        col_far;
-  logic [3:0]  row_step;
-  logic [3:0]  col_step;
-
-  assign row_sum = p7_row_rows[65:33] + p7_row_rows[32:0];
-  assign col_sum = p7_col_rows[65:33] + p7_col_rows[32:0];
-
-  assign row_far  = row_sum[32:24] != 9'd0;
-  assign col_far  = col_sum[32:24] != 9'd0;
-  assign row_step = row_sum[23:20];
-  assign col_step = col_sum[23:20];
-
-  // ----------------------------------------------------------------------
-  // P8  target and range check
+  // P8  low half of the final add
   // ----------------------------------------------------------------------
 
   logic        p8_valid;
-  logic [25:0] p8_vector;
-  logic [4:0]  p8_ref_offset;
-  logic [1:0]  p8_slot;
-  logic [2:0]  p8_row;
-  logic [3:0]  p8_group;
-  logic [2:0]  p8_index;
-  logic        p8_row_far;
-  logic        p8_col_far;
-  logic [3:0]  p8_row_step;
-  logic [3:0]  p8_col_step;
+  logic [30:0] p8_vector;
+  logic [4:0]  p8_rank;
+  logic [6:0]  p8_column;
+  logic [65:0] p8_row_rows;
+  logic [65:0] p8_col_rows;
   logic        p8_row_negative;
   logic        p8_col_negative;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       p8_valid <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       p8_valid <= p7_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p8_vector       <= p7_vector;
-      p8_ref_offset   <= p7_ref_offset;
-      p8_slot         <= p7_slot;
-      p8_row          <= p7_row;
-      p8_group        <= p7_group;
-      p8_index        <= p7_index;
-      p8_row_far      <= row_far;
-      p8_col_far      <= col_far;
-      p8_row_step     <= row_step;
-      p8_col_step     <= col_step;
-      p8_row_negative <= p7_row_negative;
-      p8_col_negative <= p7_col_negative;
+  always_ff @(posedge lane_clk) begin
+    p8_vector       <= p7_vector;
+    p8_rank         <= p7_rank;
+    p8_column       <= p7_column;
+    p8_row_rows     <= row_rows;
+    p8_col_rows     <= col_rows;
+    p8_row_negative <= p7_row_negative;
+    p8_col_negative <= p7_col_negative;
+  end
+
+  // The rounding and both shifts fold into one sum on the magnitude: the
+  // step is min((|p| + 8192) >> 20, 255) positions, and only steps below
+  // 16 can stay in range. The low 20 bits only carry into the step, so
+  // they give one carry here and the high 13 bits are added apart.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [20:0] row_low;
+  logic [20:0] col_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [12:0] row_high;
+  logic [12:0] col_high;
+
+  assign row_low  = {1'b0, p8_row_rows[52:33]} + {1'b0, p8_row_rows[19:0]};
+  assign col_low  = {1'b0, p8_col_rows[52:33]} + {1'b0, p8_col_rows[19:0]};
+  assign row_high = p8_row_rows[65:53] + p8_row_rows[32:20];
+  assign col_high = p8_col_rows[65:53] + p8_col_rows[32:20];
+
+  // ----------------------------------------------------------------------
+  // P9  high half, step and range limits
+  // ----------------------------------------------------------------------
+
+  logic        p9_valid;
+  logic [30:0] p9_vector;
+  logic [4:0]  p9_rank;
+  logic [6:0]  p9_column;
+  logic [12:0] p9_row_high;
+  logic [12:0] p9_col_high;
+  logic        p9_row_carry;
+  logic        p9_col_carry;
+  logic        p9_row_negative;
+  logic        p9_col_negative;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      p9_valid <= 1'b0;
+    end
+    else begin
+      p9_valid <= p8_valid;
     end
   end
 
-  // Target row, -15 to 22 in six bits
-  logic [5:0] row_addend;
-  logic [5:0] target_row;
+  always_ff @(posedge lane_clk) begin
+    p9_vector       <= p8_vector;
+    p9_rank         <= p8_rank;
+    p9_column       <= p8_column;
+    p9_row_high     <= row_high;
+    p9_col_high     <= col_high;
+    p9_row_carry    <= row_low[20];
+    p9_col_carry    <= col_low[20];
+    p9_row_negative <= p8_row_negative;
+    p9_col_negative <= p8_col_negative;
+  end
+
+  logic [12:0] row_sum;
+  logic [12:0] col_sum;
+  logic [4:0]  rows_left;
+  logic [4:0]  rows_above;
+  logic [3:0]  east_limit;
+  logic [3:0]  west_limit;
+
+  assign row_sum = p9_row_high + 13'(p9_row_carry);
+  assign col_sum = p9_col_high + 13'(p9_col_carry);
+
+  // Steps that keep the target in the band rows and the group window
+  assign rows_left  = {1'b0, cfg_rows} - {2'b00, p9_rank[2:0]};
+  assign rows_above = {2'b00, p9_rank[2:0]} - {1'b0, cfg_rows};
+  assign east_limit = 4'd15 - {1'b0, p9_column[2:0]};
+  assign west_limit = 4'd8 + {1'b0, p9_column[2:0]};
+
+  // ----------------------------------------------------------------------
+  // P10  target and range check
+  // ----------------------------------------------------------------------
+
+  logic        p10_valid;
+  logic [30:0] p10_vector;
+  logic [4:0]  p10_rank;
+  logic [6:0]  p10_column;
+  logic        p10_row_far;
+  logic        p10_col_far;
+  logic [3:0]  p10_row_step;
+  logic [3:0]  p10_col_step;
+  logic        p10_row_negative;
+  logic        p10_col_negative;
+  logic [4:0]  p10_rows_left;
+  logic [4:0]  p10_rows_above;
+  logic [3:0]  p10_east_limit;
+  logic [3:0]  p10_west_limit;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      p10_valid <= 1'b0;
+    end
+    else begin
+      p10_valid <= p9_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    p10_vector       <= p9_vector;
+    p10_rank         <= p9_rank;
+    p10_column       <= p9_column;
+    p10_row_far      <= row_sum[12:4] != 9'd0;
+    p10_col_far      <= col_sum[12:4] != 9'd0;
+    p10_row_step     <= row_sum[3:0];
+    p10_col_step     <= col_sum[3:0];
+    p10_row_negative <= p9_row_negative;
+    p10_col_negative <= p9_col_negative;
+    p10_rows_left    <= rows_left;
+    p10_rows_above   <= rows_above;
+    p10_east_limit   <= east_limit;
+    p10_west_limit   <= west_limit;
+  end
+
+  // A row step up stays in the band when it is at most the row and ends
+  // below the frame's last row, a step down when it is below the rows
+  // left; the column step likewise within the group window of columns
+  // 8g - 8 to 8g + 15
+  logic       row_up_inside;
+  logic       row_down_inside;
   logic       row_inside;
-
-  assign row_addend = {2'b00, p8_row_step} ^ {6{p8_row_negative}};
-  assign target_row = {3'b000, p8_row} + row_addend + {5'd0, p8_row_negative};
-  assign row_inside = !p8_row_far && target_row[5:3] == 3'b000 && {1'b0, target_row[2:0]} < cfg_rows;
-
-  // Target column as a shift within the group window, -15 to 22
-  logic [5:0] col_addend;
-  logic [5:0] shift;
   logic       col_inside;
-  logic [4:0] target_group;
-  logic [6:0] target_column;
-  logic       in_west;
-  logic       in_east;
-  logic       in_slice;
-  logic       in_frame;
+  logic [2:0] target_row;
+  logic [8:0] column_addend;
+  logic [8:0] target_column;
 
-  assign col_addend = {2'b00, p8_col_step} ^ {6{p8_col_negative}};
-  assign shift      = {3'b000, p8_index} + col_addend + {5'd0, p8_col_negative};
-  assign col_inside = !p8_col_far && (shift[5:3] == 3'b111 || shift[5:4] == 2'b00);
+  assign row_up_inside   = {1'b0, p10_row_step} <= {2'b00, p10_rank[2:0]} && (p10_rows_above[4] || p10_row_step > p10_rows_above[3:0]);
+  assign row_down_inside = !p10_rows_left[4] && {1'b0, p10_row_step} < p10_rows_left;
+  assign row_inside      = !p10_row_far && (p10_row_negative ? row_up_inside : row_down_inside);
+  assign col_inside = !p10_col_far && (p10_col_negative ? p10_col_step <= p10_west_limit : p10_col_step <= p10_east_limit);
+  assign target_row = p10_row_negative ? p10_rank[2:0] - p10_row_step[2:0] : p10_rank[2:0] + p10_row_step[2:0];
 
-  // Group of the target, -1 to 16, and its column in the slice
-  assign target_group  = {1'b0, p8_group} + {{2{shift[5]}}, shift[5:3]};
-  assign target_column = {target_group[3:0], shift[2:0]};
-  assign in_west       = target_group == 5'b11111;
-  assign in_east       = target_group == 5'b10000;
-  assign in_slice      = !target_group[4];
-  assign in_frame      = {1'b0, target_column} < cfg_cols;
+  // Target column in the slice, -15 to 142
+  assign column_addend = p10_col_negative ? 9'(-{5'd0, p10_col_step}) : {5'd0, p10_col_step};
+  assign target_column = {2'b00, p10_column} + column_addend;
+
+  // ----------------------------------------------------------------------
+  // P11  frame check
+  // ----------------------------------------------------------------------
+
+  logic        p11_valid;
+  logic [30:0] p11_vector;
+  logic [4:0]  p11_rank;
+  logic [2:0]  p11_row;
+  logic [8:0]  p11_column;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      p11_valid <= 1'b0;
+    end
+    else begin
+      p11_valid <= p10_valid & row_inside & col_inside;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    p11_vector <= p10_vector;
+    p11_rank   <= p10_rank;
+    p11_row    <= target_row;
+    p11_column <= target_column;
+  end
+
+  logic in_west;
+  logic in_east;
+  logic in_slice;
+  logic in_frame;
+
+  assign in_west  = p11_column[8];
+  assign in_east  = !p11_column[8] && p11_column[7];
+  assign in_slice = p11_column[8:7] == 2'b00;
+  assign in_frame = {1'b0, p11_column[6:0]} < cfg_cols;
 
   // ----------------------------------------------------------------------
   // Candidate register
   // ----------------------------------------------------------------------
 
-  logic accepted;
-
-  assign accepted = p8_valid & row_inside & col_inside;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       out_local <= 1'b0;
       out_west  <= 1'b0;
       out_east  <= 1'b0;
     end
-    else if (advance) begin
-      out_local <= accepted & in_slice & in_frame;
-      out_west  <= accepted & in_west;
-      out_east  <= accepted & in_east;
+    else begin
+      out_local <= p11_valid & in_slice & in_frame;
+      out_west  <= p11_valid & in_west;
+      out_east  <= p11_valid & in_east;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_edge   <= target_group[3:0] == 4'd0 || target_group[3:0] == 4'd15;
-      out_row    <= target_row[2:0];
-      out_column <= target_column;
-      out_rank   <= {p8_slot, p8_row, 2'd1};
-      out_vector <= {p8_ref_offset, p8_vector};
-    end
+  always_ff @(posedge lane_clk) begin
+    out_edge   <= p11_column[6:3] == 4'd0 || p11_column[6:3] == 4'd15;
+    out_row    <= p11_row;
+    out_column <= p11_column[6:0];
+    out_rank   <= {p11_rank, 2'd1};
+    out_vector <= p11_vector;
   end
 
-  assign next_rank = {p8_slot, p8_row, 2'd1};
+  // Edge slot {column[6], row, column[2:0]}, decoded ahead for the
+  // resolver's rank select
+  always_ff @(posedge lane_clk) begin
+    out_slot_high <= 16'd1 << {p11_column[6], p11_row};
+    out_slot_low  <= 8'd1 << p11_column[2:0];
+  end
 
-  assign busy = p5_valid | p6_valid | p7_valid | p8_valid | out_local | out_west | out_east;
+  assign next_rank = {p11_rank, 2'd1};
+
+  assign busy = p5_valid | p6_valid | p7_valid | p8_valid | p9_valid | p10_valid | p11_valid | out_local | out_west | out_east;
 
 endmodule

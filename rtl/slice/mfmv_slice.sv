@@ -8,8 +8,10 @@ module mfmv_slice #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              test_mode,
   input  logic [11:0]       scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [11:0]       scan_out,
 
   // frame and band
@@ -84,6 +86,39 @@ module mfmv_slice #(
   assign scan_out = 12'd0;
 
   // ----------------------------------------------------------------------
+  // Reset register
+  // ----------------------------------------------------------------------
+
+  // The top sends its first reset stage, so the slice's logic enters reset
+  // two cycles after the reset input, as the top's own logic does
+  logic slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
+  // ----------------------------------------------------------------------
+  // Frame and band inputs
+  // ----------------------------------------------------------------------
+
+  logic [7:0]         cols;
+  logic [3:0]         rows;
+  logic               band_begin;
+
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
+      band_begin <= 1'b0;
+    end else begin
+      band_begin <= band_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cols <= cfg_cols;
+    rows <= cfg_rows;
+  end
+
+  // ----------------------------------------------------------------------
   // Window writer and window memories
   // ----------------------------------------------------------------------
 
@@ -109,7 +144,7 @@ module mfmv_slice #(
 
   mfmv_window_writer u_window_writer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (slice_rst_n),
     .win_valid          (win_valid),
     .win_ready          (win_ready),
     .win_data           (win_data),
@@ -193,15 +228,18 @@ module mfmv_slice #(
   logic [2:0]         grp_row;
   logic [3:0]         grp_group;
   logic [7:0]         grp_mask;
-  logic [1:0]         grp_slot;
-  logic               grp_backward;
-  logic [181:0]       grp_table;
+  logic               grp_half;
+  logic [1:0][1:0]    half_slot;
+  logic [1:0]         half_backward;
+  logic [1:0][181:0]  half_table;
+  logic [1:0]         table_busy;
   logic               decompressor_idle;
   logic               projection_idle;
 
   mfmv_decompressor u_decompressor (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (slice_rst_n),
+    .scan_en            (scan_en),
     .src_valid          (src_valid),
     .src_ready          (src_ready),
     .src_half           (src_half),
@@ -224,9 +262,11 @@ module mfmv_slice #(
     .grp_row            (grp_row),
     .grp_group          (grp_group),
     .grp_mask           (grp_mask),
-    .grp_slot           (grp_slot),
-    .grp_backward       (grp_backward),
-    .grp_table          (grp_table),
+    .grp_half           (grp_half),
+    .half_slot          (half_slot),
+    .half_backward      (half_backward),
+    .half_table         (half_table),
+    .table_busy         (table_busy),
     .idle               (decompressor_idle)
   );
 
@@ -238,20 +278,22 @@ module mfmv_slice #(
     .LANES (LANES)
   ) u_proj (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
-    .cfg_cols       (cfg_cols),
-    .cfg_rows       (cfg_rows),
-    .band_start     (band_start),
+    .cfg_cols       (cols),
+    .cfg_rows       (rows),
+    .band_start     (band_begin),
     .grp_valid      (grp_valid),
     .grp_ready      (grp_ready),
     .grp_records    (grp_records),
     .grp_row        (grp_row),
     .grp_group      (grp_group),
     .grp_mask       (grp_mask),
-    .grp_slot       (grp_slot),
-    .grp_backward   (grp_backward),
-    .grp_table      (grp_table),
+    .grp_half       (grp_half),
+    .half_slot      (half_slot),
+    .half_backward  (half_backward),
+    .half_table     (half_table),
+    .table_busy     (table_busy),
     .idle           (projection_idle),
     .west_out_valid (west_out_valid),
     .west_out_ready (west_out_ready),
@@ -274,7 +316,13 @@ module mfmv_slice #(
     .frr_tag        (frr_tag)
   );
 
-  assign idle = projection_idle & decompressor_idle;
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= projection_idle & decompressor_idle;
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Motion write register
@@ -288,15 +336,20 @@ module mfmv_slice #(
   logic               records_ready;
   logic               context_ready;
 
-  assign motion_context = motion_data[127];
-  assign motion_taken   = motion_valid & (motion_context ? context_ready : records_ready);
-  assign mw_ready       = ~motion_valid | motion_taken;
+  logic               motion_valid_next;
+
+  // Ready comes from a flop, so a write is taken at most every second cycle
+  assign motion_context    = motion_data[127];
+  assign motion_taken      = motion_valid & (motion_context ? context_ready : records_ready);
+  assign motion_valid_next = (mw_valid & mw_ready) | (motion_valid & ~motion_taken);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       motion_valid <= 1'b0;
+      mw_ready     <= 1'b0;
     end else begin
-      motion_valid <= (mw_valid & mw_ready) | (motion_valid & ~motion_taken);
+      motion_valid <= motion_valid_next;
+      mw_ready     <= ~motion_valid_next;
     end
   end
 
@@ -313,7 +366,8 @@ module mfmv_slice #(
 
   mfmv_compressor u_compressor (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (slice_rst_n),
+    .scan_en     (scan_en),
     .write_valid (motion_valid & ~motion_context),
     .write_ready (records_ready),
     .write_data  (motion_data),
@@ -337,7 +391,7 @@ module mfmv_slice #(
 
   mfmv_context u_context_port (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_rst_n),
     .sr_valid         (sr_valid),
     .sr_col           (sr_col),
     .sr_tag           (sr_tag),

@@ -43,6 +43,7 @@ module mfmv_window_writer (
   // ----------------------------------------------------------------------
 
   // Bit i is set when record i's ref lies in this word and is nonzero
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [7:0] word_mask(input logic [63:0] word, input logic [1:0] format, input logic [1:0] index);
     logic [7:0] mask;
     mask = 8'd0;
@@ -60,6 +61,7 @@ module mfmv_window_writer (
     endcase
     return mask;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ----------------------------------------------------------------------
   // Beat buffer
@@ -84,8 +86,10 @@ module mfmv_window_writer (
   logic               head_half;
   logic               head_end;
 
-  assign win_ready  = beat_count != 2'd2;
-  assign beat_push  = win_valid & win_ready;
+  logic [1:0]         beat_count_next;
+
+  assign beat_push       = win_valid & win_ready;
+  assign beat_count_next = beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
 
   assign head_valid = beat_count != 2'd0;
   assign head_data  = beat_data[0];
@@ -100,8 +104,10 @@ module mfmv_window_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= 2'd0;
+      win_ready  <= 1'b0;
     end else begin
-      beat_count <= beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
+      beat_count <= beat_count_next;
+      win_ready  <= beat_count_next != 2'd2;
     end
   end
 
@@ -396,6 +402,13 @@ module mfmv_window_writer (
     end
   end
 
+  // Mark decode in two halves of four bits
+  logic [15:0]        mark_high;
+  logic [15:0]        mark_low;
+
+  assign mark_high = {16{mark_valid}} & (16'd1 << mark_address[7:4]);
+  assign mark_low  = 16'd1 << mark_address[3:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       present <= '0;
@@ -403,7 +416,7 @@ module mfmv_window_writer (
       for (int i = 0; i < 256; i++) begin
         if (half_release[i / 128]) begin
           present[i] <= 1'b0;
-        end else if (mark_valid & (mark_address == i[7:0])) begin
+        end else if (mark_high[i / 16] & mark_low[i % 16]) begin
           present[i] <= 1'b1;
         end
       end

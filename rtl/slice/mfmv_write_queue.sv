@@ -1,11 +1,11 @@
 // ----------------------------------------------------------------------
-// mfmv_write_queue.sv  Shifting queue with several pushes a cycle
+// mfmv_write_queue.sv  Shifting queue with a registered head
 // ----------------------------------------------------------------------
 
 module mfmv_write_queue #(
   parameter int WIDTH  = 40,
-  parameter int DEPTH  = 5,
-  parameter int PUSHES = 3
+  parameter int DEPTH  = 4,
+  parameter int PUSHES = 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -14,42 +14,49 @@ module mfmv_write_queue #(
   input  logic                    pop,
   output logic                    head_valid,
   output logic [WIDTH-1:0]        head_data,
-  output logic                    room,
+  output logic                    spare,
+  output logic                    full,
   output logic                    empty
 );
 
-  // Occupancy, one-hot, so that each push finds its entry by shifts
-  logic [DEPTH:0]              fill;
-  logic [DEPTH:0]              next_fill;
-  logic [DEPTH:0]              free;
-  logic [PUSHES-1:0][DEPTH:0]  target;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [COUNT_BITS-1:0]       count;
+  logic                        occupied;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic                        shift;
 
-  assign head_valid = !fill[0];
+  // The head leaves the block from flops, its valid included
+  assign head_valid = occupied;
   assign head_data  = entry[0];
-  assign empty      = fill[0];
-  assign shift      = pop & head_valid;
+  assign empty      = !occupied;
+  assign full       = count == COUNT_BITS'(DEPTH);
+  assign shift      = pop & occupied;
 
-  // Room for one push on every input in the next cycle
-  assign room = |fill[DEPTH-PUSHES:0];
+  // Room for a full cycle of pushes in this cycle and the next, so that a
+  // stall decided from this count can act one cycle later
+  assign spare = count <= COUNT_BITS'(DEPTH - 2 * PUSHES);
 
   // Pushes fill the free entries in input order
+  logic [PUSHES-1:0][COUNT_BITS-1:0] slot;
+  logic [COUNT_BITS-1:0]             next_count;
+
   always_comb begin
-    free = shift ? fill >> 1 : fill;
+    next_count = count - COUNT_BITS'(shift);
     for (int i = 0; i < PUSHES; i++) begin
-      target[i] = free;
-      free      = push[i] ? free << 1 : free;
+      slot[i]    = next_count;
+      next_count = next_count + COUNT_BITS'(push[i]);
     end
-    next_fill = free;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= (DEPTH+1)'(1);
+      count    <= '0;
+      occupied <= 1'b0;
     end
     else begin
-      fill <= next_fill;
+      count    <= next_count;
+      occupied <= next_count != '0;
     end
   end
 
@@ -62,7 +69,7 @@ module mfmv_write_queue #(
     end
     for (int k = 0; k < DEPTH; k++) begin
       for (int i = 0; i < PUSHES; i++) begin
-        if (push[i] && target[i][k]) begin
+        if (push[i] && slot[i] == COUNT_BITS'(k)) begin
           entry[k] <= push_data[i*WIDTH +: WIDTH];
         end
       end
