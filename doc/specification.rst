@@ -206,8 +206,8 @@ the lower address is in bits [63:0].
 Software writes the next frame's parameters (frame size, order hints, the
 three source slots, the save buffer's base, the active pipes) and then sets
 ``CTRL.start``. At that moment the sequencer copies the complete parameter
-set into its own registers in the ``clk`` domain and derives each source's
-table (4.2). Writes to the registers while the frame runs change only the next
+set into its own registers in the ``clk`` domain. It derives each source's
+table (4.2) from that copy just before the source is commanded. Writes to the registers while the frame runs change only the next
 frame's copy.
 
 The frame is processed band by band. For band ``b`` the sequencer:
@@ -623,11 +623,13 @@ to the last slice's completion, with a DMA model that never stalls.
 ----------------
 
 Scan and field reads return within 8 cycles at the ports without contention.
-The cycles are spent on the pipe port's input register, the crossbar to the
-slice, the slice's input register, the macro read, the slice's response
-register, the crossbar return and the output register, 7 cycles, with one in
-reserve. The bench prints ``FIGURE idle_read_latency``, the longest latency
-that it saw for a read with no other request to that slice.
+The pipe ports lie on the north edge and the crossbar in the south strip, so
+the wire between them has a register at each end. The cycles are spent on the
+pipe port's input register, the crossbar register, the slice's request
+register, the macro read, the slice's response register, the register at the
+slice's edge on the return path and the pipe port's output register, 8 cycles
+with none in reserve. The bench prints ``FIGURE idle_read_latency``, the
+longest latency that it saw for a read with no other request to that slice.
 
 9.3 Timing
 ----------

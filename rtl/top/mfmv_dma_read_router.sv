@@ -65,15 +65,19 @@ module mfmv_dma_read_router #(
   logic               issued_any;
   logic               issued_space;
 
-  assign issued_head  = issued[issued_read];
-  assign issued_any   = (issued_count != '0);
-  assign issued_space = (issued_count != (POINTER+1)'(OUTSTANDING));
+  logic [POINTER:0]   issued_count_next;
 
+  assign issued_head       = issued[issued_read];
+  assign issued_any        = (issued_count != '0);
+  assign issued_count_next = issued_count + (POINTER+1)'(issued_push) - (POINTER+1)'(issued_pop);
+
+  // room flag registered from the next count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_read  <= '0;
       issued_write <= '0;
       issued_count <= '0;
+      issued_space <= 1'b0;
     end else begin
       if (issued_push) begin
         issued_write <= issued_write + 1'b1;
@@ -81,11 +85,8 @@ module mfmv_dma_read_router #(
       if (issued_pop) begin
         issued_read <= issued_read + 1'b1;
       end
-      if (issued_push && !issued_pop) begin
-        issued_count <= issued_count + 1'b1;
-      end else if (issued_pop && !issued_push) begin
-        issued_count <= issued_count - 1'b1;
-      end
+      issued_count <= issued_count_next;
+      issued_space <= (issued_count_next != (POINTER+1)'(OUTSTANDING));
     end
   end
 
@@ -119,14 +120,12 @@ module mfmv_dma_read_router #(
   );
 
   // ----------------------------------------------------------------------
-  // Beat steering to the window register
+  // Beat steering to the window stage
   // ----------------------------------------------------------------------
 
   // A beat that no issued descriptor owns, such as one left over from before a
   // reset, is taken and dropped; so is one whose last flag is out of step with
   // the descriptor at the head
-  logic       window_busy;
-  logic [1:0] window_slice;
   logic       window_free;
   logic       beat_match;
   logic       beat_last;
@@ -138,7 +137,6 @@ module mfmv_dma_read_router #(
   logic       lengths_taken;
   logic [3:0][9:0] lengths;
 
-  assign window_free   = ~window_busy | win_ready[window_slice];
   assign beat_last     = (beat_count == issued_head.beats_minus_one);
   assign beat_match    = issued_any & ~issued_head.end_only & (beat_tag == {1'b0, issued_head.tag})
                        & (beat_final == beat_last);
@@ -156,27 +154,61 @@ module mfmv_dma_read_router #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_busy <= 1'b0;
-    end else if (window_free) begin
-      window_busy <= send_end_only | send_beat;
-    end
-  end
+  // ----------------------------------------------------------------------
+  // Window stage: a head register at the slice ports and a spare
+  // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (send_end_only || send_beat) begin
-      window_slice <= issued_head.tag[1:0];
-      win_half     <= issued_head.half;
-      win_end      <= send_end_only | (issued_head.final_burst & beat_last);
-      win_words    <= send_end_only ? 2'b00 : ((issued_head.odd_end & beat_last) ? 2'b01 : 2'b11);
-      win_data     <= send_end_only ? 128'd0 : beat_data;
-    end
-  end
+  // The slices' ready reaches only the head's load enable and the spare's
+  // valid flag; the steering above sees only the spare's flag
+  typedef struct packed {
+    logic [1:0]   slice;
+    logic         half;
+    logic         last;
+    logic [1:0]   words;
+    logic [127:0] data;
+  } window_t;
+
+  window_t    window_new;
+  window_t    spare;
+  logic       spare_valid;
+  logic       window_push;
+  logic       head_take;
+  logic       head_pop;
+
+  assign window_free = ~spare_valid;
+  assign window_push = send_end_only | send_beat;
+  assign head_pop    = |(win_valid & win_ready);
+  assign head_take   = ~(|win_valid) | head_pop;
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      win_valid[s] = window_busy & (window_slice == 2'(s));
+    window_new.slice = issued_head.tag[1:0];
+    window_new.half  = issued_head.half;
+    window_new.last  = send_end_only | (issued_head.final_burst & beat_last);
+    window_new.words = send_end_only ? 2'b00 : ((issued_head.odd_end & beat_last) ? 2'b01 : 2'b11);
+    window_new.data  = send_end_only ? 128'd0 : beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_valid   <= 4'd0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_take) begin
+        for (int s = 0; s < 4; s++) begin
+          win_valid[s] <= spare_valid ? (spare.slice == 2'(s)) : (window_push & (window_new.slice == 2'(s)));
+        end
+      end
+      spare_valid <= spare_valid ? ~head_take : (window_push & ~head_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      {win_half, win_end, win_words, win_data} <= spare_valid ? {spare.half, spare.last, spare.words, spare.data}
+                                                              : {window_new.half, window_new.last, window_new.words, window_new.data};
+    end
+    if (window_push) begin
+      spare <= window_new;
     end
   end
 
@@ -199,16 +231,22 @@ module mfmv_dma_read_router #(
     end
   end
 
-  // segment ends delivered to each slice
+  // segment ends delivered to each slice, counted a cycle after the transfer
+  logic [3:0] delivered_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delivered_total <= '0;
-    end else if (frame_start) begin
+      delivered_now   <= 4'd0;
       delivered_total <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (win_valid[s] && win_ready[s] && win_end) begin
-          delivered_total[s] <= delivered_total[s] + 7'd1;
+      delivered_now <= win_valid & win_ready & {4{win_end}};
+      if (frame_start) begin
+        delivered_total <= '0;
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          if (delivered_now[s]) begin
+            delivered_total[s] <= delivered_total[s] + 7'd1;
+          end
         end
       end
     end
@@ -235,6 +273,9 @@ module mfmv_dma_read_router #(
   logic [3:0]      pending;
   logic [3:0]      half_free;
   logic [3:0]      pick_request;
+  logic [3:0]      remaining_last;
+  logic [3:0]      remaining_none;
+  logic [3:0][3:0] remaining_beats;
   logic [3:0]      pick_grant;
   logic            pick_now;
   logic            issue_room;
@@ -243,7 +284,6 @@ module mfmv_dma_read_router #(
   logic            pick_final;
   logic            pick_end_only;
   logic [8:0]      pick_offset;
-  logic [8:0]      slice_remaining;
   logic [8:0]      segment_beat;
   logic [35:0]     segment_page;
 
@@ -258,8 +298,25 @@ module mfmv_dma_read_router #(
     end
   end
 
+  // Pick inputs are registered; an issue cycle follows every pick, so they
+  // are current again by the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_request <= 4'd0;
+    end else begin
+      pick_request <= pending & half_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      remaining_last[s]  <= (remaining[s] <= 9'd8);
+      remaining_none[s]  <= (remaining[s] == 9'd0);
+      remaining_beats[s] <= (remaining[s] > 9'd8) ? 4'd8 : remaining[s][3:0];
+    end
+  end
+
   assign issue_room   = ~rd_desc_valid & issued_space;
-  assign pick_request = pending & half_free;
   assign pick_now     = (load_state == LOAD_PICK) & issue_room & (pick_request != 4'd0);
   assign load_ready   = (load_state == LOAD_IDLE) & load_valid & issue_room;
 
@@ -270,15 +327,6 @@ module mfmv_dma_read_router #(
     .advance (pick_now),
     .grant   (pick_grant)
   );
-
-  always_comb begin
-    slice_remaining = 9'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (pick_grant[s]) begin
-        slice_remaining = remaining[s];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,7 +351,7 @@ module mfmv_dma_read_router #(
           end else if (pick_now) begin
             load_state <= LOAD_ISSUE;
             for (int s = 0; s < 4; s++) begin
-              if (pick_grant[s] && remaining[s] <= 9'd8) begin
+              if (pick_grant[s] && remaining_last[s]) begin
                 pending[s] <= 1'b0;
               end
             end
@@ -342,11 +390,11 @@ module mfmv_dma_read_router #(
 
   always_ff @(posedge clk) begin
     if (pick_now) begin
-      pick_beats    <= (slice_remaining > 9'd8) ? 4'd8 : slice_remaining[3:0];
-      pick_final    <= (slice_remaining <= 9'd8);
-      pick_end_only <= (slice_remaining == 9'd0);
+      pick_final    <= |(pick_grant & remaining_last);
+      pick_end_only <= |(pick_grant & remaining_none);
       for (int s = 0; s < 4; s++) begin
         if (pick_grant[s]) begin
+          pick_beats  <= remaining_beats[s];
           pick_slice  <= 2'(s);
           pick_offset <= offset[s];
         end

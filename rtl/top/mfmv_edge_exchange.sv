@@ -31,7 +31,7 @@ module mfmv_edge_exchange (
   // ----------------------------------------------------------------------
 
   for (genvar i = 0; i < 3; i++) begin : g_boundary
-    mfmv_skid_buffer #(
+    mfmv_stream_register #(
       .WIDTH (42)
     ) u_eastward (
       .clk       (clk),
@@ -44,7 +44,7 @@ module mfmv_edge_exchange (
       .out_data  (west_in_data[i+1])
     );
 
-    mfmv_skid_buffer #(
+    mfmv_stream_register #(
       .WIDTH (42)
     ) u_westward (
       .clk       (clk),
@@ -57,7 +57,14 @@ module mfmv_edge_exchange (
       .out_data  (east_in_data[i])
     );
 
-    assign boundary_empty[i] = ~west_in_valid[i+1] & ~east_in_valid[i] & ~east_out_valid[i] & ~west_out_valid[i+1];
+    // registered here, beside the slices, before it travels to the sequencer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        boundary_empty[i] <= 1'b0;
+      end else begin
+        boundary_empty[i] <= ~west_in_valid[i+1] & ~east_in_valid[i] & ~east_out_valid[i] & ~west_out_valid[i+1];
+      end
+    end
   end
 
   // ----------------------------------------------------------------------

@@ -39,7 +39,7 @@ module mfmv_pipe_port #(
   input  logic [3:0]    slice_open,
   input  logic          read_hold,
 
-  // crossbar requests
+  // crossbar requests, held until the crossbar's grant comes back
   output logic          write_valid,
   output logic [127:0]  write_data,
   output logic [1:0]    write_slice,
@@ -52,7 +52,7 @@ module mfmv_pipe_port #(
   output logic [7:0]    field_pair,
   input  logic          field_grant,
 
-  // responses from the slices
+  // responses from the crossbar's return registers
   input  logic          scan_return_valid,
   input  logic [75:0]   scan_return_data,
   input  logic          field_return_valid,
@@ -61,6 +61,52 @@ module mfmv_pipe_port #(
   output logic          write_empty,
   output logic          field_empty
 );
+
+  // ----------------------------------------------------------------------
+  // Sequencer state, registered at the port
+  // ----------------------------------------------------------------------
+
+  // The port sits at the north edge, far from the sequencer; every copy is one
+  // cycle late, together, so read_hold still brackets each change of band
+  logic       seen_active;
+  logic       seen_mark_clear;
+  logic       seen_running;
+  logic [5:0] seen_band;
+  logic [5:0] seen_band_next;
+  logic       seen_band_next_exists;
+  logic [3:0] seen_slice_open;
+  logic       seen_read_hold;
+  logic       write_granted;
+  logic       scan_granted;
+  logic       field_granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_active           <= 1'b0;
+      seen_mark_clear       <= 1'b0;
+      seen_running          <= 1'b0;
+      seen_band             <= 6'd0;
+      seen_band_next        <= 6'd0;
+      seen_band_next_exists <= 1'b0;
+      seen_slice_open       <= 4'd0;
+      seen_read_hold        <= 1'b0;
+      write_granted         <= 1'b0;
+      scan_granted          <= 1'b0;
+      field_granted         <= 1'b0;
+    end else begin
+      seen_active           <= active;
+      seen_mark_clear       <= mark_clear;
+      seen_running          <= running;
+      seen_band             <= band;
+      seen_band_next        <= band_next;
+      seen_band_next_exists <= band_next_exists;
+      seen_slice_open       <= slice_open;
+      seen_read_hold        <= read_hold;
+      write_granted         <= write_grant;
+      scan_granted          <= scan_grant;
+      field_granted         <= field_grant;
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Motion writes and band mark
@@ -82,20 +128,20 @@ module mfmv_pipe_port #(
   ) u_write_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (mw_valid & ~marked & active),
+    .in_valid  (mw_valid & ~marked & seen_active),
     .in_ready  (write_buffer_ready),
     .in_data   ({write_target, mw_data}),
     .out_valid (write_valid),
-    .out_ready (write_grant),
+    .out_ready (write_granted),
     .out_data  ({write_slice, write_data})
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marked <= 1'b0;
-    end else if (mark_clear) begin
+    end else if (seen_mark_clear) begin
       marked <= 1'b0;
-    end else if (write_take && active && mw_data[126]) begin
+    end else if (write_take && seen_active && mw_data[126]) begin
       marked <= 1'b1;
     end
   end
@@ -107,7 +153,9 @@ module mfmv_pipe_port #(
   // ----------------------------------------------------------------------
 
   // A read is taken only while its response has a place in the response queue,
-  // so once taken it never waits for room and returns within the bound
+  // so once taken it never waits for room and returns within the bound. The
+  // request holds until its grant comes back, so one pipe's reads reach the
+  // slices in order
   localparam int SCAN_CREDITS  = SCAN_SPILL + 1;
   localparam int FIELD_CREDITS = FIELD_SPILL + 1;
 
@@ -119,7 +167,7 @@ module mfmv_pipe_port #(
 
   assign scan_take             = sr_valid & sr_ready;
   assign scan_out_take         = srr_valid & srr_ready;
-  assign scan_head_next        = scan_take | (scan_valid & ~scan_grant);
+  assign scan_head_next        = scan_take | (scan_valid & ~scan_granted);
   assign scan_outstanding_next = scan_outstanding + {2'd0, scan_take} - {2'd0, scan_out_take};
 
   always_ff @(posedge clk) begin
@@ -146,15 +194,14 @@ module mfmv_pipe_port #(
 
   // fr_ready is a register computed from the request held at the port, so a
   // read waits with ready low; after each transfer it drops for a cycle while
-  // the next request is examined
+  // the next request is examined. A read of another band is answered with
+  // zero through a delay line, and leaves the head at once
   logic       field_take;
   logic       field_head_valid;
   logic       field_head_route;
   logic       field_route_next;
   logic       field_wait;
   logic       field_same_band;
-  logic       field_zero_issue;
-  logic       field_issue;
   logic       field_head_next;
   logic       field_out_take;
   logic [2:0] field_outstanding;
@@ -162,13 +209,11 @@ module mfmv_pipe_port #(
   logic [3:0] field_zero_line;
 
   assign field_take             = fr_valid & fr_ready;
-  assign field_same_band        = (fr_band == band);
-  assign field_wait             = running & ((field_same_band & ~slice_open[fr_pair[7:6]])
-                                           | (band_next_exists & (fr_band == band_next)));
+  assign field_same_band        = (fr_band == seen_band);
+  assign field_wait             = seen_running & ((field_same_band & ~seen_slice_open[fr_pair[7:6]])
+                                                | (seen_band_next_exists & (fr_band == seen_band_next)));
   assign field_valid            = field_head_valid & field_head_route;
-  assign field_zero_issue       = field_head_valid & ~field_head_route;
-  assign field_issue            = field_grant | field_zero_issue;
-  assign field_head_next        = field_take | (field_head_valid & ~field_issue);
+  assign field_head_next        = field_take | (field_head_valid & field_head_route & ~field_granted);
   assign field_out_take         = frr_valid & frr_ready;
   assign field_outstanding_next = field_outstanding + {2'd0, field_take} - {2'd0, field_out_take};
 
@@ -178,12 +223,14 @@ module mfmv_pipe_port #(
       field_route_next  <= 1'b0;
       field_head_valid  <= 1'b0;
       field_outstanding <= 3'd0;
+      field_zero_line   <= 4'd0;
     end else begin
-      fr_ready          <= fr_valid & ~field_take & ~field_head_next & ~field_wait & ~read_hold
+      fr_ready          <= fr_valid & ~field_take & ~field_head_next & ~field_wait & ~seen_read_hold
                          & (field_outstanding_next < 3'(FIELD_CREDITS));
-      field_route_next  <= running & field_same_band;
+      field_route_next  <= seen_running & field_same_band;
       field_head_valid  <= field_head_next;
       field_outstanding <= field_outstanding_next;
+      field_zero_line   <= {field_zero_line[2:0], field_take & ~field_route_next};
     end
   end
 
@@ -195,40 +242,11 @@ module mfmv_pipe_port #(
     end
   end
 
-  // Zero responses take the same number of cycles as a slice read, keeping request order
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      field_zero_line <= 4'd0;
-    end else begin
-      field_zero_line <= {field_zero_line[2:0], field_zero_issue};
-    end
-  end
-
   assign field_empty = ~field_head_valid;
 
   // ----------------------------------------------------------------------
-  // Return registers and response queues
+  // Response queues
   // ----------------------------------------------------------------------
-
-  logic        scan_return_held;
-  logic [75:0] scan_return_word;
-  logic        field_return_held;
-  logic [65:0] field_return_word;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan_return_held  <= 1'b0;
-      field_return_held <= 1'b0;
-    end else begin
-      scan_return_held  <= scan_return_valid;
-      field_return_held <= field_return_valid | field_zero_line[3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    scan_return_word  <= scan_return_data;
-    field_return_word <= field_return_data;
-  end
 
   mfmv_response_queue #(
     .WIDTH (76),
@@ -236,8 +254,8 @@ module mfmv_pipe_port #(
   ) u_scan_responses (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (scan_return_held),
-    .in_data   (scan_return_word),
+    .in_valid  (scan_return_valid),
+    .in_data   (scan_return_data),
     .out_valid (srr_valid),
     .out_ready (srr_ready),
     .out_data  (srr_data)
@@ -249,8 +267,8 @@ module mfmv_pipe_port #(
   ) u_field_responses (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (field_return_held),
-    .in_data   (field_return_word),
+    .in_valid  (field_return_valid | field_zero_line[3]),
+    .in_data   (field_return_data),
     .out_valid (frr_valid),
     .out_ready (frr_ready),
     .out_data  (frr_data)

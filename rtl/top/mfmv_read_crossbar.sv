@@ -82,6 +82,7 @@ module mfmv_read_crossbar #(
   logic [3:0][65:0]  field_return_data;
   logic [3:0]        write_empty;
   logic [3:0]        field_empty;
+  logic [3:0]        port_marked;
 
   for (genvar p = 0; p < 4; p++) begin : g_pipe
     mfmv_pipe_port #(
@@ -109,7 +110,7 @@ module mfmv_read_crossbar #(
       .frr_data           (frr_data[p]),
       .active             (pipe_active[p]),
       .mark_clear         (mark_clear),
-      .marked             (pipe_marked[p]),
+      .marked             (port_marked[p]),
       .running            (running),
       .band               (band),
       .band_next          (band_next),
@@ -137,25 +138,79 @@ module mfmv_read_crossbar #(
   end
 
   // ----------------------------------------------------------------------
-  // Slice ports: round robin over the pipes, registered toward the slice
+  // Request copies at each slice's arbiter
   // ----------------------------------------------------------------------
 
-  logic [3:0][3:0] write_request;
+  // Each pipe's request is held at its port until the grant returns, so only
+  // its valid flag is registered here, decoded by target slice, and its payload
+  // is selected straight from the port's register. A granted request is masked
+  // from its grant until the port has seen the grant and dropped it
+  logic [3:0][3:0] write_copy;
+  logic [3:0][3:0] scan_copy;
+  logic [3:0][3:0] field_copy;
+  logic [3:0][3:0] write_given;
+  logic [3:0][3:0] scan_given;
+  logic [3:0][3:0] field_given;
+  logic [3:0][3:0] write_given_last;
+  logic [3:0][3:0] scan_given_last;
+  logic [3:0][3:0] field_given_last;
   logic [3:0][3:0] write_winner;
-  logic [3:0]      write_slot_free;
-  logic [3:0][3:0] scan_request;
   logic [3:0][3:0] scan_winner;
-  logic [3:0][3:0] field_request;
   logic [3:0][3:0] field_winner;
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      for (int p = 0; p < 4; p++) begin
-        write_request[s][p] = write_valid[p] & (write_slice[p] == 2'(s));
-        scan_request[s][p]  = scan_valid[p] & (scan_col[p][9:8] == 2'(s));
-        field_request[s][p] = field_valid[p] & (field_pair[p][7:6] == 2'(s));
+    for (int p = 0; p < 4; p++) begin
+      write_grant[p] = 1'b0;
+      scan_grant[p]  = 1'b0;
+      field_grant[p] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        write_grant[p] = write_grant[p] | write_given[s][p];
+        scan_grant[p]  = scan_grant[p] | scan_given[s][p];
+        field_grant[p] = field_grant[p] | field_given[s][p];
       end
-      write_slot_free[s] = ~slice_mw_valid[s] | slice_mw_ready[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_copy       <= '0;
+      scan_copy        <= '0;
+      field_copy       <= '0;
+      write_given_last <= '0;
+      scan_given_last  <= '0;
+      field_given_last <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        for (int p = 0; p < 4; p++) begin
+          write_copy[s][p] <= write_valid[p] & (write_slice[p] == 2'(s)) & ~write_winner[s][p]
+                            & ~write_given[s][p] & ~write_given_last[s][p];
+          scan_copy[s][p]  <= scan_valid[p] & (scan_col[p][9:8] == 2'(s)) & ~scan_winner[s][p]
+                            & ~scan_given[s][p] & ~scan_given_last[s][p];
+          field_copy[s][p] <= field_valid[p] & (field_pair[p][7:6] == 2'(s)) & ~field_winner[s][p]
+                            & ~field_given[s][p] & ~field_given_last[s][p];
+        end
+      end
+      write_given_last <= write_given;
+      scan_given_last  <= scan_given;
+      field_given_last <= field_given;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Slice ports: round robin over the pipes, registered toward the slice
+  // ----------------------------------------------------------------------
+
+  // A motion write register takes a new write only when empty, so the slice's
+  // ready reaches nothing but its valid flag
+  logic [3:0][3:0] write_request;
+  logic [3:0][3:0] scan_request;
+  logic [3:0][3:0] field_request;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      write_request[s] = write_copy[s] & {4{~slice_mw_valid[s]}};
+      scan_request[s]  = scan_copy[s];
+      field_request[s] = field_copy[s];
     end
   end
 
@@ -164,7 +219,7 @@ module mfmv_read_crossbar #(
       .clk     (clk),
       .rst_n   (rst_n),
       .request (write_request[s]),
-      .advance (write_slot_free[s]),
+      .advance (1'b1),
       .grant   (write_winner[s])
     );
 
@@ -185,58 +240,46 @@ module mfmv_read_crossbar #(
     );
   end
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      write_grant[p] = 1'b0;
-      scan_grant[p]  = 1'b0;
-      field_grant[p] = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        write_grant[p] = write_grant[p] | (write_winner[s][p] & write_slot_free[s]);
-        scan_grant[p]  = scan_grant[p] | scan_winner[s][p];
-        field_grant[p] = field_grant[p] | field_winner[s][p];
-      end
-    end
-  end
-
-  // motion write registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_mw_valid <= 4'd0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (write_slot_free[s]) begin
-          slice_mw_valid[s] <= (write_winner[s] != 4'd0);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      for (int p = 0; p < 4; p++) begin
-        if (write_slot_free[s] && write_winner[s][p]) begin
-          slice_mw_data[s] <= write_data[p];
-          slice_mw_pipe[s] <= 2'(p);
-        end
-      end
-    end
-  end
-
-  // read request registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       slice_sr_valid <= 4'd0;
       slice_fr_valid <= 4'd0;
+      write_given    <= '0;
+      scan_given     <= '0;
+      field_given    <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
+        slice_mw_valid[s] <= (slice_mw_valid[s] & ~slice_mw_ready[s]) | (write_winner[s] != 4'd0);
         slice_sr_valid[s] <= (scan_winner[s] != 4'd0);
         slice_fr_valid[s] <= (field_winner[s] != 4'd0);
       end
+      write_given <= write_winner;
+      scan_given  <= scan_winner;
+      field_given <= field_winner;
     end
   end
 
+  // Payloads come straight from the ports' registers. A read request lasts one
+  // cycle, so its payload register needs no enable; a motion write holds until
+  // the slice takes it
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
+      if (write_winner[s] != 4'd0) begin
+        slice_mw_data[s] <= '0;
+        slice_mw_pipe[s] <= '0;
+        for (int p = 0; p < 4; p++) begin
+          if (write_winner[s][p]) begin
+            slice_mw_data[s] <= write_data[p];
+            slice_mw_pipe[s] <= 2'(p);
+          end
+        end
+      end
+      slice_sr_col[s]  <= '0;
+      slice_sr_tag[s]  <= '0;
+      slice_fr_row[s]  <= '0;
+      slice_fr_pair[s] <= '0;
+      slice_fr_tag[s]  <= '0;
       for (int p = 0; p < 4; p++) begin
         if (scan_winner[s][p]) begin
           slice_sr_col[s] <= scan_col[p][7:0];
@@ -252,50 +295,69 @@ module mfmv_read_crossbar #(
   end
 
   // ----------------------------------------------------------------------
-  // Responses: each pipe selects the slice it sent to three cycles before
+  // Responses: registered at each slice, then selected by the pipe tag
   // ----------------------------------------------------------------------
 
-  logic [3:0][3:0][2:0] scan_route;
-  logic [3:0][3:0][2:0] field_route;
-  logic [3:0][1:0]      scan_source;
-  logic [3:0][1:0]      field_source;
+  logic [3:0][3:0]  scan_held_for;
+  logic [3:0][75:0] scan_held_data;
+  logic [3:0][3:0]  field_held_for;
+  logic [3:0][65:0] field_held_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_route  <= '0;
-      field_route <= '0;
+      scan_held_for  <= '0;
+      field_held_for <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        scan_route[p]  <= {scan_route[p][2:0], {scan_grant[p], scan_col[p][9:8]}};
-        field_route[p] <= {field_route[p][2:0], {field_grant[p], field_pair[p][7:6]}};
+      for (int s = 0; s < 4; s++) begin
+        for (int p = 0; p < 4; p++) begin
+          scan_held_for[s][p]  <= slice_srr_valid[s] & (slice_srr_tag[s] == 2'(p));
+          field_held_for[s][p] <= slice_frr_valid[s] & (slice_frr_tag[s] == 2'(p));
+        end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    scan_held_data  <= slice_srr_data;
+    field_held_data <= slice_frr_data;
+  end
+
+  // A pipe's responses come one a cycle from one slice at a time, so the
+  // select is an AND-OR over the slices
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      scan_source[p]        = scan_route[p][3][1:0];
-      field_source[p]       = field_route[p][3][1:0];
-      scan_return_valid[p]  = scan_route[p][3][2] & slice_srr_valid[scan_source[p]]
-                            & (slice_srr_tag[scan_source[p]] == 2'(p));
-      field_return_valid[p] = field_route[p][3][2] & slice_frr_valid[field_source[p]]
-                            & (slice_frr_tag[field_source[p]] == 2'(p));
-      scan_return_data[p]   = slice_srr_data[scan_source[p]];
-      field_return_data[p]  = field_return_valid[p] ? slice_frr_data[field_source[p]] : 66'd0;
+      scan_return_valid[p]  = 1'b0;
+      scan_return_data[p]   = 76'd0;
+      field_return_valid[p] = 1'b0;
+      field_return_data[p]  = 66'd0;
+      for (int s = 0; s < 4; s++) begin
+        scan_return_valid[p]  = scan_return_valid[p] | scan_held_for[s][p];
+        scan_return_data[p]   = scan_return_data[p] | (scan_held_data[s] & {76{scan_held_for[s][p]}});
+        field_return_valid[p] = field_return_valid[p] | field_held_for[s][p];
+        field_return_data[p]  = field_return_data[p] | (field_held_data[s] & {66{field_held_for[s][p]}});
+      end
     end
   end
 
   // ----------------------------------------------------------------------
-  // Drain state for the band barrier
+  // Band marks and drain state for the band barrier
   // ----------------------------------------------------------------------
+
+  // The copy of the marks reads zero for three cycles after a clear, while the
+  // ports' own marks are still falling
+  logic [2:0] mark_clear_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writes_drained <= 1'b0;
-      reads_drained  <= 1'b0;
+      mark_clear_line <= 3'd0;
+      pipe_marked     <= 4'd0;
+      writes_drained  <= 1'b0;
+      reads_drained   <= 1'b0;
     end else begin
-      writes_drained <= (&write_empty) & ~(|slice_mw_valid);
-      reads_drained  <= &field_empty;
+      mark_clear_line <= {mark_clear_line[1:0], mark_clear};
+      pipe_marked     <= port_marked & ~{4{mark_clear | (|mark_clear_line)}};
+      writes_drained  <= (&write_empty) & ~(|slice_mw_valid);
+      reads_drained   <= &field_empty;
     end
   end
 

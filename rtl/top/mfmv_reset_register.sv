@@ -5,6 +5,7 @@
 module mfmv_reset_register (
   input  logic clk,
   input  logic reset_in_n,
+  output logic reset_early_n,
   output logic reset_out_n
 );
 
@@ -14,6 +15,8 @@ module mfmv_reset_register (
     stages <= {stages[0], reset_in_n};
   end
 
-  assign reset_out_n = stages[1];
+  // The slices register the first stage once more themselves
+  assign reset_early_n = stages[0];
+  assign reset_out_n   = stages[1];
 
 endmodule

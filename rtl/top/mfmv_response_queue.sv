@@ -41,11 +41,11 @@ module mfmv_response_queue #(
     end
   end
 
+  // The output register loads whenever it is free, so the response's valid
+  // flag, which arrives late from the slices, reaches no data enable
   always_ff @(posedge clk) begin
-    if (take_spill) begin
-      out_data <= spill[read_pointer];
-    end else if (take_input) begin
-      out_data <= in_data;
+    if (output_free) begin
+      out_data <= (count != '0) ? spill[read_pointer] : in_data;
     end
   end
 

@@ -198,19 +198,29 @@ module mfmv_sequencer (
   // Source tables
   // ----------------------------------------------------------------------
 
-  logic [2:0][181:0] table_entries;
-  logic              table_done;
+  // The table of the next command is derived as soon as the slices have taken
+  // the one before, so only one table is held
+  logic       table_done;
+  logic       table_derive;
+  logic [1:0] table_slot;
+  logic       command_finish;
+  logic [2:0] command_next;
+
+  assign table_derive = (state == SEQ_CONFIG) | command_finish;
+  assign table_slot   = (state == SEQ_CONFIG) ? (enable_copy[0] ? 2'd0 : (enable_copy[1] ? 2'd1 : 2'd2))
+                                              : command_next[1:0];
 
   mfmv_source_table u_source_table (
     .clk           (clk),
     .rst_n         (rst_n),
-    .derive        (state == SEQ_CONFIG),
+    .derive        (table_derive),
+    .derive_slot   (table_slot),
     .hint_bits     (hint_bits_copy),
     .cur_hint      (cur_hint_copy),
     .src_backward  (backward_copy),
     .src_hint      (hint_copy),
     .src_saved     (saved_copy),
-    .table_entries (table_entries),
+    .table_entries (src_table),
     .table_done    (table_done)
   );
 
@@ -218,8 +228,17 @@ module mfmv_sequencer (
   // Band opening
   // ----------------------------------------------------------------------
 
-  logic advance;
-  logic open_clear;
+  logic       advance;
+  logic       open_clear;
+  logic [3:0] src_done_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      src_done_held <= 4'd0;
+    end else begin
+      src_done_held <= src_done;
+    end
+  end
 
   assign open_clear = advance | copy_now;
 
@@ -228,7 +247,7 @@ module mfmv_sequencer (
     .rst_n          (rst_n),
     .clear          (open_clear),
     .source_count   (source_count),
-    .src_done       (src_done),
+    .src_done       (src_done_held),
     .slice_idle     (slice_idle),
     .boundary_empty (boundary_empty),
     .slice_open     (slice_open)
@@ -403,8 +422,18 @@ module mfmv_sequencer (
   assign load_index = load_count;
   assign load_base  = base_copy[load_slot];
   assign load_next  = next_source(load_slot, enable_copy[2:1], first_slot);
-  assign load_valid = loads_enabled & (source_count != 2'd0) & (load_band < band_count)
-                    & (load_first ? (load_band <= band_next) : (load_band <= band));
+
+  // The load condition is registered; the router stays busy for several cycles
+  // after taking a load, so the copy one cycle old never offers the same load twice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= loads_enabled & (source_count != 2'd0) & (load_band < band_count)
+                  & (load_first ? (load_band <= band_next) : (load_band <= band))
+                  & ~(load_valid & load_ready);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,13 +469,13 @@ module mfmv_sequencer (
   logic [1:0] command_slot;
   logic       command_active;
   logic [3:0] command_pending;
-  logic [2:0] command_next;
   logic       command_start;
   logic [3:0] delivered;
 
-  assign command_next  = next_source(command_slot, enable_copy[2:1], first_slot);
-  assign command_start = ~command_active & (state == SEQ_RUN) & band_started & (source_count != 2'd0)
-                       & (command_band == band) & (command_count < load_count);
+  assign command_next   = next_source(command_slot, enable_copy[2:1], first_slot);
+  assign command_finish = command_active & (command_pending == 4'd0);
+  assign command_start  = ~command_active & (state == SEQ_RUN) & band_started & (source_count != 2'd0)
+                        & (command_band == band) & (command_count < load_count) & table_done;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -482,7 +511,7 @@ module mfmv_sequencer (
           src_valid[s] <= 1'b1;
         end
       end
-      if (command_active && command_pending == 4'd0) begin
+      if (command_finish) begin
         command_active <= 1'b0;
         command_count  <= command_count + 7'd1;
         command_slot   <= command_next[1:0];
@@ -493,7 +522,6 @@ module mfmv_sequencer (
     end
   end
 
-  // The tables hold still through the frame, so the command carries only the slot
   always_ff @(posedge clk) begin
     if (command_start) begin
       src_half          <= command_count[0];
@@ -501,8 +529,6 @@ module mfmv_sequencer (
       src_backward_flag <= backward_copy[command_slot];
     end
   end
-
-  assign src_table = table_entries[src_slot];
 
   // ----------------------------------------------------------------------
   // Completed sources per slice over the frame
@@ -515,7 +541,7 @@ module mfmv_sequencer (
       done_total <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (src_done[s]) begin
+        if (src_done_held[s]) begin
           done_total[s] <= done_total[s] + 7'd1;
         end
       end

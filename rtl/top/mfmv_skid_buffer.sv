@@ -15,45 +15,37 @@ module mfmv_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [1:0]       count;
-  logic [1:0]       count_next;
+  // Head and spare registers. An input is taken only while the spare is free,
+  // so each side's handshake reaches one load enable and two flags
+  logic             spare_valid;
   logic [WIDTH-1:0] spare;
   logic             push;
-  logic             pop;
+  logic             head_take;
+  logic             spare_valid_next;
 
-  assign push      = in_valid & in_ready;
-  assign pop       = out_valid & out_ready;
-  assign out_valid = (count != 2'd0);
-
-  always_comb begin
-    count_next = count;
-    if (push && !pop) begin
-      count_next = count + 2'd1;
-    end
-    if (pop && !push) begin
-      count_next = count - 2'd1;
-    end
-  end
+  assign push             = in_valid & in_ready;
+  assign head_take        = ~out_valid | out_ready;
+  assign spare_valid_next = ~head_take & (spare_valid | push);
 
   // occupancy and ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count    <= 2'd0;
-      in_ready <= 1'b0;
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready    <= 1'b0;
     end else begin
-      count    <= count_next;
-      in_ready <= (count_next != 2'd2);
+      out_valid   <= ~head_take | spare_valid | push;
+      spare_valid <= spare_valid_next;
+      in_ready    <= ~spare_valid_next;
     end
   end
 
   // head and spare entries
   always_ff @(posedge clk) begin
-    if (push && (count == 2'd0 || (count == 2'd1 && pop))) begin
-      out_data <= in_data;
-    end else if (pop && count == 2'd2) begin
-      out_data <= spare;
+    if (head_take) begin
+      out_data <= spare_valid ? spare : in_data;
     end
-    if (push && count == 2'd1 && !pop) begin
+    if (push) begin
       spare <= in_data;
     end
   end

@@ -1,17 +1,18 @@
 // ----------------------------------------------------------------------
-// mfmv_source_table.sv  Scale table derivation from order hints
+// mfmv_source_table.sv  Scale table of one source from order hints
 // ----------------------------------------------------------------------
 
 module mfmv_source_table (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               derive,
+  input  logic [1:0]         derive_slot,
   input  logic [3:0]         hint_bits,
   input  logic [7:0]         cur_hint,
   input  logic [2:0]         src_backward,
   input  logic [2:0][7:0]    src_hint,
   input  logic [2:0][55:0]   src_saved,
-  output logic [2:0][181:0]  table_entries,
+  output logic [181:0]       table_entries,
   output logic               table_done
 );
 
@@ -83,7 +84,7 @@ module mfmv_source_table (
   endfunction
 
   // ----------------------------------------------------------------------
-  // Entry counter: slot 0 to 2, reference 1 to 7 (index 0 to 6)
+  // Entry counter: reference 1 to 7 (index 0 to 6) of one slot
   // ----------------------------------------------------------------------
 
   logic       active;
@@ -91,7 +92,7 @@ module mfmv_source_table (
   logic [2:0] reference;
   logic       last_entry;
 
-  assign last_entry = (slot == 2'd2) & (reference == 3'd6);
+  assign last_entry = (reference == 3'd6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,18 +101,13 @@ module mfmv_source_table (
       reference <= 3'd0;
     end else if (derive) begin
       active    <= 1'b1;
-      slot      <= 2'd0;
+      slot      <= derive_slot;
       reference <= 3'd0;
     end else if (active) begin
       if (last_entry) begin
         active <= 1'b0;
       end
-      if (reference == 3'd6) begin
-        reference <= 3'd0;
-        slot      <= slot + 2'd1;
-      end else begin
-        reference <= reference + 3'd1;
-      end
+      reference <= reference + 3'd1;
     end
   end
 
@@ -121,7 +117,6 @@ module mfmv_source_table (
 
   logic              dist_valid;
   logic              dist_last;
-  logic [1:0]        dist_slot;
   logic [2:0]        dist_reference;
   logic signed [8:0] dist_den;
   logic signed [9:0] dist_num;
@@ -140,7 +135,6 @@ module mfmv_source_table (
   end
 
   always_ff @(posedge clk) begin
-    dist_slot      <= slot;
     dist_reference <= reference;
     dist_den       <= relative_distance(src_hint[slot], src_saved[slot][8*reference +: 8], hint_bits);
     dist_num       <= src_backward[slot] ? -10'(num_raw) : 10'(num_raw);
@@ -153,7 +147,6 @@ module mfmv_source_table (
   logic        range_valid;
   logic        range_last;
   logic        range_entry;
-  logic [1:0]  range_slot;
   logic [2:0]  range_reference;
   logic [4:0]  range_den;
   logic        range_negative;
@@ -174,7 +167,6 @@ module mfmv_source_table (
   end
 
   always_ff @(posedge clk) begin
-    range_slot       <= dist_slot;
     range_reference  <= dist_reference;
     range_entry      <= (dist_den > 9'sd0) & (dist_den <= 9'sd31) & (num_magnitude <= 10'd31);
     range_den        <= dist_den[4:0];
@@ -190,7 +182,6 @@ module mfmv_source_table (
   logic        product_valid;
   logic        product_last;
   logic        product_entry;
-  logic [1:0]  product_slot;
   logic [2:0]  product_reference;
   logic [4:0]  product_den;
   logic        product_negative;
@@ -207,7 +198,6 @@ module mfmv_source_table (
   end
 
   always_ff @(posedge clk) begin
-    product_slot      <= range_slot;
     product_reference <= range_reference;
     product_entry     <= range_entry;
     product_den       <= range_den;
@@ -229,11 +219,9 @@ module mfmv_source_table (
 
   // Constant part-selects only, because Yosys drops a variable part-select write of a packed array
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      for (int reference = 0; reference < 7; reference++) begin
-        if (product_valid && product_slot == 2'(slot) && product_reference == 3'(reference)) begin
-          table_entries[slot][26*reference +: 26] <= table_word;
-        end
+    for (int entry = 0; entry < 7; entry++) begin
+      if (product_valid && product_reference == 3'(entry)) begin
+        table_entries[26*entry +: 26] <= table_word;
       end
     end
   end

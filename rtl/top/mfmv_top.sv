@@ -128,18 +128,21 @@ module mfmv_top (
   // ----------------------------------------------------------------------
 
   logic core_rst_n;
+  logic slice_rst_n;
   logic register_rst_n;
 
   mfmv_reset_register u_core_reset (
     .clk         (clk),
-    .reset_in_n  (rst_n),
-    .reset_out_n (core_rst_n)
+    .reset_in_n    (rst_n),
+    .reset_early_n (slice_rst_n),
+    .reset_out_n   (core_rst_n)
   );
 
   mfmv_reset_register u_register_reset (
     .clk         (axil_clk),
-    .reset_in_n  (axil_rst_n),
-    .reset_out_n (register_rst_n)
+    .reset_in_n    (axil_rst_n),
+    .reset_early_n (),
+    .reset_out_n   (register_rst_n)
   );
 
   // The top's own chains are stitched after synthesis
@@ -580,7 +583,7 @@ module mfmv_top (
 
   mfmv_slice u_slice0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:0]),
@@ -640,7 +643,7 @@ module mfmv_top (
 
   mfmv_slice u_slice1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[23:12]),
@@ -700,7 +703,7 @@ module mfmv_top (
 
   mfmv_slice u_slice2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[35:24]),
@@ -760,7 +763,7 @@ module mfmv_top (
 
   mfmv_slice u_slice3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[47:36]),

@@ -191,6 +191,8 @@ module mfmv_write_back (
 
   burst_state_t state;
   logic [3:0]   eligible;
+  logic         settled;
+  logic         nothing_left;
   logic [3:0]   pick_grant;
   logic         pick_now;
   logic         lengths_now;
@@ -206,23 +208,44 @@ module mfmv_write_back (
   logic [1:0]   owed;
   logic         beat_done;
   logic [5:0]   band;
-  logic [7:0]   picked_count;
+  logic [4:0]   picked_words;
   logic [12:0]  segment_offset;
   logic [35:0]  segment_page;
   logic         all_ended;
   logic         all_empty;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      eligible[s] = save_enable & ((count[s] >= 8'd16) | (ended[s] & (count[s] != 8'd0)));
+  // Region state is registered before the pick. A burst's last read lands in
+  // the cycle that returns to idle, so a pick waits for a second idle cycle
+  // and never sees a count from before that read
+  assign all_ended = &ended;
+  assign all_empty = (count[0] == 8'd0) & (count[1] == 8'd0) & (count[2] == 8'd0) & (count[3] == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible     <= 4'd0;
+      nothing_left <= 1'b0;
+      settled      <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        eligible[s] <= save_enable & ((count[s] >= 8'd16) | (ended[s] & (count[s] != 8'd0)));
+      end
+      nothing_left <= save_enable & all_ended & all_empty;
+      settled      <= (state == WB_IDLE) & ~pick_now & ~lengths_now;
     end
   end
 
-  assign all_ended   = &ended;
-  assign all_empty   = (count[0] == 8'd0) & (count[1] == 8'd0) & (count[2] == 8'd0) & (count[3] == 8'd0);
-  assign pick_now    = (state == WB_IDLE) & ~wr_desc_valid & (eligible != 4'd0);
-  assign lengths_now = (state == WB_IDLE) & ~wr_desc_valid & save_enable & (eligible == 4'd0)
-                     & all_ended & all_empty & (owed == 2'd0);
+  // words each region can give to a burst
+  logic [3:0][4:0] available;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      available[s] <= (count[s] >= 8'd16) ? 5'd16 : count[s][4:0];
+    end
+  end
+
+  assign pick_now    = (state == WB_IDLE) & settled & ~wr_desc_valid & (eligible != 4'd0);
+  assign lengths_now = (state == WB_IDLE) & settled & ~wr_desc_valid & (eligible == 4'd0)
+                     & nothing_left & (owed == 2'd0);
 
   mfmv_round_robin u_pick (
     .clk     (clk),
@@ -233,10 +256,10 @@ module mfmv_write_back (
   );
 
   always_comb begin
-    picked_count = 8'd0;
+    picked_words = 5'd0;
     for (int s = 0; s < 4; s++) begin
       if (pick_grant[s]) begin
-        picked_count = count[s];
+        picked_words = available[s];
       end
     end
   end
@@ -294,7 +317,7 @@ module mfmv_write_back (
           burst_slice <= 2'(s);
         end
       end
-      burst_words <= (picked_count >= 8'd16) ? 5'd16 : picked_count[4:0];
+      burst_words <= picked_words;
     end
     if (state == WB_ISSUE) begin
       slot_index <= 5'd0;
@@ -388,12 +411,16 @@ module mfmv_write_back (
   // Output queue of two beats
   // ----------------------------------------------------------------------
 
-  // A beat is owed from its first slot, or from the length beat, until the DMA takes it
-  logic [1:0]   queue_count;
-  logic [131:0] queue_spare;
-  logic         queue_pop;
-  logic         lengths_push;
-  logic         beat_start;
+  // A beat is owed from its first slot, or from the length beat, until the DMA
+  // takes it. The port reads the entry that the read pointer names, so wr_ready
+  // reaches only the pointers and counts
+  logic [1:0]        queue_count;
+  logic [1:0][131:0] queue_entry;
+  logic              queue_write;
+  logic              queue_read;
+  logic              queue_pop;
+  logic              lengths_push;
+  logic              beat_start;
 
   assign lengths_push  = (state == WB_LENGTHS) & (owed != 2'd2);
   assign beat_start    = (slot_issue & ~slot_high) | lengths_push;
@@ -425,16 +452,28 @@ module mfmv_write_back (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_push && (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop))) begin
-      {wr_last, wr_tag[2:0], wr_data} <= beat_entry;
-    end else if (queue_pop && queue_count == 2'd2) begin
-      {wr_last, wr_tag[2:0], wr_data} <= queue_spare;
-    end
-    if (beat_push && queue_count == 2'd1 && !queue_pop) begin
-      queue_spare <= beat_entry;
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+    end else begin
+      if (beat_push) begin
+        queue_write <= ~queue_write;
+      end
+      if (queue_pop) begin
+        queue_read <= ~queue_read;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (beat_push && queue_write == 1'(e)) begin
+        queue_entry[e] <= beat_entry;
+      end
+    end
+  end
+
+  assign {wr_last, wr_tag[2:0], wr_data} = queue_entry[queue_read];
   assign wr_tag[3] = 1'b0;
 
   // ----------------------------------------------------------------------
