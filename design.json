@@ -61,6 +61,7 @@
   "bench": {
     "top": "mfmv_tb",
     "files": [
+      "rtl/common/mfmv_config_pkg.sv",
       "tb/mfmv_tb.sv"
     ],
     "inc": [],
@@ -71,17 +72,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=comp4",
-      "+test=raw",
+      "+test=comp4 +then=raw",
       "+test=narrow",
-      "+test=tiles960",
-      "+test=d1",
-      "+test=d9",
+      "+test=tiles960 +then=d9",
+      "+test=d1 +then=edges",
       "+test=stalls +seed=3 +then=workload",
       "+test=rst_core",
       "+test=rst_axil",
       "+test=d2",
-      "+test=d4"
+      "+test=d4",
+      "+test=late +then=late0",
+      "+test=contend"
     ]
   },
   "spec": "doc/specification.rst",

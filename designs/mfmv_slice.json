@@ -49,6 +49,7 @@
       "rtl/top/mfmv_stream_register.sv",
       "rtl/top/mfmv_top.sv",
       "rtl/top/mfmv_write_back.sv",
+      "rtl/common/mfmv_config_pkg.sv",
       "tb/mfmv_tb.sv"
     ],
     "inc": [],
@@ -59,17 +60,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=comp4",
-      "+test=raw",
+      "+test=comp4 +then=raw",
       "+test=narrow",
-      "+test=tiles960",
-      "+test=d1",
-      "+test=d9",
+      "+test=tiles960 +then=d9",
+      "+test=d1 +then=edges",
       "+test=stalls +seed=3 +then=workload",
       "+test=rst_core",
       "+test=rst_axil",
       "+test=d2",
-      "+test=d4"
+      "+test=d4",
+      "+test=late +then=late0",
+      "+test=contend"
     ],
     "instance": "dut.u_slice0"
   },
@@ -78,7 +79,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x34",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mfmv_slice"
   ],
   "platform": "asap7",
   "flow": {

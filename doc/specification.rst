@@ -270,6 +270,12 @@ each row group 0 to 15, record 0 to 7. For the record at row ``r`` and column
 5. otherwise the target position receives the record's vector and the entry's
    ``ref_offset``.
 
+Source segments are expected to hold records inside the frame only, which is
+what the unit saves from pipes that write the frame's positions. A record in a
+source segment at a column or row outside the frame is projected like any
+other, where the AV1 process would not visit it; software must not enable a
+source whose frame size differs from the current frame's.
+
 A target column below 0 lies in the west neighbour's last group, and one above
 127 in the east neighbour's first group. Such targets leave the slice through
 its exchange ports (4.4). Targets outside the frame's west or east edge are

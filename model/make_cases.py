@@ -7,11 +7,23 @@
 # workload  4,096 x 128     two bands, four pipes, sources near 2:1
 # comp4     4,096 x 64      sources near 4:1, mostly format 1
 # raw       4,096 x 64      sources mostly format 4, groups in random order
+#
+# In comp4, raw, tiles960 and banks two pipes whose numbers differ in bit 1
+# share a slice, each pair in two slices over the four cases, so that their
+# writes meet at the slice's staging.
 # narrow    1,000 x 160     three bands (last has 4 rows), two pipes, slot off
 # tiles960  3,840 x 64      960-pixel tiles, so slices serve two pipes
 # d1        4,096 x 64      hand-placed ties on slice edge groups
 # d9        4,096 x 64      frame distance +-31 at reference offset 1, save off
 # small     1,024 x 64      one slice, one pipe, sparse; reset and backpressure
+# edges     2,080 x 96      dense edge collisions across rows, slots and origins;
+#                           slice 2 holds 4 columns; tiles split groups in halves;
+#                           some source groups twice in a segment
+# banks     4,096 x 192     targets in one field bank at a time, so queues fill;
+#                           alternate halves of the band's rows
+# late      4,096 x 128     slice 2 dense and slow, its neighbours sparse
+# late0     4,096 x 128     the same with slice 0 slow, groups in random order,
+#                           and no delay of its bursts
 
 import os
 import random
@@ -105,12 +117,12 @@ CASES = [
      "hint_bits": 8, "cur_hint": 40, "shift": 0, "slots": STANDARD_SLOTS,
      "order": "pipes", "placement": None},
     {"name": "comp4", "cols": 512, "rows": 8, "pipes": 0xF,
-     "starts": (0, 128, 256, 384), "save": 1, "seed": 102,
+     "starts": (0, 192, 64, 320), "save": 1, "seed": 102,
      "mix": (0.95, 0.05, 0.0, 0.0), "active": 0.90, "motion": 160,
      "hint_bits": 7, "cur_hint": 40, "shift": 0, "slots": STANDARD_SLOTS,
      "order": "pipes", "placement": None},
     {"name": "raw", "cols": 512, "rows": 8, "pipes": 0xF,
-     "starts": (0, 128, 256, 384), "save": 1, "seed": 103,
+     "starts": (320, 0, 448, 192), "save": 1, "seed": 103,
      "mix": (0.0, 0.05, 0.10, 0.85), "active": 1.0, "motion": 160,
      "hint_bits": 7, "cur_hint": 40, "shift": 60, "slots": STANDARD_SLOTS,
      "order": "random", "placement": None},
@@ -120,7 +132,7 @@ CASES = [
      "hint_bits": 7, "cur_hint": 40, "shift": 100, "slots": STANDARD_SLOTS,
      "disabled": 1, "order": "pipes", "placement": None},
     {"name": "tiles960", "cols": 480, "rows": 8, "pipes": 0xF,
-     "starts": (0, 120, 240, 360), "save": 1, "seed": 105,
+     "starts": (240, 0, 360, 120), "save": 1, "seed": 105,
      "mix": WORKLOAD_MIX, "active": 0.92, "motion": 160,
      "hint_bits": 8, "cur_hint": 40, "shift": 230, "slots": STANDARD_SLOTS,
      "order": "pipes", "placement": None},
@@ -139,6 +151,28 @@ CASES = [
      "mix": WORKLOAD_MIX, "active": 0.35, "motion": 160,
      "hint_bits": 7, "cur_hint": 40, "shift": 0, "slots": STANDARD_SLOTS,
      "order": "pipes", "placement": None},
+    {"name": "edges", "cols": 260, "rows": 12, "pipes": 0x7,
+     "starts": (100, 196, 0, 0), "save": 1, "seed": 109, "decoys": 0.15,
+     "mix": WORKLOAD_MIX, "active": 0.92, "motion": 160,
+     "hint_bits": 7, "cur_hint": 40, "shift": 0, "slots": EDGE_SLOTS,
+     "order": "pipes", "placement": "storm"},
+    {"name": "banks", "cols": 512, "rows": 24, "pipes": 0xF,
+     "starts": (0, 320, 192, 448), "save": 1, "seed": 110,
+     "mix": WORKLOAD_MIX, "active": 0.92, "motion": 160,
+     "hint_bits": 7, "cur_hint": 40, "shift": 0, "slots": EDGE_SLOTS,
+     "order": "pipes", "placement": "banks"},
+    {"name": "late", "cols": 512, "rows": 16, "pipes": 0xF,
+     "starts": (256, 384, 0, 128), "save": 1, "seed": 111,
+     "mix": WORKLOAD_MIX, "active": 0.92, "motion": 160,
+     "hint_bits": 7, "cur_hint": 40, "shift": 0, "slots": EDGE_SLOTS,
+     "order": "pipes", "placement": "late", "late_slice": 2,
+     "late_cycles": 60},
+    {"name": "late0", "cols": 512, "rows": 16, "pipes": 0xF,
+     "starts": (128, 256, 384, 0), "save": 1, "seed": 112,
+     "mix": WORKLOAD_MIX, "active": 0.92, "motion": 160,
+     "hint_bits": 7, "cur_hint": 40, "shift": 0, "slots": EDGE_SLOTS,
+     "order": "random", "placement": "late", "late_slice": 0,
+     "late_cycles": 0},
 ]
 
 
@@ -153,6 +187,7 @@ def band_count(case):
 def tiles(case):
     """(pipe, first column, end column) of each active pipe's tile."""
     active = [p for p in range(model.PIPES) if (case["pipes"] >> p) & 1]
+    active.sort(key=lambda p: case["starts"][p])
     result = []
     for index, pipe in enumerate(active):
         start = case["starts"][pipe]
@@ -394,6 +429,146 @@ def distance_frame(rng, case):
 
 
 # ----------------------------------------------------------------------
+# Random placements at scale 16,384
+# ----------------------------------------------------------------------
+
+# Reference with scale 16,384 in each slot of EDGE_SLOTS
+UNIT_REFS = (1, 1, 2)
+
+
+def aimed_record(rng, slot_entry, ref, row8, col8, target_row, target_col):
+    """A record of ref that lands on the target at scale 16,384."""
+    d_row = target_row - row8
+    d_col = target_col - col8
+    if slot_entry["backward"]:
+        d_row = -d_row
+        d_col = -d_col
+    return Record(ref, vector_for(d_row, rng.randrange(64)),
+                  vector_for(d_col, rng.randrange(64)))
+
+
+def pick_ref(rng, slot_index):
+    # Mostly the unit reference, sometimes one with another offset
+    if rng.random() < 0.85:
+        return UNIT_REFS[slot_index]
+    return rng.choice((1, 2, 3, 4, 7))
+
+
+def storm_frames(rng, case, slots):
+    """Records of the edge groups aimed at the edge groups of either side.
+
+    Targets come from every row of the band, so that ranks of different
+    source rows, slots and origins meet on one position.
+    """
+    grids = [empty_grid(case) for _ in slots]
+    cols = case["cols"]
+    for slot_index, grid in enumerate(grids):
+        for row8 in range(case["rows"]):
+            band_first = row8 - row8 % BAND_ROWS
+            for col8 in range(cols):
+                column = col8 % model.SLICE_COLUMNS
+                if 16 <= column < 112 or rng.random() < 0.35:
+                    continue
+                base = col8 - col8 % 8
+                slice_first = col8 - column
+                if column < 16:
+                    low, high = slice_first - 8, slice_first + 7
+                else:
+                    low, high = slice_first + 120, slice_first + 135
+                if rng.random() < 0.1:
+                    low, high = base - 9, base + 16
+                low = max(low, base - 9)
+                high = min(high, base + 16)
+                target_col = rng.randint(low, high)
+                target_row = band_first + rng.choice(
+                    (-1, 8) if rng.random() < 0.05 else range(8))
+                ref = pick_ref(rng, slot_index)
+                grid[row8][col8] = aimed_record(
+                    rng, slots[slot_index], ref, row8, col8,
+                    target_row, target_col)
+    return grids
+
+
+def bank_frames(rng, case, slots):
+    """Every target of a row in one field bank.
+
+    Group 0 is aimed at the west neighbour's edge group and group 15 at the
+    east neighbour's, so that exchange vectors reach a bank queue in the
+    cycles in which the receiver's own records fill it too. Even bands aim
+    at rows 4 to 7 and odd bands at rows 0 to 3, and each band starts on
+    another bank, so that a position written in one band is empty in the
+    next.
+    """
+    grids = [empty_grid(case) for _ in slots]
+    cols = case["cols"]
+    for slot_index, grid in enumerate(grids):
+        for row8 in range(case["rows"]):
+            band = row8 // BAND_ROWS
+            band_first = band * BAND_ROWS
+            target_rows = range(4, 8) if band % 2 == 0 else range(0, 4)
+            bank = (row8 + slot_index + band) % 4
+            for base in range(0, cols, 8):
+                column = base % model.SLICE_COLUMNS
+                slice_first = base - column
+                low, high = base - 8, base + 15
+                if column == 0 and slice_first > 0:
+                    high = base - 1
+                elif column == 120 and slice_first + 128 < cols:
+                    low = base + 8
+                columns = [c for c in range(low, high + 1)
+                           if c % 4 == bank and 0 <= c < cols]
+                for col8 in range(base, min(base + 8, cols)):
+                    if rng.random() < 0.05:
+                        continue
+                    grid[row8][col8] = aimed_record(
+                        rng, slots[slot_index], UNIT_REFS[slot_index],
+                        row8, col8, band_first + rng.choice(target_rows),
+                        rng.choice(columns))
+    return grids
+
+
+def late_frames(rng, case, slots):
+    """The late slice full of records that code raw, the others nearly empty.
+
+    Row 7 of the late slice's edge groups is aimed at its neighbours' edge
+    groups of row 7, and those records come last in its segment, so the
+    neighbours' edge positions are final only once the late slice has
+    finished.
+    """
+    grids = [empty_grid(case) for _ in slots]
+    first = case["late_slice"] * model.SLICE_COLUMNS
+    for slot_index, grid in enumerate(grids):
+        for row8 in range(case["rows"]):
+            band_first = row8 - row8 % BAND_ROWS
+            for col8 in range(case["cols"]):
+                base = col8 - col8 % 8
+                if first <= col8 < first + model.SLICE_COLUMNS:
+                    target = (band_first + rng.randrange(8),
+                              rng.randint(base - 8, base + 15))
+                elif col8 % 64 == 24 and rng.random() < 0.5:
+                    target = (row8, col8 + rng.randint(-3, 3))
+                else:
+                    continue
+                grid[row8][col8] = aimed_record(
+                    rng, slots[slot_index], pick_ref(rng, slot_index),
+                    row8, col8, *target)
+            if row8 % BAND_ROWS != 7:
+                continue
+            for i in range(8):
+                west = first + i
+                east = first + 120 + i
+                if first > 0:
+                    grid[row8][west] = aimed_record(
+                        rng, slots[slot_index], UNIT_REFS[slot_index],
+                        row8, west, row8, first - 8 + i)
+                if east + 8 < case["cols"]:
+                    grid[row8][east] = aimed_record(
+                        rng, slots[slot_index], UNIT_REFS[slot_index],
+                        row8, east, row8, first + 128 + i)
+    return grids
+
+
+# ----------------------------------------------------------------------
 # Coding a saved frame
 # ----------------------------------------------------------------------
 
@@ -425,10 +600,20 @@ def segment_order(rng, case, band, slice_index):
     return order
 
 
+def decoy_records(rng, first, cols):
+    # Positions beyond the frame's east edge stay empty, as in every source
+    return [Record(rng.randint(1, 7), rng.randint(-4095, 4095),
+                   rng.randint(-4095, 4095)) if first + i < cols
+            else ZERO_RECORD for i in range(8)]
+
+
 def code_frame(rng, case, grid):
+    """Segments of a saved frame. With decoys, some groups appear twice,
+    and the later copy is the one that the projection uses."""
     segments = {}
     groups = 0
     words = 0
+    decoys = case.get("decoys", 0.0)
     for band in range(band_count(case)):
         for slice_index in range(model.SLICES):
             segment = []
@@ -437,6 +622,13 @@ def code_frame(rng, case, grid):
                 col8 = slice_index * model.SLICE_COLUMNS + 8 * group
                 coded = model.encode_group(row, group,
                                            grid[row8][col8:col8 + 8])
+                if decoys and rng.random() < decoys:
+                    decoy = model.encode_group(
+                        row, group, decoy_records(rng, col8, case["cols"]))
+                    if rng.random() < 0.5:
+                        coded = decoy + coded
+                    else:
+                        coded = coded + decoy
                 segment.extend(coded)
                 groups += 1
                 words += len(coded)
@@ -522,6 +714,12 @@ def build_case(case):
         grids = edge_frames(case, slots)
     elif case["placement"] == "distance":
         grids = [distance_frame(rng, case) for _ in slots]
+    elif case["placement"] == "storm":
+        grids = storm_frames(rng, case, slots)
+    elif case["placement"] == "banks":
+        grids = bank_frames(rng, case, slots)
+    elif case["placement"] == "late":
+        grids = late_frames(rng, case, slots)
     else:
         grids = [MotionSource(rng, case, table_refs(t)).frame()
                  for t in tables]
@@ -557,6 +755,7 @@ def build_case(case):
     current = MotionSource(rng, case, [1, 2, 3, 4, 5, 6, 7]).frame()
     writes = []
     saved_groups = {}
+    twin_groups = {}
     lengths = {}
     for band in range(bands):
         band_writes = []
@@ -570,7 +769,11 @@ def build_case(case):
         for slice_index, row, group, words in model.save_band(
                 band_writes, case["pipes"]):
             global_group = slice_index * model.GROUPS_PER_ROW + group
-            saved_groups[(band, row, global_group)] = words
+            # Halves of one group from two pipes code as two groups
+            if (band, row, global_group) in saved_groups:
+                twin_groups[(band, row, global_group)] = words
+            else:
+                saved_groups[(band, row, global_group)] = words
             key = (band, slice_index)
             lengths[key] = lengths.get(key, 0) + len(words)
 
@@ -599,7 +802,8 @@ def build_case(case):
     params = [case["cols"], case["rows"], bands, case["pipes"], len(regs),
               len(memory), len(writes), case["save"],
               case["starts"][1], case["starts"][2], case["starts"][3],
-              ratio, 0, 0, 0, 0]
+              ratio, case["starts"][0], case.get("late_slice", -1) + 1,
+              case.get("late_cycles", 0), 0]
 
     return {
         "params": params,
@@ -608,6 +812,7 @@ def build_case(case):
         "writes": writes,
         "fields": fields,
         "groups": saved_groups,
+        "twins": twin_groups,
         "lengths": lengths,
         "bands": bands,
         "summary": (source_groups, source_words, projected),
@@ -650,13 +855,15 @@ def write_case(directory, built):
                                                      band, row, pair))
     write_hex(os.path.join(directory, "field.hex"), 66, field_values)
 
-    group_values = []
-    for band in range(bands):
-        for row in range(BAND_ROWS):
-            for group in range(FRAME_COLUMNS // 8):
-                words = built["groups"].get((band, row, group))
-                group_values.append(model.group_value(words) if words else 0)
-    write_hex(os.path.join(directory, "groups.hex"), 258, group_values)
+    for name in ("groups", "twins"):
+        group_values = []
+        for band in range(bands):
+            for row in range(BAND_ROWS):
+                for group in range(FRAME_COLUMNS // 8):
+                    words = built[name].get((band, row, group))
+                    group_values.append(model.group_value(words)
+                                        if words else 0)
+        write_hex(os.path.join(directory, name + ".hex"), 258, group_values)
 
     length_values = [built["lengths"].get((band, s), 0)
                      for band in range(bands) for s in range(model.SLICES)]

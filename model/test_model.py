@@ -469,6 +469,59 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(len(built["groups"]), 8 * 16)
 
 
+class NewCaseTest(unittest.TestCase):
+
+    def build(self, name):
+        case = [c for c in make_cases.CASES if c["name"] == name][0]
+        return case, make_cases.build_case(case)
+
+    def test_split_groups_code_twice(self):
+        case, built = self.build("edges")
+        twins = built["twins"]
+        rows = [(0, r) for r in range(8)] + [(1, r) for r in range(4)]
+        self.assertEqual(sorted(twins),
+                         sorted((b, r, g) for b, r in rows for g in (12, 24)))
+        for key, words in twins.items():
+            halves = [model.decode_group(words)[2],
+                      model.decode_group(built["groups"][key])[2]]
+            zero = [ZERO_RECORD] * 4
+            self.assertEqual(sorted(h[:4] == zero for h in halves),
+                             [False, True])
+            self.assertEqual(sorted(h[4:] == zero for h in halves),
+                             [False, True])
+        total = sum(len(w) for w in built["groups"].values())
+        total += sum(len(w) for w in twins.values())
+        self.assertEqual(sum(built["lengths"].values()), total)
+
+    def test_lone_half_at_frame_end(self):
+        case, built = self.build("edges")
+        for band, row in [(0, r) for r in range(8)]:
+            records = model.decode_group(built["groups"][(band, row, 32)])[2]
+            self.assertEqual(records[4:], [ZERO_RECORD] * 4)
+
+    def test_edge_targets_beyond_frame_dropped(self):
+        case, built = self.build("edges")
+        for field in built["fields"]:
+            self.assertFalse([t for t in field if t[1] >= case["cols"]])
+        reached = [t for t in built["fields"][0] if 256 <= t[1] < 260]
+        self.assertTrue(reached)
+
+    def test_late_edges_come_from_slice_2(self):
+        case, built = self.build("late")
+        slots = make_cases.shifted_slots(case["slots"], case["shift"], 7)
+        grids = make_cases.late_frames(random.Random(case["seed"]), case,
+                                       slots)
+        for band in range(2):
+            field = built["fields"][band]
+            row8 = 8 * band + 7
+            for i in range(8):
+                for source, target in ((256 + i, 248 + i), (376 + i, 384 + i)):
+                    record = grids[2][row8][source]
+                    position = field[(row8, target)]
+                    self.assertEqual((position.mv_row, position.mv_col),
+                                     (record.mv_row, record.mv_col))
+
+
 def read_hex(path):
     with open(path) as handle:
         lines = handle.read().split("\n")

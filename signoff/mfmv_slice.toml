@@ -18,6 +18,24 @@ sdc  = ["constraints/mfmv_slice_func.sdc"]
 name = "shift"
 sdc  = ["constraints/mfmv_slice_shift.sdc"]
 
+# Port budgets of the slice, derived from the top: the top registers every
+# signal to and from a slice, so each side of the wire gets half a period
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -219,6 +219,9 @@ module mfmv_tb;
   bit     axil_mixed;
   bit     stale_beats;
   bit     d2_mode;
+  bit     late_mode;
+  bit     contend_mode;
+  bit     write_barrier;
   int     errors;
   int     cyc;
 
@@ -293,6 +296,7 @@ module mfmv_tb;
   logic [135:0] motion      [0:MAX_WRITES-1];
   logic [65:0]  field_table [0:MAX_BANDS*2048-1];
   logic [257:0] group_table [0:MAX_BANDS*512-1];
+  logic [257:0] twin_table  [0:MAX_BANDS*512-1];
   logic [15:0]  length_table[0:MAX_BANDS*4-1];
 
   int           cols;
@@ -347,6 +351,7 @@ module mfmv_tb;
     for (int i = 0; i < 16; i++) params[i] = '0;
     for (int i = 0; i < MAX_BANDS*2048; i++) field_table[i] = '0;
     for (int i = 0; i < MAX_BANDS*512; i++) group_table[i] = '0;
+    for (int i = 0; i < MAX_BANDS*512; i++) twin_table[i] = '0;
     for (int i = 0; i < MAX_BANDS*4; i++) length_table[i] = '0;
     $readmemh({dir, "params.hex"}, params);
 
@@ -358,6 +363,8 @@ module mfmv_tb;
     beat_count  = params[5];
     write_count = params[6];
     save_on     = params[7][0];
+    late_slice  = late_mode ? int'(params[13]) - 1 : -1;
+    late_cycles = late_mode ? int'(params[14]) : 0;
     if (bands < 1 || bands > MAX_BANDS || bands != (rows + 7) / 8 || cols < 1 || cols > 512 ||
         reg_count > MAX_REGS || beat_count > MAX_BEATS || write_count > MAX_WRITES || pipes == 0) begin
       $display("BENCH FAIL: case %s has parameters out of the bench's range", case_name);
@@ -369,10 +376,11 @@ module mfmv_tb;
     $readmemh({dir, "writes.hex"}, motion);
     $readmemh({dir, "field.hex"}, field_table);
     $readmemh({dir, "groups.hex"}, group_table);
+    if (file_exists({dir, "twins.hex"})) $readmemh({dir, "twins.hex"}, twin_table);
     $readmemh({dir, "lengths.hex"}, length_table);
 
     // tiles
-    tile_lo[0] = 0;
+    tile_lo[0] = params[12];
     for (int p = 1; p < 4; p++) tile_lo[p] = params[7 + p];
     for (int p = 0; p < 4; p++) begin
       tile_hi[p] = cols;
@@ -442,6 +450,7 @@ module mfmv_tb;
     end
     for (int i = 0; i < bands*512; i++) begin
       if (group_table[i] != '0 && !group_wanted[i]) fail($sformatf("case: group %0d expected but never written", i));
+      if (twin_table[i] != '0 && group_table[i] == '0) fail($sformatf("case: group %0d has a second coding only", i));
       if (!save_on) group_wanted[i] = 0;
     end
     $display("case %s: %0d x %0d positions, %0d bands, pipes %b, %0d beats, %0d motion writes, ratio %0d.%02d",
@@ -461,6 +470,8 @@ module mfmv_tb;
   int         first_pipe_read [MAX_BANDS][4];
   bit         pipe_waiting [4];
   bit         reads_done [MAX_BANDS][4];
+  bit         writes_begun [MAX_BANDS][4];
+  bit         crossing_done [MAX_BANDS][4];
 
   // Scoreboard of context entries
   logic [75:0] context_new  [1024];
@@ -473,6 +484,9 @@ module mfmv_tb;
   typedef struct {
     logic [65:0] data;
     int          record;
+    int          band;
+    int          row;
+    int          pair;
   } field_expect_t;
 
   typedef struct {
@@ -491,6 +505,9 @@ module mfmv_tb;
   int scan_checked;
   int latency_accept [$];
   int latency_valid  [$];
+  int latency_pipe   [$];
+  bit latency_scan   [$];
+  int latency_slice  [$];
   int slice_reads    [4][$];
   int slice_writes   [4][$];
 
@@ -501,14 +518,19 @@ module mfmv_tb;
         first_slice_read[b][p] = 0;
         first_pipe_read[b][p]  = 0;
         reads_done[b][p]       = 0;
+        writes_begun[b][p]     = 0;
+        crossing_done[b][p]    = 0;
       end
     end
     for (int p = 0; p < 4; p++) pipe_waiting[p] = 0;
   endtask
 
-  function automatic int new_read(int slice, int accepted);
+  function automatic int new_read(int slice, int accepted, int pipe, bit scan);
     latency_accept.push_back(accepted);
     latency_valid.push_back(0);
+    latency_pipe.push_back(pipe);
+    latency_scan.push_back(scan);
+    latency_slice.push_back(slice);
     slice_reads[slice].push_back(latency_accept.size() - 1);
     return latency_accept.size() - 1;
   endfunction
@@ -543,7 +565,7 @@ module mfmv_tb;
     end
     accepted = cyc + 1;
     slice    = pair / 64;
-    field_queue[p].push_back('{data: expect_data, record: new_read(slice, accepted)});
+    field_queue[p].push_back('{data: expect_data, record: new_read(slice, accepted, p, 0), band: band, row: row, pair: pair});
     if (served) begin
       if (first_slice_read[band][slice] == 0) first_slice_read[band][slice] = accepted;
       if (first_pipe_read[band][p] == 0) first_pipe_read[band][p] = accepted;
@@ -579,7 +601,7 @@ module mfmv_tb;
     else if (accepted - context_edge[column] >= 16) entry.mode = 1;
     else if (context_old_known[column]) entry.mode = 2;
     else entry.mode = 3;
-    entry.record = new_read(column / 256, accepted);
+    entry.record = new_read(column / 256, accepted, p, 1);
     scan_queue[p].push_back(entry);
   endtask
 
@@ -681,6 +703,61 @@ module mfmv_tb;
     field_stop(p);
   endtask
 
+  // Positions next to the tile's ends, presented as the band starts, so that
+  // they wait for the opening of the band
+  task automatic send_edge_reads(int p, int band);
+    int band_rows;
+    int first_pair;
+    int end_pair;
+    band_rows  = (rows - 8 * band) < 8 ? (rows - 8 * band) : 8;
+    first_pair = tile_lo[p] / 2;
+    end_pair   = (tile_hi[p] + 1) / 2;
+    for (int row = band_rows - 1; row >= 0; row--) begin
+      for (int pair = first_pair; pair < end_pair; pair++) begin
+        if (core_abort) return;
+        if (pair >= first_pair + 4 && pair < end_pair - 4) continue;
+        field_read(p, band, row, pair, field_table[band*2048 + row*256 + pair], 1);
+      end
+    end
+    field_stop(p);
+  endtask
+
+  // Three pipes read one slice at once while the fourth reads another, so
+  // that an arbiter which favours one pipe of the three shows as a late
+  // response. Each band loads the field arbiter of slice band % 4 and the
+  // scan arbiter of the next slice.
+  task automatic send_shared_reads(int p, int band);
+    int field_slice;
+    int scan_slice;
+    field_slice = band % 4;
+    scan_slice  = (band + 1) % 4;
+    if (p == field_slice) field_slice = (field_slice + 2) % 4;
+    if (p == scan_slice) scan_slice = (scan_slice + 2) % 4;
+    for (int pair = 64 * field_slice; pair < 64 * field_slice + 64; pair++) begin
+      if (core_abort) return;
+      field_read(p, band, p, pair, field_table[band*2048 + p*256 + pair], 1);
+    end
+    field_stop(p);
+    for (int column = 256 * scan_slice + 64 * p; column < 256 * scan_slice + 64 * p + 48; column++) begin
+      if (core_abort) return;
+      scan_read(p, column);
+    end
+    scan_stop(p);
+  endtask
+
+  // Scan reads of the next pipe's tile, from its east end down, while that
+  // pipe writes its context from the west end up, so that reads and writes
+  // meet at the context memory
+  task automatic send_crossing_scans(int p);
+    int q;
+    q = (p + 1) % 4;
+    for (int column = 2 * tile_hi[q] - 1; column >= 2 * tile_lo[q]; column--) begin
+      if (core_abort) return;
+      scan_read(p, column);
+    end
+    scan_stop(p);
+  endtask
+
   // Reads leave the field as it is, so row 0 reads the same a second time
   task automatic repeat_field_reads(int p, int band);
     for (int pair = tile_lo[p] / 2; pair < (tile_hi[p] + 1) / 2; pair++) begin
@@ -729,6 +806,8 @@ module mfmv_tb;
     end
 
     if (d2_mode && p == 0 && band == 1) pipe_waiting[0] = 1;
+    if (late_mode) send_edge_reads(p, band);
+    if (contend_mode) send_shared_reads(p, band);
     send_field_reads(p, band, pause_at);
     send_scan_reads(p);
     repeat_field_reads(p, band);
@@ -752,8 +831,36 @@ module mfmv_tb;
       end
     end
 
-    if (!writes_first) send_writes(p, band);
+    // Pipes that share a slice start their writes together, so that the
+    // slice takes them interleaved
+    while (write_barrier && !all_reads_done(band) && !core_abort) drive_point();
+
+    if (!writes_first) begin
+      writes_begun[band][p] = 1;
+      send_writes(p, band);
+    end
+
+    // The scan port is free again for the next band
+    while (contend_mode && !crossing_done[band][p] && !core_abort) drive_point();
   endtask
+
+  // The crossing scans run beside the pipe's writes, in a thread of their own
+  task automatic crossing_run(int p);
+    drivers_alive++;
+    for (int band = 0; band < bands && !core_abort; band++) begin
+      while (!writes_begun[band][p] && !core_abort) drive_point();
+      send_crossing_scans(p);
+      crossing_done[band][p] = 1;
+    end
+    drivers_alive--;
+  endtask
+
+  function automatic bit all_reads_done(int band);
+    for (int q = 0; q < 4; q++) begin
+      if (pipes[q] && !reads_done[band][q]) return 0;
+    end
+    return 1;
+  endfunction
 
   task automatic pipe_run(int p);
     drivers_alive++;
@@ -822,6 +929,36 @@ module mfmv_tb;
     end
   end
 
+  // Round robin lets each other pipe with a read of the same kind at the
+  // same slice go ahead of a read at most once, so with responses always
+  // taken a read returns within the idle bound plus one cycle for each
+  // such pipe
+  int worst_latency;
+
+  function automatic void check_shared_latency(int p, string kind, int record);
+    int latency;
+    int answered;
+    int rivals;
+    bit rival [4];
+    latency  = cyc + 1 - latency_accept[record];
+    answered = cyc + 1;
+    if (latency > worst_latency) worst_latency = latency;
+    foreach (rival[q]) rival[q] = 0;
+    for (int i = record - 1; i >= 0 && latency_accept[i] >= latency_accept[record] - LOOK_BACK; i--) begin
+      if (latency_slice[i] == latency_slice[record] && latency_scan[i] == latency_scan[record] && latency_pipe[i] != p &&
+          (latency_valid[i] == 0 || latency_valid[i] >= latency_accept[record])) rival[latency_pipe[i]] = 1;
+    end
+    for (int i = record + 1; i < latency_accept.size() && latency_accept[i] <= answered; i++) begin
+      if (latency_slice[i] == latency_slice[record] && latency_scan[i] == latency_scan[record] && latency_pipe[i] != p)
+        rival[latency_pipe[i]] = 1;
+    end
+    rivals = 0;
+    foreach (rival[q]) rivals += rival[q];
+    if (!stalls && latency > 8 + rivals)
+      fail($sformatf("pipe %0d: %s read accepted at edge %0d answered at edge %0d, over %0d cycles with %0d other pipes at its slice",
+                     p, kind, latency_accept[record], answered, 8 + rivals, rivals));
+  endfunction
+
   always @(posedge sample) begin
     core_history = {core_history[6:0], rst_n};
     if (core_resting) core_reset_seen = 1;
@@ -842,12 +979,16 @@ module mfmv_tb;
         if (field_queue[p].size() == 0) begin
           fail($sformatf("pipe %0d: field response %h with no read outstanding", p, frr_data[p]));
         end else begin
-          if (latency_valid[field_queue[p][0].record] == 0) latency_valid[field_queue[p][0].record] = cyc + 1;
+          if (latency_valid[field_queue[p][0].record] == 0) begin
+            latency_valid[field_queue[p][0].record] = cyc + 1;
+            check_shared_latency(p, "field", field_queue[p][0].record);
+          end
           if (frr_ready[p]) begin
             field_checked++;
             if (frr_data[p][32] || frr_data[p][65]) field_valid_seen++;
             if (frr_data[p] !== field_queue[p][0].data)
-              fail($sformatf("pipe %0d: field mismatch, got %h expected %h", p, frr_data[p], field_queue[p][0].data));
+              fail($sformatf("pipe %0d: field mismatch at band %0d row %0d pair %0d, got %h expected %h", p, field_queue[p][0].band,
+                             field_queue[p][0].row, field_queue[p][0].pair, frr_data[p], field_queue[p][0].data));
             void'(field_queue[p].pop_front());
           end
         end
@@ -856,7 +997,10 @@ module mfmv_tb;
         if (scan_queue[p].size() == 0) begin
           fail($sformatf("pipe %0d: scan response %h with no read outstanding", p, srr_data[p]));
         end else begin
-          if (latency_valid[scan_queue[p][0].record] == 0) latency_valid[scan_queue[p][0].record] = cyc + 1;
+          if (latency_valid[scan_queue[p][0].record] == 0) begin
+            latency_valid[scan_queue[p][0].record] = cyc + 1;
+            check_shared_latency(p, "scan", scan_queue[p][0].record);
+          end
           if (srr_ready[p]) begin
             if (scan_queue[p][0].mode != 0) scan_checked++;
             case (scan_queue[p][0].mode)
@@ -914,6 +1058,7 @@ module mfmv_tb;
     logic [3:0]   tag;
     bit           last;
     bit           first;
+    int           band;
   } read_beat_t;
 
   typedef struct {
@@ -937,6 +1082,10 @@ module mfmv_tb;
   int          source_beats_read [3][MAX_BANDS][4];
   bit          source_length_read [3][MAX_BANDS];
   int          segment_beats_saved [MAX_BANDS];
+  int          last_source_beat [MAX_BANDS][4];
+  int          late_slice;
+  int          late_cycles;
+  int          late_hold;
 
   function automatic int source_length(int k, int band, int slice);
     longint address;
@@ -951,6 +1100,7 @@ module mfmv_tb;
     write_beats_seen = 0;
     for (int b = 0; b < MAX_BANDS; b++) begin
       segment_beats_saved[b] = 0;
+      for (int s = 0; s < 4; s++) last_source_beat[b][s] = 0;
       for (int k = 0; k < 3; k++) begin
         source_length_read[k][b] = 0;
         for (int s = 0; s < 4; s++) source_beats_read[k][b][s] = 0;
@@ -991,6 +1141,16 @@ module mfmv_tb;
       end
     end
     if (!owned) fail($sformatf("read descriptor %h names no length beat or segment of an enabled source", desc));
+  endfunction
+
+  // Band of a source segment beat, -1 for a length beat
+  function automatic int source_band(longint address);
+    for (int k = 0; k < 3; k++) begin
+      longint offset;
+      offset = address - source_base[k];
+      if (source_on[k] && offset >= 'sh400 && offset < 'sh400 + 'sh4000 * bands) return int'((offset - 'sh400) >> 14);
+    end
+    return -1;
   endfunction
 
   // The length beat of a band follows every segment beat of the band
@@ -1035,6 +1195,8 @@ module mfmv_tb;
       write_descs.delete();
     end else begin
       if (dma_rd_valid && dma_rd_ready) begin
+        if (read_beats.size() != 0 && read_beats[0].band >= 0 && read_beats[0].tag < 4)
+          last_source_beat[read_beats[0].band][read_beats[0].tag] = cyc + 1;
         void'(read_beats.pop_front());
         read_taken = 1;
       end
@@ -1056,6 +1218,7 @@ module mfmv_tb;
           beat.tag   = dma_rd_desc_data[59:56];
           beat.last  = (i == count - 1);
           beat.first = (i == 0);
+          beat.band  = source_band(address + 16 * i);
           read_beats.push_back(beat);
         end
       end
@@ -1100,7 +1263,12 @@ module mfmv_tb;
       read_taken   = 1'b0;
     end else if (!dma_rd_valid || read_taken) begin
       read_taken = 1'b0;
-      if (read_beats.size() != 0 && !read_freeze && !stall(8, dma_stall_percent)) begin
+      // Bursts of the late slice wait before their first beat
+      if (read_beats.size() != 0 && read_beats[0].first && int'(read_beats[0].tag) == late_slice && late_hold < late_cycles) begin
+        late_hold++;
+        dma_rd_valid = 1'b0;
+      end else if (read_beats.size() != 0 && !read_freeze && !stall(8, dma_stall_percent)) begin
+        late_hold    = 0;
         dma_rd_valid = 1'b1;
         dma_rd_data  = read_beats[0].data;
         dma_rd_tag   = read_beats[0].tag;
@@ -1305,6 +1473,12 @@ module mfmv_tb;
           automatic int q = p;
           pipe_run(q);
         join_none
+        if (contend_mode) begin
+          fork
+            automatic int q = p;
+            crossing_run(q);
+          join_none
+        end
       end
     end
     #0;
@@ -1354,6 +1528,38 @@ module mfmv_tb;
       end
     end
     if (write_descs.size() != 0) fail("write beats outstanding when done was set");
+    check_opening();
+  endtask
+
+  // A slice opens a band only after it and both neighbours have finished
+  // every source of the band, which is after their last source beat
+  task automatic check_opening();
+    for (int b = 0; b < bands; b++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (first_slice_read[b][t] == 0) continue;
+        for (int s = t - 1; s <= t + 1; s++) begin
+          if (s < 0 || s > 3) continue;
+          if (first_slice_read[b][t] <= last_source_beat[b][s])
+            fail($sformatf("band %0d: slice %0d served a field read at edge %0d, before slice %0d's last source beat at edge %0d",
+                           b, t, first_slice_read[b][t], s, last_source_beat[b][s]));
+        end
+      end
+      if (late_slice >= 0) begin
+        int neighbour;
+        neighbour = 0;
+        for (int s = late_slice - 1; s <= late_slice + 1; s += 2) begin
+          if (s < 0 || s > 3) continue;
+          if (last_source_beat[b][s] > neighbour) neighbour = last_source_beat[b][s];
+          $display("band %0d: slice %0d's first field read %0d cycles after slice %0d's last source beat", b, s,
+                   first_slice_read[b][s] - last_source_beat[b][late_slice], late_slice);
+        end
+        $display("band %0d: slice %0d's last source beat %0d cycles after its neighbours'", b, late_slice,
+                 last_source_beat[b][late_slice] - neighbour);
+        if (last_source_beat[b][late_slice] - neighbour < 100)
+          fail($sformatf("band %0d: slice %0d's source beats ended only %0d cycles after its neighbours'", b, late_slice,
+                         last_source_beat[b][late_slice] - neighbour));
+      end
+    end
   endtask
 
   task automatic clear_done();
@@ -1379,6 +1585,8 @@ module mfmv_tb;
 
   task automatic check_save();
     int  seen [MAX_BANDS*512];
+    bit  twin_seen [MAX_BANDS*512];
+    bit  main_seen [MAX_BANDS*512];
     int  length;
     int  groups_found;
     int  groups_wanted;
@@ -1388,7 +1596,11 @@ module mfmv_tb;
       if (write_descs_seen != 0) fail($sformatf("%0d write descriptors with saving off", write_descs_seen));
       return;
     end
-    for (int i = 0; i < MAX_BANDS*512; i++) seen[i] = 0;
+    for (int i = 0; i < MAX_BANDS*512; i++) begin
+      seen[i]      = 0;
+      twin_seen[i] = 0;
+      main_seen[i] = 0;
+    end
     groups_found = 0;
     groups_wanted = 0;
 
@@ -1440,10 +1652,17 @@ module mfmv_tb;
           got      = {2'(count - 1), words[3], words[2], words[1], words[0]};
           position = b*512 + row*64 + s*16 + group;
           seen[position]++;
+
+          // Halves of one group from two pipes code as two groups, in either order
           if (!group_wanted[position]) begin
             fail($sformatf("band %0d slice %0d row %0d group %0d: saved but never written", b, s, row, group));
-          end else if (seen[position] == 1 && got !== group_table[position]) begin
-            fail($sformatf("band %0d slice %0d row %0d group %0d: saved %h, expected %h", b, s, row, group, got, group_table[position]));
+          end else if (!main_seen[position] && got === group_table[position]) begin
+            main_seen[position] = 1;
+          end else if (twin_table[position] != '0 && !twin_seen[position] && got === twin_table[position]) begin
+            twin_seen[position] = 1;
+          end else if (seen[position] <= 1 + (twin_table[position] != '0)) begin
+            fail($sformatf("band %0d slice %0d row %0d group %0d: saved %h, expected %h%s", b, s, row, group, got, group_table[position],
+                           twin_table[position] != '0 ? $sformatf(" and %h", twin_table[position]) : ""));
           end
           groups_found++;
           k += count;
@@ -1459,8 +1678,9 @@ module mfmv_tb;
     extra = 0;
     for (int i = 0; i < bands*512; i++) begin
       if (group_wanted[i]) groups_wanted++;
-      if (group_wanted[i] && seen[i] != 1)
-        fail($sformatf("band %0d row %0d group %0d: saved %0d times, expected once", i / 512, (i / 64) % 8, i % 64, seen[i]));
+      if (group_wanted[i] && seen[i] != 1 + (twin_table[i] != '0))
+        fail($sformatf("band %0d row %0d group %0d: saved %0d times, expected %0d", i / 512, (i / 64) % 8, i % 64, seen[i],
+                       1 + (twin_table[i] != '0)));
     end
 
     // every written beat lies in a length entry or within a segment
@@ -1654,7 +1874,7 @@ module mfmv_tb;
           sample_point();
           if (fr_ready[0]) break;
         end
-        field_queue[0].push_back('{data: '0, record: new_read(0, cyc + 1)});
+        field_queue[0].push_back('{data: '0, record: new_read(0, cyc + 1, 0, 0), band: 0, row: 0, pair: 0});
         $display("field read accepted %0d cycles after the core reset ended", cyc + 1 - rise_edge);
         if (cyc + 1 - rise_edge > 4) fail($sformatf("field read accepted %0d cycles after the core reset ended", cyc + 1 - rise_edge));
         field_stop(0);
@@ -1664,7 +1884,7 @@ module mfmv_tb;
           sample_point();
           if (sr_ready[1]) break;
         end
-        scan_queue[1].push_back('{data: '0, other: '0, mode: 0, record: new_read(1, cyc + 1)});
+        scan_queue[1].push_back('{data: '0, other: '0, mode: 0, record: new_read(1, cyc + 1, 1, 1)});
         if (cyc + 1 - rise_edge > 4) fail($sformatf("scan read accepted %0d cycles after the core reset ended", cyc + 1 - rise_edge));
         scan_stop(1);
       end
@@ -1891,6 +2111,7 @@ module mfmv_tb;
     core_abort   = 0;
     drivers_alive = 0;
     field_checked    = 0;
+    worst_latency    = 0;
     field_valid_seen = 0;
     scan_checked     = 0;
     errors       = 0;
@@ -1926,7 +2147,8 @@ module mfmv_tb;
     lanes = mfmv_config_pkg::LANES;
     if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
     case (test_name)
-      "workload", "comp4", "raw", "narrow", "tiles960", "d1", "d9", "small": case_name = test_name;
+      "workload", "comp4", "raw", "narrow", "tiles960", "d1", "d9", "small", "edges", "banks", "late", "late0": case_name = test_name;
+      "contend":  case_name = "banks";
       "stalls":   case_name = "tiles960";
       "rst_core": case_name = "small";
       "rst_axil": case_name = "narrow";
@@ -1943,6 +2165,10 @@ module mfmv_tb;
     axil_mixed        = stalls || test_name == "rst_axil";
     stale_beats       = test_name == "d4";
     d2_mode           = test_name == "d2";
+    late_mode         = test_name == "late";
+    contend_mode      = test_name == "contend";
+    write_barrier     = test_name inside {"comp4", "tiles960", "contend"};
+    late_hold         = 0;
     dma_stall_percent = stalls ? 30 : 0;
     void'($urandom(seed));
     if (period_ns < 0.1 || period_ns > 1000.0) begin
@@ -1967,6 +2193,7 @@ module mfmv_tb;
 
     if (missing_beats != 0) $display("note: %0d read beats fell outside the case's memory and returned zero", missing_beats);
     if (!stalls) report_latency();
+    $display("longest read latency %0d cycles", worst_latency);
     $display("FIGURE lanes %0d", lanes);
     $display("checked %0d field responses (%0d with a valid position) and %0d scan responses",
              field_checked, field_valid_seen, scan_checked);
