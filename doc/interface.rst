@@ -33,8 +33,8 @@ Port                Dir   Width  Description
                                  ``CTRL.irq_en`` are set; from a ``clk`` register
 ``scan_en``         in    1      scan shift enable, 0 in ``func``
 ``test_mode``       in    1      test mode, 0 in ``func``
-``scan_in``         in    56     scan chain inputs
-``scan_out``        out   56     scan chain outputs
+``scan_in``         in    76     scan chain inputs
+``scan_out``        out   76     scan chain outputs
 ==================  ====  =====  =====================================================
 
 1.2 Pipe ports

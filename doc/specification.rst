@@ -448,8 +448,8 @@ Port                   Dir   Width  Description
 ``clk``, ``rst_n``     in    1      clock, synchronous reset (registered in the top)
 ``scan_en``            in    1      scan shift enable
 ``test_mode``          in    1      test mode
-``scan_in``            in    12     scan chain inputs
-``scan_out``           out   12     scan chain outputs
+``scan_in``            in    16     scan chain inputs
+``scan_out``           out   16     scan chain outputs
 ``cfg_cols``           in    8      columns of the frame in this slice (0 to 128)
 ``cfg_rows``           in    4      rows of the frame in the current band (0 to 8)
 ``band_start``         in    1      pulse: clear valid bits and edge ranks
@@ -558,9 +558,10 @@ the other domain sees.
 
 In ``func`` ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
 both clocks run at 200 MHz from the tester. Every flip-flop is scanned, in
-chains of at most 600 flip-flops, each chain in one clock domain: 12 chains in
-each slice and 8 in the top (6 on ``clk``, 2 on ``axil_clk``), so the top has 56
-scan inputs and outputs. Scan is inserted after synthesis; the RTL declares the
+chains of at most 600 flip-flops, each chain in one clock domain: 16 chains in
+each slice, whose first synthesis has 8,238 flip-flops, and 12 in the top (11
+on ``clk``, 1 on ``axil_clk``) for its 6,863, so the top has 76 scan inputs
+and outputs. Scan is inserted after synthesis; the RTL declares the
 scan ports and ties the outputs low.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on

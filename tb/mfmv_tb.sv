@@ -33,8 +33,8 @@ module mfmv_tb;
   logic              irq;
   logic              scan_en;
   logic              test_mode;
-  logic [55:0]       scan_in;
-  logic [55:0]       scan_out;
+  logic [75:0]       scan_in;
+  logic [75:0]       scan_out;
 
   logic [3:0]        mw_valid;
   logic [3:0]        mw_ready;

@@ -10,9 +10,9 @@ module mfmv_slice #(
   input  logic              scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic              test_mode,
-  input  logic [11:0]       scan_in,
+  input  logic [15:0]       scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [11:0]       scan_out,
+  output logic [15:0]       scan_out,
 
   // frame and band
   input  logic [7:0]        cfg_cols,
@@ -83,7 +83,7 @@ module mfmv_slice #(
 );
 
   // Scan chains are stitched after synthesis
-  assign scan_out = 12'd0;
+  assign scan_out = 16'd0;
 
   // ----------------------------------------------------------------------
   // Reset register

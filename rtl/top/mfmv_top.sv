@@ -118,9 +118,9 @@ module mfmv_top (
   input  logic          scan_en,
   input  logic          test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [55:0]   scan_in,
+  input  logic [75:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [55:0]   scan_out
+  output logic [75:0]   scan_out
 );
 
   // ----------------------------------------------------------------------
@@ -146,7 +146,7 @@ module mfmv_top (
   );
 
   // The top's own chains are stitched after synthesis
-  assign scan_out[55:48] = 8'd0;
+  assign scan_out[75:64] = 12'd0;
 
   // ----------------------------------------------------------------------
   // Register block
@@ -586,8 +586,8 @@ module mfmv_top (
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[11:0]),
-    .scan_out       (scan_out[11:0]),
+    .scan_in        (scan_in[15:0]),
+    .scan_out       (scan_out[15:0]),
     .cfg_cols       (cfg_cols[0]),
     .cfg_rows       (cfg_rows),
     .band_start     (band_start),
@@ -646,8 +646,8 @@ module mfmv_top (
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[23:12]),
-    .scan_out       (scan_out[23:12]),
+    .scan_in        (scan_in[31:16]),
+    .scan_out       (scan_out[31:16]),
     .cfg_cols       (cfg_cols[1]),
     .cfg_rows       (cfg_rows),
     .band_start     (band_start),
@@ -706,8 +706,8 @@ module mfmv_top (
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[35:24]),
-    .scan_out       (scan_out[35:24]),
+    .scan_in        (scan_in[47:32]),
+    .scan_out       (scan_out[47:32]),
     .cfg_cols       (cfg_cols[2]),
     .cfg_rows       (cfg_rows),
     .band_start     (band_start),
@@ -766,8 +766,8 @@ module mfmv_top (
     .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[47:36]),
-    .scan_out       (scan_out[47:36]),
+    .scan_in        (scan_in[63:48]),
+    .scan_out       (scan_out[63:48]),
     .cfg_cols       (cfg_cols[3]),
     .cfg_rows       (cfg_rows),
     .band_start     (band_start),

@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------
+# Makefile  Synthesis and placement stages for the slice and the top
+# ----------------------------------------------------------------------
+
+# A stage runs only when the content of its inputs or its command has
+# changed since its last good run (flow/run_stage.sh).
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES        ?= 4
+BUILD            := $(CURDIR)/build
+
+STAGE  := flow/run_stage.sh
+COMMON := flow/load.tcl flow/stage.mk flow/run_stage.sh
+
+SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# The top reads the placed slice's abstract (make slice-abstract)
+SLICE_VIEWS := $(BUILD)/mfmv_slice/mfmv_slice.lef $(BUILD)/mfmv_slice/mfmv_slice_slow.lib
+
+.PHONY: help
+help:
+	@echo "make slice-synth slice-floorplan slice-taps slice-pdn slice-scan slice-place slice-dpl"
+	@echo "     slice-check slice-image slice-early slice-abstract"
+	@echo "make top-synth top-floorplan top-taps top-pdn top-scan top-place top-dpl top-check"
+	@echo "make ci-flow      slice through global placement and the floorplan check"
+
+# ----------------------------------------------------------------------
+# Stages of one level: $(1) target prefix, $(2) design, $(3) RTL files,
+# $(4) views of hardened blocks
+# ----------------------------------------------------------------------
+
+define LEVEL
+$(1)_DIR    := $(BUILD)/$(2)
+$(1)_CONFIG := flow/$(2)/config.mk
+$(1)_SDC    := constraints/$(2)_func.sdc
+$(1)_RUN     = $(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$$($(1)_CONFIG) \
+                 BUILD_DIR=$$($(1)_DIR) NUM_CORES=$(NUM_CORES) STAGE_SCRIPT=$(CURDIR)/$$(1) run
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-taps $(1)-pdn $(1)-scan $(1)-place $(1)-dpl $(1)-check
+
+$(1)-synth:
+	$(STAGE) $$($(1)_DIR)/1_synth.v $(3) $(4) $$($(1)_CONFIG) $$($(1)_SDC) flow/synth.sh -- \
+	  flow/synth.sh $$($(1)_CONFIG) $$($(1)_DIR) $(NUM_CORES)
+
+$(1)-floorplan: $(1)-synth
+	$(STAGE) $$($(1)_DIR)/2_floorplan.odb $$($(1)_DIR)/1_synth.v $(4) $$($(1)_CONFIG) $$($(1)_SDC) $(COMMON) \
+	  flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl -- $$(call $(1)_RUN,flow/$(2)/floorplan.tcl)
+
+$(1)-taps: $(1)-floorplan
+	$(STAGE) $$($(1)_DIR)/3_taps.odb $$($(1)_DIR)/2_floorplan.odb $$($(1)_CONFIG) $$($(1)_SDC) $(COMMON) \
+	  flow/taps.tcl -- $$(call $(1)_RUN,flow/taps.tcl)
+
+$(1)-pdn: $(1)-taps
+	$(STAGE) $$($(1)_DIR)/4_pdn.odb $$($(1)_DIR)/3_taps.odb $$($(1)_CONFIG) $$($(1)_SDC) $(COMMON) \
+	  flow/$(2)/pdn.tcl -- $$(call $(1)_RUN,flow/$(2)/pdn.tcl)
+
+$(1)-scan: $(1)-pdn
+	$(STAGE) $$($(1)_DIR)/5_scan.odb $$($(1)_DIR)/4_pdn.odb $$($(1)_CONFIG) $$($(1)_SDC) $(COMMON) \
+	  flow/scan_swap.tcl -- $$(call $(1)_RUN,flow/scan_swap.tcl)
+
+$(1)-place: $(1)-scan
+	$(STAGE) $$($(1)_DIR)/6_gpl.odb $$($(1)_DIR)/5_scan.odb $$($(1)_CONFIG) $$($(1)_SDC) $(COMMON) \
+	  flow/global_place.tcl flow/$(2)/pins.tcl flow/report_timing.tcl flow/check_floorplan.tcl \
+	  signoff/$(2).limits.toml -- $$(call $(1)_RUN,flow/global_place.tcl)
+
+$(1)-dpl: $(1)-place
+	$(STAGE) $$($(1)_DIR)/7_dpl.odb $$($(1)_DIR)/6_gpl.odb $$($(1)_CONFIG) $$($(1)_SDC) $(COMMON) \
+	  flow/detail_place.tcl flow/report_timing.tcl -- $$(call $(1)_RUN,flow/detail_place.tcl)
+
+# The check reads the latest placed database
+$(1)-check:
+	$$(call $(1)_RUN,flow/check_floorplan.tcl) \
+	  CHECK_DB=$$(notdir $$(lastword $$(wildcard $$($(1)_DIR)/6_gpl.odb $$($(1)_DIR)/7_dpl.odb)))
+endef
+
+$(eval $(call LEVEL,slice,mfmv_slice,$(SLICE_RTL),))
+$(eval $(call LEVEL,top,mfmv_top,$(TOP_RTL),$(SLICE_VIEWS)))
+
+# ----------------------------------------------------------------------
+# Pictures and sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: slice-image top-image slice-early ci-flow
+
+slice-image: slice-dpl
+	$(call slice_RUN,flow/save_image.tcl) IMAGE_DB=7_dpl.odb IMAGE_FILE=$(slice_DIR)/placed.png
+
+top-image: top-dpl
+	$(call top_RUN,flow/save_image.tcl) IMAGE_DB=7_dpl.odb IMAGE_FILE=$(top_DIR)/placed.png
+
+slice-early: slice-place
+	signoff run signoff/mfmv_slice.toml --early $(slice_DIR)/6_gpl.odb
+
+ci-flow: slice-place
+
+# ----------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------
+
+.PHONY: slice-abstract
+
+slice-abstract: slice-dpl
+	$(STAGE) $(slice_DIR)/mfmv_slice_slow.lib $(slice_DIR)/7_dpl.odb $(slice_CONFIG) $(slice_SDC) $(COMMON) \
+	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_CORNER=slow TIMING_VIEW=1
+	$(STAGE) $(slice_DIR)/mfmv_slice_fast.lib $(slice_DIR)/7_dpl.odb $(slice_CONFIG) $(slice_SDC) $(COMMON) \
+	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_CORNER=fast TIMING_VIEW=1 CORNER=BC
+	$(STAGE) $(slice_DIR)/mfmv_slice_typical.lib $(slice_DIR)/7_dpl.odb $(slice_CONFIG) $(slice_SDC) $(COMMON) \
+	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_CORNER=typical TIMING_VIEW=1 CORNER=TC
+
+# ----------------------------------------------------------------------
+# Model, cases and continuous integration
+# ----------------------------------------------------------------------
+
+# CI runs the model's self-test, the function checks of both levels with
+# mutants, the slice through global placement with its floorplan check,
+# and signoff's early run on the placed slice and the synthesised top.
+CI_OUT := $(BUILD)/ci
+
+.PHONY: cases ci ci-model ci-slice-function ci-top-function ci-early ci-physical
+
+cases:
+	python3 model/make_cases.py
+
+ci-model:
+	python3 -m unittest discover -s model
+
+ci-slice-function:
+	signoff run signoff/mfmv_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/mfmv_slice
+
+ci-top-function:
+	signoff run signoff/mfmv_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/mfmv_top
+
+ci-physical:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory slice-abstract top-synth
+	signoff run signoff/mfmv_slice.toml --early $(slice_DIR)/6_gpl.odb -j 4 --out $(CI_OUT)/mfmv_slice.early
+	signoff run signoff/mfmv_top.toml --early $(top_DIR)/1_synth.v -j 4 --out $(CI_OUT)/mfmv_top.early
+
+ci: ci-model
+	$(MAKE) --no-print-directory -j 3 ci-slice-function ci-top-function ci-physical

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------
+# global_place.tcl  Global placement, pins, port buffers and repair
+# ----------------------------------------------------------------------
+
+set design_file 5_scan.odb
+source $::env(PROJECT_DIR)/flow/load.tcl
+
+set die     [$block getDieArea]
+set core    [$block getCoreArea]
+set die_lx  [ord::dbu_to_microns [$die xMin]]
+set die_ly  [ord::dbu_to_microns [$die yMin]]
+set die_ux  [ord::dbu_to_microns [$die xMax]]
+set die_uy  [ord::dbu_to_microns [$die yMax]]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Placement, then pins by the placed cells, then placement again.
+# Timing-driven placement buffers as it spreads; on the slice, plain
+# placement and repair took as long and left setup 300 ps worse.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source $::env(FLOW_LEVEL_DIR)/pins.tcl
+if {$::env(GPL_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
+# Port buffers, electrical repair, threshold mix
+estimate_parasitics -placement
+buffer_ports
+repair_design
+source $::env(PROJECT_DIR)/flow/vt_recover.tcl
+global_connect
+
+set stage 6_gpl
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/report_timing.tcl
+write_db $build_dir/6_gpl.odb
+
+# ----------------------------------------------------------------------
+# Checks that stop the flow
+# ----------------------------------------------------------------------
+
+# Every endpoint constrained, every port delayed, no loop. Until the
+# chains are stitched the scan outputs of the slices are constants, and
+# the top's scan_out ports that they drive have nothing to time.
+proc reaches_scan_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {$depth > 0 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_scan_input [$output getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    set stitched [expr {$stitched || [reaches_scan_input [$bterm getNet] 4]}]
+  }
+}
+utl::teeStringBegin
+check_setup -verbose
+set setup_report [utl::teeStringEnd]
+
+set problems {}
+set kind ""
+foreach line [split $setup_report \n] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} continue
+  if {![regexp {^\s+(\S+)$} $line -> item]} continue
+  if {$kind eq "unconstrained endpoints" && !$stitched && [string match scan_out* $item]} continue
+  lappend problems "$kind: $item"
+}
+if {[llength $problems]} {
+  error "check_setup: [llength $problems] problems, first [lindex $problems 0]"
+}
+source $::env(PROJECT_DIR)/flow/check_floorplan.tcl

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# pins.tcl  Slice pin sides and exchange pin heights
+# ----------------------------------------------------------------------
+
+# Sourced by the floorplan and global placement stages
+
+# Exchange ports
+# West and east pins sit at the same heights, each west input opposite
+# the matching east output, so that neighbouring slices face each other.
+# They start just above the south edge, in the strip below the macros.
+set m4_offset      0.012
+set m4_pitch       0.048
+set exchange_pitch 0.096
+set exchange_base  [expr {$core_ly + 1.0}]
+
+set west_pins {}
+set east_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match west_* $name]} {
+    lappend west_pins $name
+  }
+  if {[string match east_* $name]} {
+    lappend east_pins $name
+  }
+}
+
+set index 0
+foreach name [lsort -dictionary $west_pins] {
+  set partner [string map {west_in_ east_out_ west_out_ east_in_} $name]
+  if {$partner ni $east_pins} {
+    error "exchange pin $name has no partner $partner"
+  }
+  set y [expr {$exchange_base + $index * $exchange_pitch}]
+  set y [expr {$m4_offset + round(($y - $m4_offset) / $m4_pitch) * $m4_pitch}]
+  place_pin -pin_name $name    -layer M4 -location [list $die_lx $y] -pin_size {0.192 0.024} -force_to_die_boundary
+  place_pin -pin_name $partner -layer M4 -location [list $die_ux $y] -pin_size {0.192 0.024} -force_to_die_boundary
+  incr index
+}
+
+if {[llength $west_pins] != [llength $east_pins]} {
+  error "[llength $west_pins] west and [llength $east_pins] east exchange pins"
+}
+
+# Top-facing ports on the south edge, the clock in the middle
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {$name in $west_pins || $name in $east_pins || $name eq "clk"} continue
+  lappend south_pins $name
+}
+
+set middle [expr {($die_lx + $die_ux) / 2}]
+set_io_pin_constraint -pin_names clk -region [format "bottom:%.3f-%.3f" [expr {$middle - 1}] [expr {$middle + 1}]]
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+place_pins -hor_layers M4 -ver_layers {M3 M5}

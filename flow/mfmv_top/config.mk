@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# config.mk  Top flow settings for ORFS and the stage scripts
+# ----------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_DIR
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = mfmv_top
+export DESIGN_NICKNAME = mfmv_top
+export FLOW_LEVEL_DIR  = $(PROJECT_DIR)/flow/mfmv_top
+
+# ----------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/mfmv_top_func.sdc
+
+# The slices come in as a hardened block: abstract LEF and one Liberty
+# view a corner, written from the placed slice
+export SLICE_DIR       = $(PROJECT_DIR)/build/mfmv_slice
+export SYNTH_BLACKBOXES = mfmv_slice
+export MACRO_NAMES     = fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) \
+                         $(SLICE_DIR)/mfmv_slice.lef
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                         $(SLICE_DIR)/mfmv_slice_slow.lib
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export CORE_MARGIN   = 0.54
+export SLICE_CHANNEL = 10
+export SOUTH_STRIP   = 56
+export MACRO_HALO    = 2.0
+
+# ----------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------
+
+export TAP_DISTANCE = 25
+
+# M6 to M7 and M8 to M9 cuts at the deck's spacing
+export CUT_PITCH_M6_M7 = 0.078
+export CUT_PITCH_M8_M9 = 0.114
+export RC_M8           = 8.4e-3
+export RC_M9           = 8.9e-3
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY     = 0.60
+export PLACE_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+export SLVT_LIMIT_PCT    = 28

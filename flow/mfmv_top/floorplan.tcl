@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl  Top outline, slice row, south strip and pins
+# ----------------------------------------------------------------------
+
+set design_file 1_synth.v
+source $::env(PROJECT_DIR)/flow/load.tcl
+
+# ----------------------------------------------------------------------
+# Hardened slices and write-back buffers by query
+# ----------------------------------------------------------------------
+
+set slices  {}
+set buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "mfmv_slice"} {
+    lappend slices [$inst getName]
+  }
+  if {$master eq "fakeram_256x64" && [regexp -nocase {write_back|buffer} [$inst getName]]} {
+    lappend buffers [$inst getName]
+  }
+}
+set slices  [lsort -dictionary $slices]
+set buffers [lsort -dictionary $buffers]
+if {[llength $slices] != 4 || [llength $buffers] != 2} {
+  error "found slices ($slices) and write-back buffers ($buffers), expected 4 and 2"
+}
+
+set slice_master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width  [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Slices go on a 0.432 x 2.16 um grid, where the tracks of M3 to M5 and
+# the rows of both levels repeat, so their pins stay on the top's tracks
+set grid_x  0.432
+set grid_y  2.16
+set margin  $::env(CORE_MARGIN)
+set channel $::env(SLICE_CHANNEL)
+set strip   $::env(SOUTH_STRIP)
+
+set core_lx $margin
+set core_ly $margin
+set slice_y [expr {floor(($core_ly + $strip) / $grid_y) * $grid_y}]
+set slice_x {}
+set x [expr {$core_lx + $channel - $grid_x}]
+foreach name $slices {
+  set x [expr {floor($x / $grid_x) * $grid_x}]
+  lappend slice_x $x
+  set x [expr {$x + $slice_width + $channel}]
+}
+set core_ux [expr {$core_lx + ceil(($x - $core_lx - 0.5) / 0.054) * 0.054}]
+set core_uy [expr {$core_ly + ceil(($slice_y + $slice_height + $channel - 0.5 - $core_ly) / 0.27) * 0.27}]
+set die_lx  0.0
+set die_ly  0.0
+set die_ux  [expr {$core_ux + $margin}]
+set die_uy  [expr {$core_uy + $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list $die_lx $die_ly $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $::env(MAKE_TRACKS)
+
+puts [format "floorplan: slice %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $slice_width $slice_height [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $die_ux $die_uy]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+proc place_at {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
+}
+
+foreach name $slices x $slice_x {
+  place_at $name $x $slice_y R0
+}
+
+# Write-back buffers back to back at the middle of the south strip,
+# buffer 0 facing the west slices and buffer 1 the east ones. They sit
+# on the south edge, their pins on the M4 tracks, so that no band too
+# thin for the mesh opens below them.
+set middle [expr {floor(($core_lx + $core_ux) / 2 / $grid_x) * $grid_x}]
+set buffer_y [expr {ceil($core_ly / 0.048) * 0.048}]
+place_at [lindex $buffers 0] [expr {$middle - 16.72}] $buffer_y R0
+place_at [lindex $buffers 1] $middle $buffer_y MY
+
+puts [format "floorplan: slices at y %.3f, x %s; channels %.3f um and less" $slice_y $slice_x $channel]
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_LEVEL_DIR)/pins.tcl
+
+write_db $build_dir/2_floorplan.odb
