@@ -139,3 +139,6 @@ ci-physical:
 
 ci: ci-model
 	$(MAKE) --no-print-directory -j 3 ci-slice-function ci-top-function ci-physical
+
+# The top is synthesised against the slice's abstract
+top-synth: slice-abstract

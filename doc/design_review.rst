@@ -12,7 +12,9 @@ Tubingen-MFMV design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. Each finding below states the failing case,
 its severity, the fix now in the specification and the test or run that covers
-it. Bench runs are named by their ``+test=`` argument.
+it. Bench runs are named by their ``+test=`` argument, or by the case of
+their second frame (``+then=``) where a run plays two frames: ``raw`` follows
+``comp4``, ``d9`` follows ``tiles960`` and ``edges`` follows ``d1``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ it. Bench runs are named by their ``+test=`` argument.
      - serious
      - Write when the rank is higher or equal. Each origin delivers in scan
        order (specification 4.4).
-     - bench run ``d1``
+     - bench runs ``d1`` and ``edges``
    * - D2
      - The field holds one band. A read in flight when the next band started
        read an invalid or lower-ranked vector. 128x128 superblocks need two
@@ -138,7 +140,7 @@ Each held for the plan as it stood, and the specification now settles it.
      - The top keeps each slice's open band, and a field read of a band that
        is not open waits at its pipe port with ``fr_ready`` low. Only reads
        that can be served enter the crossbar (interface 3.2).
-     - bench runs ``tiles960``, ``d2``
+     - bench runs ``tiles960``, ``d2``, ``contend``
    * - R2
      - A slice opened its band while its neighbour, 100 cycles behind, still
        sent edge vectors, so a pipe read a source 1 vector that a source 3
@@ -147,8 +149,10 @@ Each held for the plan as it stood, and the specification now settles it.
      - A slice opens a band only when it and both neighbours have finished
        every source and the exchange between them is empty (specification
        4.5).
-     - bench runs ``d1`` and ``stalls`` (random DMA stalls skew the slices);
-       a run that delays one slice's bursts on purpose is not yet written
+     - bench run ``late`` (slice 2's bursts held so that it finishes about
+       1,500 cycles after its neighbours) and its second frame ``late0``
+       (slice 0 slow); every run checks that no read is served before the
+       last source beat of the slice and both neighbours
    * - R3
      - Motion writes did not wait at the band barrier, so a fast pipe's next
        band records mixed into the slower pipe's band in a shared slice.

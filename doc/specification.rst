@@ -575,12 +575,16 @@ asserted, so that a synchronous reset reaches the gated registers.
 ---------
 
 Utilization is the standard cells' area, taps included, over the core area
-less the macros, measured after placement. At 56% and an estimated 3,400 um2
-of cells, the core is about 12,200 um2 besides the macros. The outline is about
-1.4 times as tall as wide and is fixed at RTL freeze from the first placement.
+less the macros, measured after placement. The plan estimated 3,400 um2 of
+cells. The first full synthesis gave 6,558 um2 and 8,238 flip-flops, so with
+the scan flip-flops and an allowance for repair the outline is sized to a core
+of 119.2 x 167.1 um (aspect 1.40), of which the macros take 6,089 um2. Placed,
+the slice reaches 54.1% utilization and 59.1% density in the placeable rows.
+The outline is fixed at RTL freeze.
 
-The macros stand in three columns about 126 um tall, with two logic channels
-of about 20 um between them, and every pin edge faces a channel. The west
+The macros stand in three columns about 126 um tall along the north edge,
+with two logic channels between them (30 um wide at this outline, against the
+20 um planned) and a strip of about 41 um of logic along the south edge, and every pin edge faces a channel. The west
 column, flush with the west edge and mirrored so that its pins face east, holds
 window banks 0 to 2. The centre column stands back to back: its west part holds
 window bank 3 and the index with their pins facing the first channel, where the
