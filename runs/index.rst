@@ -1,0 +1,62 @@
+.. ----------------------------------------------------------------------
+.. index.rst  Table of flow and bench runs
+.. ----------------------------------------------------------------------
+
+===========================================
+Tubingen-MFMV runs
+===========================================
+
+1 Flow runs
+===========
+
+Each run below went through ORFS synthesis and the project's own stages on 4
+threads (8 for top-p3). Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derates, 25 ps setup uncertainty and an ideal clock, as
+reported by flow/report_timing.tcl after the stage named. Global routing and
+detailed routing were not reached, so overflow and DRC counts are not
+available. Area is the standard cells' area after placement, without the
+macros.
+
+==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
+Run         Level      LANES      Stage     WNS (ps)      TNS (ps)  Hold      Ovfl.  DRC      Area (um2)
+==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
+slice-p1    slice      2          gpl       -264.2        -201,123  +14.2     --     --       9,622.6
+slice-p2    slice      2          gpl       -595.1        -879,444  +14.0     --     --       9,998.7
+slice-p3    slice      1          dpl       -60.1         -46,024   +15.5     --     --       9,546.7
+slice-p4    slice      1          dpl       +21.0         0         +14.2     --     --       7,401.8
+slice-p5    slice      1          dpl       +66.7         0         +14.2     --     --       7,397.6
+top-p1      top        1          gpl       -230.5        -14,634   +14.8     --     --       7,738.2
+top-p2      top        1          dpl       +0.5          0         +14.5     --     --       7,157.7
+slice-p6    slice      1          dpl       +58.0         0         +14.2     --     --       7,397.0
+top-p3      top        1          dpl       -3.9          -11       +14.2     --     --       7,131.7
+==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
+
+The records explain the runs that decided something:
+
+* :doc:`slice-trial` covers slice-p1 to slice-p3, the first synthesis and
+  the choice of ``LANES``;
+* :doc:`slice-rework` covers slice-p4 and slice-p5, after the slice's
+  timing rework;
+* :doc:`top-placement` covers top-p1 and top-p2;
+* :doc:`bench` covers the testbench's figures, coverage and mutants;
+* :doc:`final-placement` covers slice-p6 and top-p3, the placements of the
+  landed RTL.
+
+2 Bench runs
+============
+
+The testbench runs under ``signoff run --only design,bench`` at the top
+level; its figures are those of the workload run.
+
+=================================  =====  ============  ==================  ================
+State of the RTL                   LANES  sbrow_cycles  idle_read_latency   Goal value (max
+                                                                            1,600)
+=================================  =====  ============  ==================  ================
+first full RTL                     2      1,723         7                   1,723
+first full RTL                     1      2,879         7                   1,440
+after the slice timing rework      1      2,885         7                   1,443
+after the top timing rework        1      2,887         8                   1,444
+=================================  =====  ============  ==================  ================
+
+The goal value is ``sbrow_cycles * LANES / 2``, as the locked limits define
+it.
