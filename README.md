@@ -82,7 +82,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
 at both levels, the slice through global placement with the floorplan check,
-and `signoff run --early` on the placed slice and on the synthesised top.
+and `signoff run --early` on the placed slice and on the synthesised top. It
+takes about 25 minutes on 15 cores, over the aim of 20, most of it in the
+slice's timing-driven global placement (14 minutes on 4 threads).
 
 Other targets:
 
