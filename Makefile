@@ -6,7 +6,10 @@
 # changed since its last good run (flow/run_stage.sh).
 
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES        ?= 4
+# Threads are pinned per level, since placement and routing repeat
+# exactly only at a fixed thread count
+SLICE_CORES      := 4
+TOP_CORES        := 8
 BUILD            := $(CURDIR)/build
 
 STAGE  := flow/run_stage.sh
@@ -27,7 +30,7 @@ help:
 
 # ----------------------------------------------------------------------
 # Stages of one level: $(1) target prefix, $(2) design, $(3) RTL files,
-# $(4) views of hardened blocks
+# $(4) views of hardened blocks, $(5) threads
 # ----------------------------------------------------------------------
 
 define LEVEL
@@ -35,13 +38,13 @@ $(1)_DIR    := $(BUILD)/$(2)
 $(1)_CONFIG := flow/$(2)/config.mk
 $(1)_SDC    := constraints/$(2)_func.sdc
 $(1)_RUN     = $(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$$($(1)_CONFIG) \
-                 BUILD_DIR=$$($(1)_DIR) NUM_CORES=$(NUM_CORES) STAGE_SCRIPT=$(CURDIR)/$$(1) run
+                 BUILD_DIR=$$($(1)_DIR) NUM_CORES=$(5) STAGE_SCRIPT=$(CURDIR)/$$(1) run
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-taps $(1)-pdn $(1)-scan $(1)-place $(1)-dpl $(1)-check
 
 $(1)-synth:
 	$(STAGE) $$($(1)_DIR)/1_synth.v $(3) $(4) $$($(1)_CONFIG) $$($(1)_SDC) flow/synth.sh -- \
-	  flow/synth.sh $$($(1)_CONFIG) $$($(1)_DIR) $(NUM_CORES)
+	  flow/synth.sh $$($(1)_CONFIG) $$($(1)_DIR) $(5)
 
 $(1)-floorplan: $(1)-synth
 	$(STAGE) $$($(1)_DIR)/2_floorplan.odb $$($(1)_DIR)/1_synth.v $(4) $$($(1)_CONFIG) $$($(1)_SDC) $(COMMON) \
@@ -74,8 +77,64 @@ $(1)-check:
 	  CHECK_DB=$$(notdir $$(lastword $$(wildcard $$($(1)_DIR)/6_gpl.odb $$($(1)_DIR)/7_dpl.odb)))
 endef
 
-$(eval $(call LEVEL,slice,mfmv_slice,$(SLICE_RTL),))
-$(eval $(call LEVEL,top,mfmv_top,$(TOP_RTL),$(SLICE_VIEWS)))
+$(eval $(call LEVEL,slice,mfmv_slice,$(SLICE_RTL),,$(SLICE_CORES)))
+$(eval $(call LEVEL,top,mfmv_top,$(TOP_RTL),$(SLICE_VIEWS),$(TOP_CORES)))
+
+# Views of the routed slice, one corner a session: with several loaded,
+# the fast view would get the slow clock-to-output. The top's tree and
+# everything after it read these.
+SLICE_FINAL_VIEWS := $(slice_DIR)/views/mfmv_slice_slow.lib $(slice_DIR)/views/mfmv_slice_fast.lib \
+                     $(slice_DIR)/views/mfmv_slice_typical.lib $(slice_DIR)/12_final.gds
+
+# ----------------------------------------------------------------------
+# Layout stages of one level: $(1) target prefix, $(2) design, $(3) views
+# of hardened blocks for the tree onwards, $(4) threads
+# ----------------------------------------------------------------------
+
+# These read flow/DESIGN/layout.mk on top of the level's config.mk
+define LAYOUT
+$(1)_LAYOUT := flow/$(2)/layout.mk
+$(1)_LATE    = $(MAKE) --no-print-directory -f flow/stage.mk -f $$($(1)_LAYOUT) DESIGN_CONFIG=$$($(1)_CONFIG) \
+                 BUILD_DIR=$$($(1)_DIR) NUM_CORES=$(4) STAGE_SCRIPT=$(CURDIR)/$$(1) run
+$(1)_LATE_INPUTS = $$($(1)_CONFIG) $$($(1)_LAYOUT) $$($(1)_SDC) $(COMMON) flow/load_corners.tcl flow/report_timing.tcl
+
+.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-drt $(1)-final
+
+$(1)-stitch: $(1)-dpl
+	$(STAGE) $$($(1)_DIR)/8_stitch.odb $$($(1)_DIR)/7_dpl.odb $$($(1)_CONFIG) $$($(1)_LAYOUT) $$($(1)_SDC) $(COMMON) \
+	  flow/scan_stitch.tcl flow/report_timing.tcl -- $$(call $(1)_LATE,flow/scan_stitch.tcl)
+
+$(1)-cts: $(1)-stitch
+	$(STAGE) $$($(1)_DIR)/9_cts.odb $$($(1)_DIR)/8_stitch.odb $(3) $$($(1)_LATE_INPUTS) \
+	  flow/clock_tree.tcl flow/vt_recover.tcl -- $$(call $(1)_LATE,flow/clock_tree.tcl)
+
+$(1)-grt: $(1)-cts
+	$(STAGE) $$($(1)_DIR)/10_grt.odb $$($(1)_DIR)/9_cts.odb $(3) $$($(1)_LATE_INPUTS) \
+	  flow/global_route.tcl -- $$(call $(1)_LATE,flow/global_route.tcl)
+
+$(1)-drt: $(1)-grt
+	$(STAGE) $$($(1)_DIR)/11_drt.odb $$($(1)_DIR)/10_grt.odb $(3) $$($(1)_LATE_INPUTS) \
+	  flow/detail_route.tcl -- $$(call $(1)_LATE,flow/detail_route.tcl)
+
+$(1)-final: $(1)-drt
+	$(STAGE) $$($(1)_DIR)/12_final.odb $$($(1)_DIR)/11_drt.odb $(3) $$($(1)_LATE_INPUTS) \
+	  flow/final.tcl -- $$(call $(1)_LATE,flow/final.tcl)
+	$(STAGE) $$($(1)_DIR)/12_final.gds $$($(1)_DIR)/12_final.def $(3) $$($(1)_CONFIG) $$($(1)_LAYOUT) \
+	  flow/stream.mk flow/stream.sh -- \
+	  $(MAKE) --no-print-directory -f flow/stage.mk -f $$($(1)_LAYOUT) -f flow/stream.mk DESIGN_CONFIG=$$($(1)_CONFIG) \
+	    BUILD_DIR=$$($(1)_DIR) stream
+endef
+
+$(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
+$(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))
+
+# The top's floorplan holds the placed slice's LEF, which must equal the
+# routed slice's
+.PHONY: top-slice-lef
+top-slice-lef: slice-views
+	cmp $(slice_DIR)/mfmv_slice.lef $(slice_DIR)/views/mfmv_slice.lef
+
+top-cts: top-slice-lef
 
 # ----------------------------------------------------------------------
 # Pictures and sign-off
@@ -102,18 +161,29 @@ ci-flow: slice-place
 
 slice-abstract: slice-dpl
 	$(STAGE) $(slice_DIR)/mfmv_slice_slow.lib $(slice_DIR)/7_dpl.odb $(slice_CONFIG) $(slice_SDC) $(COMMON) \
-	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_CORNER=slow TIMING_VIEW=1
+	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_DIR=. ABSTRACT_CORNER=slow TIMING_VIEW=1
 	$(STAGE) $(slice_DIR)/mfmv_slice_fast.lib $(slice_DIR)/7_dpl.odb $(slice_CONFIG) $(slice_SDC) $(COMMON) \
-	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_CORNER=fast TIMING_VIEW=1 CORNER=BC
+	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_DIR=. ABSTRACT_CORNER=fast TIMING_VIEW=1 CORNER=BC
 	$(STAGE) $(slice_DIR)/mfmv_slice_typical.lib $(slice_DIR)/7_dpl.odb $(slice_CONFIG) $(slice_SDC) $(COMMON) \
-	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_CORNER=typical TIMING_VIEW=1 CORNER=TC
+	  flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) ABSTRACT_DB=7_dpl.odb ABSTRACT_DIR=. ABSTRACT_CORNER=typical TIMING_VIEW=1 CORNER=TC
+
+# The routed slice's views, written by slice-views below
+SLICE_VIEW_RUN     = $(STAGE) $(slice_DIR)/views/mfmv_slice_$(1).lib $(slice_DIR)/12_final.odb $(slice_DIR)/12_final.spef \
+                       $(slice_CONFIG) $(slice_SDC) $(COMMON) flow/abstract.tcl -- $(call slice_RUN,flow/abstract.tcl) \
+                       ABSTRACT_DB=12_final.odb ABSTRACT_SPEF=12_final.spef ABSTRACT_DIR=views ABSTRACT_CORNER=$(1) TIMING_VIEW=1 CORNER=$(2)
+
+.PHONY: slice-views
+slice-views: slice-final
+	$(call SLICE_VIEW_RUN,slow,WC)
+	$(call SLICE_VIEW_RUN,fast,BC)
+	$(call SLICE_VIEW_RUN,typical,TC)
 
 # ----------------------------------------------------------------------
 # Model, cases and continuous integration
 # ----------------------------------------------------------------------
 
 # CI runs the model's self-test, the function checks of both levels with
-# mutants, the slice through global placement with its floorplan check,
+# coverage and mutants, the slice through global placement with its floorplan check,
 # and signoff's early run on the placed slice and the synthesised top.
 CI_OUT := $(BUILD)/ci
 
@@ -126,16 +196,16 @@ ci-model:
 	python3 -m unittest discover -s model
 
 ci-slice-function:
-	signoff run signoff/mfmv_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/mfmv_slice
+	signoff run signoff/mfmv_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/mfmv_slice
 
 ci-top-function:
-	signoff run signoff/mfmv_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/mfmv_top
+	signoff run signoff/mfmv_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/mfmv_top
 
 ci-physical:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slice-abstract top-synth
 	signoff run signoff/mfmv_slice.toml --early $(slice_DIR)/6_gpl.odb -j 4 --out $(CI_OUT)/mfmv_slice.early
-	signoff run signoff/mfmv_top.toml --early $(top_DIR)/1_synth.v -j 4 --out $(CI_OUT)/mfmv_top.early
+	signoff run signoff/mfmv_top.toml --early $(top_DIR)/1_synth.v -D slice_views=. -j 4 --out $(CI_OUT)/mfmv_top.early
 
 ci: ci-model
 	$(MAKE) --no-print-directory -j 3 ci-slice-function ci-top-function ci-physical

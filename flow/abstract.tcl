@@ -10,39 +10,52 @@
 set design_file $::env(ABSTRACT_DB)
 source $::env(PROJECT_DIR)/flow/load.tcl
 
-set corner $::env(ABSTRACT_CORNER)
-estimate_parasitics -placement
-set view $build_dir/$::env(DESIGN_NAME)_$corner.lib
+# A routed block is timed with its extracted parasitics and its built
+# tree; a placed one with placement estimates and an ideal clock
+set corner   $::env(ABSTRACT_CORNER)
+set view_dir $build_dir/$::env(ABSTRACT_DIR)
+file mkdir $view_dir
+set routed [info exists ::env(ABSTRACT_SPEF)]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/$::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set view $view_dir/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
 
-# Drop the clock pin's tree arcs. Before the tree is built they hold the
-# delay of one unbuffered net (3 ns), which the top would add to every
-# output of the block and so hide the paths across its edge.
-set file [open $view]
-set lines [split [read $file] "\n"]
-close $file
-set kept {}
-set group {}
-set depth 0
-foreach line $lines {
-  if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
-    set group [list $line]
-    set depth 1
-    continue
-  }
-  if {$depth > 0} {
-    lappend group $line
-    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$depth == 0 && ![regexp {clock_tree_path} [join $group "\n"]]} {
-      lappend kept {*}$group
+# Drop the clock pin's tree arcs of a placed block. Before the tree is
+# built they hold the delay of one unbuffered net (3 ns), which the top
+# would add to every output of the block and so hide the paths across
+# its edge. A routed block keeps them, and the top's tree balances them.
+if {!$routed} {
+  set file [open $view]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
     }
-    continue
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0 && ![regexp {clock_tree_path} [join $group "\n"]]} {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
   }
-  lappend kept $line
+  set file [open $view w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
 }
-set file [open $view w]
-puts -nonewline $file [join $kept "\n"]
-close $file
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }

@@ -7,8 +7,8 @@ design  = "designs/mfmv_slice.json"
 
 [files]
 synth = "build/mfmv_slice/1_synth.v"
-odb   = "build/mfmv_slice/6_final.odb"
-gds   = "build/mfmv_slice/6_final.gds"
+odb   = "build/mfmv_slice/12_final.odb"
+gds   = "build/mfmv_slice/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,10 +6,15 @@ include  = "signoff/mfmv_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The slice's views: those of its routed layout, or "." for the placed
+# slice's abstract that the top's placement and early checks read
+[vars]
+slice_views = "views"
+
 [files]
 synth = "build/mfmv_top/1_synth.v"
-odb   = "build/mfmv_top/6_final.odb"
-gds   = "build/mfmv_top/6_final.gds"
+odb   = "build/mfmv_top/12_final.odb"
+gds   = "build/mfmv_top/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +35,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "mfmv_slice"
-lef  = "build/mfmv_slice/mfmv_slice.lef"
-gds  = "build/mfmv_slice/6_final.gds"
-lib  = { slow = "build/mfmv_slice/mfmv_slice_slow.lib", typical = "build/mfmv_slice/mfmv_slice_typical.lib", fast = "build/mfmv_slice/mfmv_slice_fast.lib" }
+lef  = "build/mfmv_slice/$slice_views/mfmv_slice.lef"
+gds  = "build/mfmv_slice/12_final.gds"
+lib  = { slow = "build/mfmv_slice/$slice_views/mfmv_slice_slow.lib", typical = "build/mfmv_slice/$slice_views/mfmv_slice_typical.lib", fast = "build/mfmv_slice/$slice_views/mfmv_slice_fast.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------
+# clock_tree.tcl  Clock trees, then setup and hold repair
+# ----------------------------------------------------------------------
+
+set design_file 8_stitch.odb
+source $::env(PROJECT_DIR)/flow/load_corners.tcl
+
+# The tree's wires go on M5 (about 19 ohm/um), not on the platform's
+# estimate of 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree builder's macro tree
+# ----------------------------------------------------------------------
+
+# The builder would put the SRAMs on a tree of their own, clocked well
+# before the registers around them. Their clock pins are taken off here
+# and hung on a leaf of the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  set net   [$iterm getNet]
+  lappend sram_clocks [list $inst [$net getName]]
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf  $::env(CTS_ROOT_BUFFER) \
+  -buf_list  $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------
+# SRAM clock pins onto the nearest leaf
+# ----------------------------------------------------------------------
+
+# Leaves of a tree: nets below its root that drive register clock pins
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        # The builder's dummy loads drive nothing
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
+  }
+  return {0 0}
+}
+
+foreach entry $sram_clocks {
+  lassign $entry inst name
+  set root [$block findNet $name]
+  set pin  [[$inst findITerm clk] getBBox]
+  set x    [$pin xMin]
+  set y    [$pin yMin]
+  set best $root
+  set best_distance 1e18
+  foreach leaf [tree_leaves $root] {
+    lassign [net_driver_location $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm clk] connect $best
+  puts [format "cts: %s clock on %s, driver %.1f um away" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------
+# Repair with the propagated tree
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Balance a second clock against the first
+# ----------------------------------------------------------------------
+
+# CTS_BALANCE names a clock and the one that it must match. The builder
+# balances each tree alone, so the smaller tree's registers are clocked
+# early; buffers between its port and its root delay them to the other
+# clock's mean arrival at the slow corner.
+if {[info exists ::env(CTS_BALANCE)]} {
+  lassign $::env(CTS_BALANCE) follower leader
+  set target [mean_clock_arrival $leader slow]
+  set port   [$block findBTerm $follower]
+  lassign [net_driver_location [$port getNet]] port_x port_y
+  set added 0
+  while {$added < 40} {
+    set mean [mean_clock_arrival $follower slow]
+    if {$target - $mean < $::env(CTS_BALANCE_STEP) / 2.0} break
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [[$port getNet] getName] \
+      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] \
+      -buffer_name ${follower}_balance_$added
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "cts: %s mean arrival %.1f ps against %s %.1f ps, %d buffers added" \
+    $follower [mean_clock_arrival $follower slow] $leader $target $added]
+}
+
+detailed_placement
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_crit_vt_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+source $::env(PROJECT_DIR)/flow/vt_recover.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+
+set stage 9_cts
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/report_timing.tcl
+report_clock_skew -setup -digits 1 >> $report_file
+report_clock_min_period >> $report_file
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 >> $report_file
+}
+write_db $build_dir/9_cts.odb

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# final.tcl  Fill, final database, netlist, DEF and parasitics
+# ----------------------------------------------------------------------
+
+set design_file 11_drt.odb
+set clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/load_corners.tcl
+
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db      $build_dir/12_final.odb
+write_def     $build_dir/12_final.def
+write_verilog $build_dir/12_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/12_final.spef
+
+set stage 12_final
+source $::env(PROJECT_DIR)/flow/report_timing.tcl
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 >> $report_file
+}
+report_clock_skew -setup -digits 1 >> $report_file
+report_clock_skew -hold -digits 1 >> $report_file

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------
+# layout.mk  Slice settings from scan stitching to the final views
+# ----------------------------------------------------------------------
+
+# Read by the stages after detailed placement, on top of config.mk
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# The SRAMs have a typical view only, derated in the SDC
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+export SCAN_CHAIN_FIRST  = 0
+export SCAN_CHAIN_COUNT  = 16
+export SCAN_CHAIN_LENGTH = 600
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 40
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Spare tracks kept for the detailed router on each layer
+export MIN_CLOCK_LAYER = M4
+export ADJUST_M2       = 0.3
+export ADJUST_M3       = 0.2
+export ADJUST_UPPER    = 0.1

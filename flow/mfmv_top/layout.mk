@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# layout.mk  Top settings from scan stitching to the final views
+# ----------------------------------------------------------------------
+
+# Read by the stages after detailed placement, on top of config.mk
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# From the tree on, the slices are timed by the views of their final
+# layout, one Liberty file a corner
+SLICE_VIEWS_DIR := $(SLICE_DIR)/views
+SRAM_LIBS       := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export SLOW_MACRO_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS_DIR)/mfmv_slice_slow.lib
+export FAST_MACRO_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS_DIR)/mfmv_slice_fast.lib
+export ADDITIONAL_GDS  = $(SLICE_DIR)/12_final.gds
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Chains 0 to 63 run through the slices, 16 each
+export SCAN_CHAIN_FIRST  = 64
+export SCAN_CHAIN_COUNT  = 12
+export SCAN_CHAIN_LENGTH = 600
+export SCAN_BAND         = 5
+export SCAN_MOVE_PINS    = 1
+export SCAN_BLOCK_CHAINS = u_slice0 16 u_slice1 16 u_slice2 16 u_slice3 16
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BALANCE          = axil_clk clk
+export CTS_BALANCE_BUFFER   = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_STEP     = 15
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Spare tracks kept for the detailed router on each layer
+export MIN_CLOCK_LAYER = M4
+export ADJUST_M2       = 0.3
+export ADJUST_M3       = 0.2
+export ADJUST_UPPER    = 0.1

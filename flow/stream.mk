@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# stream.mk  GDS stage target, read after stage.mk
+# ----------------------------------------------------------------------
+
+.PHONY: stream
+stream:
+	$(PROJECT_DIR)/flow/stream.sh
