@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # exactly only at a fixed thread count
 SLICE_CORES      := 4
 TOP_CORES        := 8
+ROUTE_CORES      := 12
 BUILD            := $(CURDIR)/build
 
 STAGE  := flow/run_stage.sh
@@ -26,6 +27,10 @@ help:
 	@echo "make slice-synth slice-floorplan slice-taps slice-pdn slice-scan slice-place slice-dpl"
 	@echo "     slice-check slice-image slice-early slice-abstract"
 	@echo "make top-synth top-floorplan top-taps top-pdn top-scan top-place top-dpl top-check"
+	@echo "make slice-stitch slice-cts slice-grt slice-drt slice-final slice-views"
+	@echo "make top-stitch top-cts top-grt top-drt top-final"
+	@echo "make signoff      both levels to GDS, signoff at each level, then the own checks"
+	@echo "make checks       the own checks on the built levels"
 	@echo "make ci-flow      slice through global placement and the floorplan check"
 
 # ----------------------------------------------------------------------
@@ -112,9 +117,10 @@ $(1)-grt: $(1)-cts
 	$(STAGE) $$($(1)_DIR)/10_grt.odb $$($(1)_DIR)/9_cts.odb $(3) $$($(1)_LATE_INPUTS) \
 	  flow/global_route.tcl -- $$(call $(1)_LATE,flow/global_route.tcl)
 
+# Detailed routing runs alone at either level, on more threads
 $(1)-drt: $(1)-grt
 	$(STAGE) $$($(1)_DIR)/11_drt.odb $$($(1)_DIR)/10_grt.odb $(3) $$($(1)_LATE_INPUTS) \
-	  flow/detail_route.tcl -- $$(call $(1)_LATE,flow/detail_route.tcl)
+	  flow/detail_route.tcl -- $$(subst NUM_CORES=$(4),NUM_CORES=$(ROUTE_CORES),$$(call $(1)_LATE,flow/detail_route.tcl))
 
 $(1)-final: $(1)-drt
 	$(STAGE) $$($(1)_DIR)/12_final.odb $$($(1)_DIR)/11_drt.odb $(3) $$($(1)_LATE_INPUTS) \
@@ -212,3 +218,52 @@ ci: ci-model
 
 # The top is synthesised against the slice's abstract
 top-synth: slice-abstract
+
+# ----------------------------------------------------------------------
+# Full sign-off and the project's own checks
+# ----------------------------------------------------------------------
+
+# Both levels are built to GDS, then signoff runs on the slice and on
+# the top, which needs the slice's run, then the own checks. Every step
+# runs even when an earlier one fails; the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+CHECKS := check-four-state check-scan-slice check-scan-top check-physical check-ir check-flat
+
+.PHONY: signoff signoff-slice signoff-top checks $(CHECKS)
+
+signoff: top-final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+signoff-slice:
+	signoff run signoff/mfmv_slice.toml -j 8 --out $(SIGNOFF_OUT)/mfmv_slice
+
+signoff-top:
+	signoff run signoff/mfmv_top.toml -j 8 --out $(SIGNOFF_OUT)/mfmv_top
+
+
+checks: $(CHECKS)
+
+check-four-state:
+	checks/four_state.sh
+
+check-scan-slice:
+	checks/scan_shift.sh $(slice_DIR)/12_final.v $(slice_DIR)/scan_chains.txt
+
+check-scan-top:
+	checks/scan_shift.sh $(top_DIR)/12_final.v $(top_DIR)/scan_chains.txt \
+	  $(slice_DIR)/12_final.v $(slice_DIR)/scan_chains.txt
+
+check-physical:
+	CHECK_ODB=$(slice_DIR)/12_final.odb CHECK_LEVEL=mfmv_slice openroad -no_init -exit checks/physical_targets.tcl
+	CHECK_ODB=$(top_DIR)/12_final.odb CHECK_LEVEL=mfmv_top openroad -no_init -exit checks/physical_targets.tcl
+
+check-ir:
+	python3 checks/ir_drop_sum.py $(SIGNOFF_OUT)/mfmv_slice/report.json $(SIGNOFF_OUT)/mfmv_top/report.json
+
+check-flat:
+	FLAT_WORK=$(BUILD)/flat_timing sta -no_init -no_splash -exit checks/flat_timing.tcl

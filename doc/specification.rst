@@ -568,6 +568,32 @@ Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on
 ``scan_en``. The wrapper also opens the gate while its domain's reset is
 asserted, so that a synchronous reset reaches the gated registers.
 
+The chains are stitched after detailed placement. Each chain takes a vertical
+stripe of its domain's flip-flops, runs up the west half of the stripe and
+down the east half, and so starts and ends near the south edge where the scan
+ports are. In the top, where the flip-flops are sparse, each half is walked in
+5 um bands, east and west in turn, and the top's own scan ports are placed on
+the south edge below their chains' ends. The SDFH scan flip-flop has only an
+inverted output, so every link inverts the shifted data, and a chain of odd
+length returns its input inverted. Chains 0 to 63 run through the slices,
+chain ``16k + j`` through chain ``j`` of slice ``k``; chain 64 holds the top's
+``axil_clk`` flip-flops and chains 65 to 75 its ``clk`` flip-flops. The flow
+writes the order of every chain to ``scan_chains.txt`` in each level's build
+folder.
+
+7.4 Clock trees
+---------------
+
+Each level's tree is built on M4 to M6 (M7 at the top) with LVT buffers and
+estimated on M5. The SRAM clock pins are taken off the tree builder's macro
+tree and hung on the nearest leaf of the register tree, so that each SRAM is
+clocked with the registers around it rather than well before them. The top's
+tree balances the slices' clock pins by the insertion delay that their timing
+views give, and ``axil_clk`` is delayed at its root by buffers until its
+registers' mean arrival matches that of the ``clk`` registers at the slow
+corner. Port budgets count from the mean clock arrival at each level's
+registers.
+
 8 Floorplan
 ===========
 
