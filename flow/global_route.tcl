@@ -16,25 +16,6 @@ set_global_routing_layer_adjustment M2 $::env(ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ADJUST_UPPER)
 
-# The port wires turn from the pin layers into the cell rows within a
-# few um of the edge, where the slice's first route overflowed beside
-# its south pins. That strip along each edge keeps a third of the spare
-# tracks on M2 to M4.
-set die  [$block getDieArea]
-set dbu  [$block getDbUnitsPerMicron]
-set edge [expr {8 * $dbu}]
-set strips [list \
-  [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge}]] \
-  [list [$die xMin] [expr {[$die yMax] - $edge}] [$die xMax] [$die yMax]] \
-  [list [$die xMin] [$die yMin] [expr {[$die xMin] + $edge}] [$die yMax]] \
-  [list [expr {[$die xMax] - $edge}] [$die yMin] [$die xMax] [$die yMax]]]
-foreach strip $strips {
-  set box [lmap value $strip {expr {double($value) / $dbu}}]
-  set_global_routing_region_adjustment $box -layer M2 -adjustment [expr {$::env(ADJUST_M2) / 3.0}]
-  set_global_routing_region_adjustment $box -layer M3 -adjustment [expr {$::env(ADJUST_M3) / 3.0}]
-  set_global_routing_region_adjustment $box -layer M4 -adjustment [expr {$::env(ADJUST_UPPER) / 3.0}]
-}
-
 # A route with overflow is kept for inspection, and the stage stops
 pin_access
 utl::teeStringBegin
@@ -52,12 +33,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_crit_vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/10_congestion_timing.rpt
+# No timing repair here: the slice's incremental route after 156 hold
+# buffers stopped on congestion (GRT-0232), while its slack on routed
+# estimates stayed positive (+5.6 ps setup, +3.8 ps hold). What remains
+# is repaired by ECO on the routed database.
 
 check_placement -verbose
 global_connect

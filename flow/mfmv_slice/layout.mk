@@ -37,6 +37,6 @@ export HOLD_MARGIN          = 10
 
 # Spare tracks kept for the detailed router on each layer
 export MIN_CLOCK_LAYER = M4
-export ADJUST_M2       = 0.3
-export ADJUST_M3       = 0.2
-export ADJUST_UPPER    = 0.1
+export ADJUST_M2       = 0.15
+export ADJUST_M3       = 0.1
+export ADJUST_UPPER    = 0.05
