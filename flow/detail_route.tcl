@@ -12,8 +12,6 @@ if {![grt::have_routes]} {
 
 detailed_route \
   -output_drc $build_dir/11_drt_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 \
   -verbose 1
 

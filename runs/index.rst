@@ -29,6 +29,8 @@ top-p1      top        1          gpl       -230.5        -14,634   +14.8     --
 top-p2      top        1          dpl       +0.5          0         +14.5     --     --       7,157.7
 slice-p6    slice      1          dpl       +58.0         0         +14.2     --     --       7,397.0
 top-p3      top        1          dpl       -3.9          -11       +14.2     --     --       7,131.7
+slice-l1    slice      1          grt       +5.6          0         +3.8      0      --       8,088.1
+top-l1      top        1          stitch    -88.6         -1,665    -8.7      --     --       7,410.2
 ==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
 
 The records explain the runs that decided something:
@@ -40,7 +42,11 @@ The records explain the runs that decided something:
 * :doc:`top-placement` covers top-p1 and top-p2;
 * :doc:`bench` covers the testbench's figures, coverage and mutants;
 * :doc:`final-placement` covers slice-p6 and top-p3, the placements of the
-  landed RTL.
+  landed RTL;
+* :doc:`layout-first-pass` covers slice-l1 (scan, clock tree and global
+  route, with hold at both corners) and top-l1 (scan stitching);
+* :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
+  own checks and their failing demonstrations.
 
 2 Bench runs
 ============

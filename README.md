@@ -11,7 +11,7 @@ the sequencer, the DMA streams with two write-back buffers, the read crossbar
 to the four tile-column pipes and the edge exchange between slices. The target
 is the ASAP7 kit at 1.125 GHz.
 
-![Top level after detailed placement, run top-p3](runs/top-p3.png)
+![Slice after global routing, run slice-l1](runs/slice-l1.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
@@ -21,53 +21,71 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesised at full size and
-placed on their designed floorplans. After detailed placement with an ideal
-clock the slice meets the slow corner with 58 ps to spare and the top misses
-it by 3.9 ps on five endpoints, within the trial target of -45 ps. Scan stitching, the clock
-trees, routing, GDS and a full `signoff run` have not been done, so every
-check after placement is open.
+The design is **not signed off**. Both levels are synthesised at full size
+and placed. The slice has its scan chains, its clock tree with hold repair
+and a global route without overflow (run slice-l1). Its detailed route,
+GDS and full `signoff run` have not been reached. The top has its scan
+chains (run top-l1) but no clock tree, because its tree is balanced against
+the routed slice's timing views. No full `signoff run` has been made at
+either level, so every layout, timing and power check of signoff is open;
+signoff/pending lists each miss with its figure.
 
 The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice WNS +58.0 ps, top WNS -3.9 ps (TNS -10.8 ps, 5 endpoints) after detailed placement, ideal clock | slice-p6, top-p3 |
-| Register clock | 1,777.8 ps | in the top's placed timing above | top-p3 |
-| Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice; at the top it passes `sdc`, `constrained` and `exceptions` on the synthesised netlist | CI |
-| Maximum transition | 100 ps on every net | in the SDC; not measured after routing | none |
-| Slice utilization | 56% | 54.1% (59.1% in placeable rows) | slice-p6 |
-| Top channels | at most 10 um | 9.4 to 10 um | top-p3 |
-| SLVT share | at most 28% of cells | slice 22.7%, top 18.1% | slice-p6, top-p3 |
-| Hold buffers | under 10% of cell area | not measured: no clock tree yet | none |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice WNS +5.6 ps after global route, propagated clock, slow and fast corners loaded; top WNS -88.6 ps on 67 endpoints after scan stitching, ideal clock | slice-l1, top-l1 |
+| Hold | 5 ps uncertainty, fast corner | slice +3.8 ps after global route; top not repaired yet | slice-l1 |
+| Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
+| Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
+| Maximum transition | 100 ps on every net | in the SDC and repaired by the flow; not measured after detailed routing | none |
+| Slice utilization | 56% | 59.1% after the clock tree (64.5% in placeable rows), checks/physical_targets.tcl | slice-l1 |
+| Top channels | at most 10 um | 9.4 to 9.7 um | top-l1 |
+| SLVT share | at most 28% of cells | slice 20.5%, top 17.9% | slice-l1, top-l1 |
+| Hold buffers | under 10% of cell area | slice 4.30% (4,767 cells); top not measured | slice-l1 |
 | Static IR drop | 2.5% a rail | not measured | none |
-| Routing layers | slice M1 to M6, top M1 to M7 | not routed; pins and straps on their layers | slice-p6 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice globally routed on M2 to M6 | slice-l1 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
-| Slice size | about 26,000 cells, ceiling 52,000 | 49,653 cells after synthesis | slice-p6 |
-| Top size | about 15,000 cells, ceiling 30,000 | 38,069 cells after synthesis (over the ceiling; signoff's size check allows 45,000) | top-p3 |
+| Slice size | about 26,000 cells, ceiling 52,000 | 49,653 after synthesis, 59,333 placed after the tree (over the ceiling) | slice-l1 |
+| Top size | about 15,000 cells, ceiling 30,000 | 38,069 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-p3 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bench |
 | Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; every chain shifts in checks/scan_shift.sh on the stitched netlists | slice-l1, top-l1 |
+| Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 
 `LANES` is 1: the first synthesis gave 67,420 cells at two lanes against the
 plan's 26,000 a slice, and one lane comes nearest while still meeting the
 throughput goal, which is scaled to two lanes.
 
-Open items, besides everything after placement:
+## RTL freeze
 
-- The cell counts are about twice the plan's estimates at both levels, so the
-  slice's outline is larger than planned (120 x 168 um) and its channels are
-  30 um wide rather than 20.
-- The top misses the clock by 3.9 ps after detailed placement, on the scan
-  response path from the crossbar to pipe 0's port and on the band opening
-  into the sequencer (runs/final-placement.rst).
+The RTL is frozen at commit 451912a (no RTL file has changed since). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test. Coverage is part of CI from freeze on. The outlines are:
+
+| Level | Die width | Die height | Die area | Utilization |
+|---|---|---|---|---|
+| `mfmv_slice` | 120.312 um | 168.210 um | 20,237.7 um2 | 59.1% after the clock tree |
+| `mfmv_top` | 530.388 um | 234.630 um | 124,445.0 um2 | 18.7% of the core outside the slices after scan stitching |
+
+Open items:
+
+- The slice's detailed route, GDS and views, then the top's clock tree,
+  routing and GDS, and a full `signoff run` at both levels in both modes.
+- The slice's south pins stand in two clusters (x 15 to 30 um and 70 to 105
+  um), and its first global routes overflowed beside the first one; the route
+  converged only with few spare tracks, and timing repair after routing stops
+  on congestion there (runs/layout-first-pass.rst).
+- The top misses by 88.6 ps on the scan response path from the crossbar to
+  pipe 0's port, which crosses the die with logic at both ends.
+- The cell counts are over the plan's ceilings at both levels; the scan
+  enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
   reserve.
 - A source segment holding records outside the frame would be projected (the
   AV1 process would not visit them); the unit relies on segments that it
   saved itself.
-- The slice's abstract is written before the clock tree, so the top's timing
-  across the slice edges rests on placement estimates.
 
 ## Building and testing
 
@@ -80,7 +98,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the slice through global placement with the floorplan check,
 and `signoff run --early` on the placed slice and on the synthesised top. It
 takes about 25 minutes on 15 cores, over the aim of 20, most of it in the
@@ -94,8 +112,13 @@ Other targets:
 | `make slice-place`, `make slice-dpl` | slice through global or detailed placement |
 | `make slice-abstract` | slice LEF and Liberty views (slow, typical, fast) for the top |
 | `make top-dpl` | top through detailed placement |
+| `make slice-stitch` ... `make slice-final`, `make slice-views` | slice scan chains, clock tree, routing, GDS and its routed views |
+| `make top-stitch` ... `make top-final` | the same for the top |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then `make checks` |
+| `make checks` | the own checks: four-state reset, scan shift, physical targets, IR sum, flat timing |
 | `make slice-image`, `make top-image` | layout pictures |
 
 A stage is rebuilt only when the content of its inputs or its command changes.
-The thread count (`NUM_CORES`) is part of the command, because placement
-results differ with it.
+The thread count is pinned per level in the Makefile (4 for the slice, 8 for
+the top, 12 for detailed routing) and is part of each stage's command,
+because placement and routing results differ with it.
