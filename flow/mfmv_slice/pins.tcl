@@ -7,11 +7,14 @@
 # Exchange ports
 # West and east pins sit at the same heights, each west input opposite
 # the matching east output, so that neighbouring slices face each other.
-# They start just above the south edge, in the strip below the macros.
+# They stand in the strip below the macros, one on every sixth M4 track
+# from 4 um above the core's south edge, away from the south pins: at
+# every second track from 1 um, detailed routing left about 8,000
+# violations in the south-west corner where both sets met.
 set m4_offset      0.012
 set m4_pitch       0.048
-set exchange_pitch 0.096
-set exchange_base  [expr {$core_ly + 1.0}]
+set exchange_pitch 0.288
+set exchange_base  [expr {$core_ly + 4.0}]
 
 set west_pins {}
 set east_pins {}
@@ -51,8 +54,11 @@ foreach bterm [$block getBTerms] {
   lappend south_pins $name
 }
 
+# They keep 12 um from the corners, where the exchange pins come in, and
+# four tracks between pins on a layer.
 set middle [expr {($die_lx + $die_ux) / 2}]
 set_io_pin_constraint -pin_names clk -region [format "bottom:%.3f-%.3f" [expr {$middle - 1}] [expr {$middle + 1}]]
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
+set_io_pin_constraint -pin_names $south_pins \
+  -region [format "bottom:%.3f-%.3f" [expr {$die_lx + 12}] [expr {$die_ux - 12}]]
 
-place_pins -hor_layers M4 -ver_layers {M3 M5}
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 4 -min_distance_in_tracks
