@@ -10,6 +10,10 @@
 set -euo pipefail
 
 build=$BUILD_DIR
+
+# The kit's SRAM stand-ins have no layout of their own: their cells stay
+# empty in the GDS, as LEF abstracts
+export GDS_ALLOW_EMPTY="${GDS_ALLOW_EMPTY:-fakeram.*}"
 "$PYTHON_EXE" "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$KLAYOUT_TECH_FILE" \
   --output "$build/klayout.lyt" \
@@ -20,7 +24,7 @@ build=$BUILD_DIR
 klayout -zz \
   -rd design_name="$DESIGN_NAME" \
   -rd in_def="$build/12_final.def" \
-  -rd in_files="$GDS_FILES $ADDITIONAL_GDS" \
+  -rd in_files="$GDS_FILES ${ADDITIONAL_GDS:-}" \
   -rd seal_file="" \
   -rd out_file="$build/12_final.gds" \
   -rd tech_file="$build/klayout.lyt" \
