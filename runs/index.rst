@@ -31,6 +31,10 @@ slice-p6    slice      1          dpl       +58.0         0         +14.2     --
 top-p3      top        1          dpl       -3.9          -11       +14.2     --     --       7,131.7
 slice-l1    slice      1          grt       +5.6          0         +3.8      0      --       8,088.1
 top-l1      top        1          stitch    -88.6         -1,665    -8.7      --     --       7,410.2
+slice-l2    slice      1          drt       --            --        --        0      8,239    8,088.1
+slice-l3    slice      1          grt       +2.0          0         +2.0      0      2,899    8,143.3
+slice-l4    slice      1          signoff   met           0         -1.2      0      3,499    8,143.3
+top-l2      top        1          stitch    -87.9         -384      -6.5      --     --       7,297.6
 ==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
 
 The records explain the runs that decided something:
@@ -45,6 +49,10 @@ The records explain the runs that decided something:
   landed RTL;
 * :doc:`layout-first-pass` covers slice-l1 (scan, clock tree and global
   route, with hold at both corners) and top-l1 (scan stitching);
+* :doc:`layout-second-pass` covers slice-l2 to slice-l4 (the slice's pins
+  spread after its first detailed route, its GDS and views) and top-l2 (the
+  top placed again on the new pins); slice-l2 and slice-l3 give the
+  violations left when their detailed routes were stopped;
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

@@ -21,33 +21,36 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesised at full size
-and placed. The slice has its scan chains, its clock tree with hold repair
-and a global route without overflow (run slice-l1). Its detailed route,
-GDS and full `signoff run` have not been reached. The top has its scan
-chains (run top-l1) but no clock tree, because its tree is balanced against
-the routed slice's timing views. No full `signoff run` has been made at
-either level, so every layout, timing and power check of signoff is open;
-signoff/pending lists each miss with its figure.
+The design is **not signed off**. The slice has been taken to a GDS: scan
+chains, clock tree with hold repair, global route without overflow and a
+detailed route stopped after iteration 3 with 3,499 violations left
+(run slice-l4), then fill, extraction, GDS and its routed timing views.
+A full `signoff run` of the slice in both modes ends SIGNOFF FAIL: 15
+checks pass, 13 fail (runs/layout-second-pass.rst); setup is met and hold
+misses by 1.2 ps. The top has been placed again on the slice's new pins,
+stitched and given its clock tree (run top-l2: -91.2 ps setup on 181
+endpoints, -38.2 ps hold) but has no routing or GDS, and no
+`signoff run` of the top's layout has been made. signoff/pending lists each
+miss with its figure.
 
 The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice WNS +5.6 ps after global route, propagated clock, slow and fast corners loaded; top WNS -88.6 ps on 67 endpoints after scan stitching, ideal clock | slice-l1, top-l1 |
-| Hold | 5 ps uncertainty, fast corner | slice +3.8 ps after global route; top not repaired yet | slice-l1 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice WNS +2.0 ps after global route, propagated clock, slow and fast corners loaded; top WNS -87.9 ps on 15 endpoints after scan stitching, ideal clock | slice-l3, top-l2 |
+| Hold | 5 ps uncertainty, fast corner | slice +2.0 ps after global route; top not repaired yet | slice-l3 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
 | Maximum transition | 100 ps on every net | in the SDC and repaired by the flow; not measured after detailed routing | none |
 | Slice utilization | 56% | 59.1% after the clock tree (64.5% in placeable rows), checks/physical_targets.tcl | slice-l1 |
-| Top channels | at most 10 um | 9.4 to 9.7 um | top-l1 |
-| SLVT share | at most 28% of cells | slice 20.5%, top 17.9% | slice-l1, top-l1 |
-| Hold buffers | under 10% of cell area | slice 4.30% (4,767 cells); top not measured | slice-l1 |
+| Top channels | at most 10 um | 9.4 to 9.7 um | top-l1 (same floorplan in top-l2) |
+| SLVT share | at most 28% of cells | slice 20.2%, top 18.1% | slice-l3, top-l2 |
+| Hold buffers | under 10% of cell area | slice 4.95% (5,508 cells), checks/physical_targets.tcl on the final database; top not measured | slice-l4 |
 | Static IR drop | 2.5% a rail | not measured | none |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice globally routed on M2 to M6 | slice-l1 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 3,499 violations left | slice-l4 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
-| Slice size | about 26,000 cells, ceiling 52,000 | 49,653 after synthesis, 59,333 placed after the tree (over the ceiling) | slice-l1 |
+| Slice size | about 26,000 cells, ceiling 52,000 | 49,653 after synthesis, 60,057 after global route (over the ceiling) | slice-l3 |
 | Top size | about 15,000 cells, ceiling 30,000 | 38,069 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-p3 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bench |
 | Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
@@ -71,14 +74,18 @@ test. Coverage is part of CI from freeze on. The outlines are:
 
 Open items:
 
-- The slice's detailed route, GDS and views, then the top's clock tree,
-  routing and GDS, and a full `signoff run` at both levels in both modes.
-- The slice's south pins stand in two clusters (x 15 to 30 um and 70 to 105
-  um), and its first global routes overflowed beside the first one; the route
-  converged only with few spare tracks, and timing repair after routing stops
-  on congestion there (runs/layout-first-pass.rst).
-- The top misses by 88.6 ps on the scan response path from the crossbar to
-  pipe 0's port, which crosses the die with logic at both ends.
+- The slice's final netlist joins east_out_valid and west_out_valid to an
+  internal net of the same name with a second driver; this fails
+  structure, equiv, rtl, gatesim, power and ir at sign-off, and has not been
+  traced to its stage.
+- The slice's detailed route stops with violations left; the top's clock
+  tree, routing and GDS; a full `signoff run` at the top in both modes.
+- The slice's route is dense: global routing converged only with few spare
+  tracks (0.15, 0.1 and 0.05), and detailed routing removed about 4% of its
+  violations an iteration after iteration 3 (runs/layout-second-pass.rst).
+- The top misses by 87.9 ps on the scan response path from the crossbar to
+  pipe 0's port before its tree's setup repair, which reached +10.3 ps on a
+  scratch copy.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
@@ -101,8 +108,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the slice through global placement with the floorplan check,
 and `signoff run --early` on the placed slice and on the synthesised top. It
-takes about 25 minutes on 15 cores, over the aim of 20, most of it in the
-slice's timing-driven global placement (14 minutes on 4 threads).
+took 1,022 s (17 minutes) in the last CI run with coverage, within the aim of
+20 minutes; most of it is the slice's timing-driven global placement on 4
+threads.
 
 Other targets:
 
