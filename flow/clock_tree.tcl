@@ -38,7 +38,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------
-# SRAM clock pins onto the nearest leaf
+# SRAM clock pins onto the nearest leaf's level
 # ----------------------------------------------------------------------
 
 # Leaves of a tree: nets below its root that drive register clock pins
@@ -69,11 +69,19 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
+  }
+  return "NULL"
+}
+
+proc net_driver_location {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    return [$driver getLocation]
   }
   foreach bterm [$net getBTerms] {
     return [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
@@ -81,6 +89,10 @@ proc net_driver_location {net} {
   return {0 0}
 }
 
+# Each SRAM gets a buffer of its own, a copy of the nearest leaf's
+# driver on the same parent net, beside its clock pin. Hung on the leaf
+# itself, the SRAM's pin and wire slowed the leaf's edges to 125 ps at
+# the typical corner (run slice-l4), against a limit of 60 ps.
 foreach entry $sram_clocks {
   lassign $entry inst name
   set root [$block findNet $name]
@@ -97,8 +109,20 @@ foreach entry $sram_clocks {
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
-  puts [format "cts: %s clock on %s, driver %.1f um away" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set driver [net_driver $best]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "leaf [$best getName] of the SRAM [$inst getName] has no buffer as its driver"
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_[$inst getName]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_[$inst getName]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  puts [format "cts: %s clock from %s beside the leaf %s, %.1f um away" [$inst getName] [[$driver getMaster] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # ----------------------------------------------------------------------

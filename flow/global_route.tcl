@@ -26,9 +26,11 @@ if {[regexp {GRT-0115} $route_messages]} {
   error "global routing left overflow, see 10_congestion.rpt and 10_grt_overflow.odb"
 }
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics. Extracted slews came out up to
+# twice the estimate on long nets (502 pins over 100 ps at the slow
+# corner in run slice-l4), so slew is repaired with a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_congestion_design.rpt

@@ -307,6 +307,22 @@ global_connect
 detailed_placement
 check_placement
 
+# Port buffering leaves the old port net inside, still under the port's
+# name. The netlist writer then prints it as the port itself, which
+# joined east_out_valid and west_out_valid to their drivers' side of
+# the buffer in run slice-l4 (a loop and two drivers on each).
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$block findNet $name]
+  if {$net eq "NULL" || ([$bterm getNet] ne "NULL" && [$net getId] == [[$bterm getNet] getId])} continue
+  set inner ${name}_inner
+  for {set suffix 1} {[$block findNet $inner] ne "NULL"} {incr suffix} {
+    set inner ${name}_inner$suffix
+  }
+  $net rename $inner
+  puts "stitch: net $name, which does not reach its port, is now $inner"
+}
+
 set stage 8_stitch
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/report_timing.tcl

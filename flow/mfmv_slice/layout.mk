@@ -29,7 +29,8 @@ export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 40
 export SETUP_MARGIN         = 10
-export HOLD_MARGIN          = 10
+export HOLD_MARGIN          = 15
+export SLEW_MARGIN          = 20
 
 # ----------------------------------------------------------------------
 # Routing

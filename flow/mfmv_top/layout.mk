@@ -42,6 +42,7 @@ export CTS_BALANCE_BUFFER   = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_STEP     = 15
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 10
+export SLEW_MARGIN          = 20
 
 # ----------------------------------------------------------------------
 # Routing
