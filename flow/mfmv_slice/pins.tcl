@@ -54,11 +54,13 @@ foreach bterm [$block getBTerms] {
   lappend south_pins $name
 }
 
-# They keep 8 um from the corners, where the exchange pins come in.
-# The pin placer orders them by the placed logic but packs them into
-# clusters at both ends of the range (3,400 of the 3,500 violations left
-# by detailed routing in run slice-l4 lay under them), so they are then
-# spread evenly in the placer's order, M3 and M5 in turn.
+# They keep 8 um from the corners, where the exchange pins come in. The
+# pin placer packs them into clusters at both ends of the range (3,400 of
+# the 3,500 violations left by detailed routing in run slice-l4 lay
+# under them). They are then spread in the order of the logic that they
+# serve, at least south_step apart, M3 and M5 in turn, each as near
+# to its logic as the spacing allows: spread evenly instead, an input
+# ended 60 um from its clock gate and missed setup by 36 ps.
 set middle   [expr {($die_lx + $die_ux) / 2}]
 set south_lx [expr {$die_lx + 8}]
 set south_ux [expr {$die_ux - 8}]
@@ -67,36 +69,83 @@ set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" 
 
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 4 -min_distance_in_tracks
 
-# Spread
-set placed {}
-foreach name $south_pins {
-  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-  lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $name]
+# Target of each pin: the mean x of its placed cells, else where the
+# pin placer put it (at the floorplan nothing is placed yet)
+proc pin_center {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set placed [lsort -integer -index 0 $placed]
 
-set clock_box  [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-set clock_x    [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-set clock_keep [ord::microns_to_dbu 1.0]
-set lx         [ord::microns_to_dbu $south_lx]
-set step       [expr {double([ord::microns_to_dbu $south_ux] - $lx) / [llength $placed]}]
-set index      0
+set targets {}
+foreach name $south_pins {
+  set bterm [$block findBTerm $name]
+  set sum   0
+  set count 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isPlaced]} continue
+    incr sum [lindex [$inst getLocation] 0]
+    incr count
+  }
+  set target [expr {$count ? $sum / $count : [pin_center $bterm]}]
+  lappend targets [list $target [pin_center $bterm] $name]
+}
+set targets [lsort -integer -index 1 $targets]
+set targets [lsort -integer -index 0 $targets]
+
+# Nearest positions in that order with the minimum step between
+# neighbours: pool adjacent violators on the targets less i steps,
+# then clip to the range
+set south_step 0.115
+set step   [ord::microns_to_dbu $south_step]
+set lx     [ord::microns_to_dbu $south_lx]
+set ux     [expr {[ord::microns_to_dbu $south_ux] - ([llength $targets] - 1) * $step}]
+if {$ux < $lx} {
+  error "[llength $targets] south pins at $south_step um do not fit between $south_lx and $south_ux um"
+}
+set pools {}
+set index 0
+foreach entry $targets {
+  lappend pools [list [expr {double([lindex $entry 0] - $index * $step)}] 1]
+  while {[llength $pools] > 1} {
+    lassign [lindex $pools end-1] mean_a count_a
+    lassign [lindex $pools end]   mean_b count_b
+    if {$mean_a <= $mean_b} break
+    set merged [list [expr {($mean_a * $count_a + $mean_b * $count_b) / ($count_a + $count_b)}] [expr {$count_a + $count_b}]]
+    set pools [lreplace $pools end-1 end $merged]
+  }
+  incr index
+}
+set positions {}
+set index 0
+foreach pool $pools {
+  lassign $pool mean count
+  set mean [expr {min(max($mean, $lx), $ux)}]
+  for {set member 0} {$member < $count} {incr member} {
+    lappend positions [expr {$mean + $index * $step}]
+    incr index
+  }
+}
+
+# Onto free tracks, clear of the clock pin
+set clock_x    [pin_center [$block findBTerm clk]]
+set clock_keep [ord::microns_to_dbu 0.5]
 foreach layer_name {M3 M5} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set tracks($layer_name) [[$block findTrackGrid $layer] getGridX]
 }
-foreach entry $placed {
-  set box [lindex [[lindex [[$block findBTerm [lindex $entry 1]] getBPins] 0] getBoxes] 0]
+foreach entry $targets {
+  set box [lindex [[lindex [[$block findBTerm [lindex $entry 2]] getBPins] 0] getBoxes] 0]
   set pin_size([[$box getTechLayer] getName]) [list [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
 }
-foreach entry $placed {
-  set name       [lindex $entry 1]
+set index 0
+foreach entry $targets position $positions {
+  set name       [lindex $entry 2]
   set layer_name [expr {$index % 2 ? "M5" : "M3"}]
-  set target     [expr {$lx + ($index + 0.5) * $step}]
   set best       ""
   foreach track $tracks($layer_name) {
     if {abs($track - $clock_x) < $clock_keep} continue
-    if {$best eq "" || abs($track - $target) < abs($best - $target)} {
+    if {$best eq "" || abs($track - $position) < abs($best - $position)} {
       set best $track
     }
   }
