@@ -586,8 +586,13 @@ folder.
 
 Each level's tree is built on M4 to M6 (M7 at the top) with LVT buffers and
 estimated on M5. The SRAM clock pins are taken off the tree builder's macro
-tree and hung on the nearest leaf of the register tree, so that each SRAM is
-clocked with the registers around it rather than well before them. The top's
+tree, and each SRAM is then driven by a buffer of its own, a copy of the
+nearest leaf buffer on the same parent net, so that it is clocked with the
+registers around it rather than well before them and the leaf's edges keep
+their slew. The tree places each clock gate near the root of its branch, so a
+gate is clocked about 160 ps before the registers. Until the tree is built,
+the flow gives the gates' clock pins a latency of -150 ps, so that placement
+and repair see the real slack of their enables. The top's
 tree balances the slices' clock pins by the insertion delay that their timing
 views give, and ``axil_clk`` is delayed at its root by buffers until its
 registers' mean arrival matches that of the ``clk`` registers at the slow
@@ -620,7 +625,10 @@ and the read ports sit. The east column, flush with the east edge, holds the
 context memory and field bank 3 with their pins facing the second channel.
 
 The ports toward the top (crossbar, DMA, write-back, sequencer and test) are on
-the south edge, the exchange ports on the west and east edges at one height. Signals use M1
+the south edge, at least 8 um from the corners, the exchange ports on the west
+and east edges at one height. Each south pin stands as near to the mean
+position of its cells as a pitch of 0.115 um allows, in the cells' order and
+on M3 and M5 in turn, so that pins on one layer are at least 0.23 um apart. Signals use M1
 to M6; the grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
 are the M6 straps.
 

@@ -166,6 +166,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_crit_vt_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+# Hold buffers at input ports lie on setup paths too: in run slice-l7
+# they left 28 endpoints behind mw_valid up to 20.8 ps short. Setup is
+# repaired once more without taking them out, then hold is checked again.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 source $::env(PROJECT_DIR)/flow/vt_recover.tcl
 detailed_placement
 check_placement -verbose

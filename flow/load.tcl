@@ -36,6 +36,17 @@ if {[llength $unmatched]} {
   error "[llength $unmatched] SDC names match nothing: [lindex $unmatched 0]"
 }
 
+# Clock gates stand near the root of their branch, so the tree clocks
+# them about 160 ps before the registers (185 ps against a mean of
+# 349 ps at the slow corner in run slice-l6). Until the tree is built
+# they get that as latency, so that placement and its repair see their
+# enables' real slack; the gated registers keep none.
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+  set_clock_latency -150 [get_pins -of_objects $clock_gates -filter "name == CLK"]
+  set_clock_latency 0    [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform gives the mesh layers no resistance

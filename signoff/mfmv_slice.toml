@@ -50,3 +50,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is part of the slice's test interface and is held by the test modes' SDC; the slice's clock gates open on scan_en alone, so no slice logic reads it"
