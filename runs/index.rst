@@ -10,12 +10,13 @@ Tubingen-MFMV runs
 ===========
 
 Each run below went through ORFS synthesis and the project's own stages on 4
-threads (8 for top-p3). Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% derates, 25 ps setup uncertainty and an ideal clock, as
-reported by flow/report_timing.tcl after the stage named. Global routing and
-detailed routing were not reached, so overflow and DRC counts are not
-available. Area is the standard cells' area after placement, without the
-macros.
+threads for the slice and 8 for the top, detailed routing on 12. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup
+uncertainty, as reported by flow/report_timing.tcl after the stage named,
+with an ideal clock up to scan stitching and the built tree from the tree on.
+Hold is the worst of both corners from the tree on. DRC is the detailed
+router's count of violations left. Area is the standard cells' area, without
+the macros.
 
 ==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
 Run         Level      LANES      Stage     WNS (ps)      TNS (ps)  Hold      Ovfl.  DRC      Area (um2)
@@ -35,6 +36,11 @@ slice-l2    slice      1          drt       --            --        --        0 
 slice-l3    slice      1          grt       +2.0          0         +2.0      0      2,899    8,143.3
 slice-l4    slice      1          signoff   met           0         -1.2      0      3,499    8,143.3
 top-l2      top        1          stitch    -87.9         -384      -6.5      --     --       7,297.6
+slice-l5    slice      1          cts       -36.2         -50       +14.5     --     --       8,247.7
+slice-l6    slice      1          grt       -7.6          -8        +7.4      0      --       8,165.4
+slice-l7    slice      1          cts       -20.8         -348      +14.9     --     --       8,245.4
+slice-l8    slice      1          grt       -15.2         -218      +7.8      0      --       8,257.1
+top-l3      top        1          stitch    -78.4         -1,399    +1.3      --     --       7,349.5
 ==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
 
 The records explain the runs that decided something:
@@ -53,6 +59,9 @@ The records explain the runs that decided something:
   spread after its first detailed route, its GDS and views) and top-l2 (the
   top placed again on the new pins); slice-l2 and slice-l3 give the
   violations left when their detailed routes were stopped;
+* :doc:`layout-third-pass` covers slice-l5 to slice-l8 (south pins by
+  logic, clock gate latency, repair after hold, renamed port nets, SRAM clock
+  buffers), the slice's detailed route and sign-off run, and top-l3;
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 
