@@ -40,7 +40,9 @@ slice-l5    slice      1          cts       -36.2         -50       +14.5     --
 slice-l6    slice      1          grt       -7.6          -8        +7.4      0      --       8,165.4
 slice-l7    slice      1          cts       -20.8         -348      +14.9     --     --       8,245.4
 slice-l8    slice      1          grt       -15.2         -218      +7.8      0      --       8,257.1
+slice-l8    slice      1          signoff   -26.8         -1,103    +4.2      0      2,607    8,257.4
 top-l3      top        1          stitch    -78.4         -1,399    +1.3      --     --       7,349.5
+top-l3      top        1          cts       -205.8        -14,729   +10.0     --     --       7,926.6
 ==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
 
 The records explain the runs that decided something:

@@ -125,3 +125,101 @@ parent net, placed beside its clock pin:
 Slew is repaired at global route with a margin of 20 ps (502 pins were over
 100 ps at the slow corner in slice-l4, worst 204 ps), and the slice's hold
 margin is 15 ps (2 scan links missed by 1.2 ps at sign-off in slice-l4).
+
+6 Slice-l8: detailed route, GDS and sign-off
+============================================
+
+Global routing of slice-l8 had no overflow and ended at -15.2 ps setup on 53
+endpoints, all from input ports, and +7.8 ps hold. Detailed routing (12
+threads, iterations 0 to 3) left 19,498, then about 10,900, 6,400 and 2,607
+violations. ``flow/drc_map.py`` on the router's report:
+
+::
+
+   2607 violations, 175 with a supply net
+      0    45  1307   770    60     1     0     0     0     0     4   316     1
+   460  Lef58EolKeepOut on M4
+   312  Lef58EolKeepOut on M2
+   248  Lef58EolKeepOut on M3
+
+2,498 of them lie in the bottom 10 um, between x 0 and 40 um and between
+100 and 110 um. The south pins of the west logic column want to stand west
+of the 8 um limit, so they pile up from there at the minimum pitch; the next
+step is a wider pitch there, or pins of that column on the west edge. The
+final stage's own report, on extracted parasitics, gave +48.9 ps setup and
+-11.7 ps hold at the fast corner, into an SRAM's write data pin.
+
+``signoff run signoff/mfmv_slice.toml -j 8 --record`` then ran on the GDS in
+both modes (24 minutes, on a machine also running the top's tree and CI):
+
+::
+
+   FAIL  structure    7 of 8 items passed, 77 s
+           fail pending/*: nothing fails under the pending row mfmv_slice:structure: remove the row
+   FAIL  equiv        6 of 7 items passed, 204 s
+   OPEN  electrical   7 of 13 items passed, 220 s
+           fail slew/func/SS: 443 pins over; worst u_proj/u_resolver/_13027_/A 0.1927 ns (at most 0.1)
+   OPEN  slack        35 of 36 items passed, 226 s
+           fail setup/func/SS: -0.026803 ns (at least 0), east_out_ready to u_proj/u_east_out/entry[46]$_DFFE_PP_/D; 84 of 17068 endpoints miss, by 1.103 ns in all
+   OPEN  lvs          6 of 7 items passed, 342 s
+           fail shorts: 106 shorts
+   FAIL  power        3 of 4 items passed, 908 s
+   FAIL  rtl          6 of 7 items passed, 908 s
+   FAIL  clocks       10 of 11 items passed, 919 s
+   OPEN  routing      4 of 33 items passed, 1168 s
+   OPEN  ir           0 of 2 items passed, 1217 s
+           fail drop/VDD: 0.55886 % (at most 0.5), 3.91 mV at clkbuf_sram_u_proj/u_field/g_bank[3].u_bank/u_macro (108.378, 81.27)
+           fail drop/VSS: 0.78814 % (at most 0.5), 5.52 mV at clkbuf_sram_u_index/u_macro (52.65, 123.66)
+   FAIL  gatesim      24 of 25 items passed, 1345 s
+   OPEN  drc          3 of 11 items passed, 1419 s
+   SIGNOFF FAIL mfmv_slice (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, power, clocks, record; open: routing, ir, drc, lvs, slack, electrical
+
+The renamed port nets cleared the loops and double drivers of slice-l4:
+structure, equiv, rtl, gatesim, power and clocks now fail only on their
+stale pending rows, which have been removed, as has the row of ``record``,
+since this run wrote runs/signoff.csv. The SRAM clock buffers cleared the
+clock slew miss, but stand where the grid is weakest and carry the worst
+static drop. The setup misses are input ports into registers clocked 42 ps
+before the register that their budget counts from; hold passes at sign-off
+(+4.2 ps). The scan shift check passes on the final netlist (16 chains,
+longest 515, 1,093 cycles), and checks/physical_targets.tcl on the final
+database gives 60.3% utilization, 19.7% SLVT and 5.99% hold buffers.
+
+.. image:: slice-l8.png
+
+7 Top-l3
+========
+
+The top was placed on the slice-l8 abstract and stitched:
+
+::
+
+   place: 6_gpl WNS -29.3 ps, TNS -54.0 ps, 2 failing endpoints, hold WNS 14.0 ps (ideal clock); 53285 cells, 7089.9 um2, SLVT 18.3%
+   place: 7_dpl WNS -12.1 ps, TNS -13.3 ps, 2 failing endpoints, hold WNS 14.2 ps (ideal clock); 53274 cells, 7088.6 um2, SLVT 18.3%
+   place: 8_stitch WNS -78.4 ps, TNS -1399.0 ps, 97 failing endpoints, hold WNS 1.3 ps (ideal clock); 55851 cells, 7349.5 um2, SLVT 18.1%
+
+Timed in a scratch session, the path from the crossbar to pipe 0's scan
+response register ``out_data[55]`` had +43.9 ps after detailed placement and
+-78.4 ps after stitching: the stitching stage's ``repair_design``, run for the
+scan enable, also split two long wires of that path with four more buffers.
+Its tree on the slice-l8 views (19 minutes on 8 threads) then gave:
+
+::
+
+   cts: axil_clk mean arrival 565.1 ps against clk 551.9 ps, 16 buffers added
+   place: 9_cts WNS -205.8 ps, TNS -14729.0 ps, 309 failing endpoints, hold WNS 10.0 ps (ideal clock); 62328 cells, 7926.6 um2, SLVT 18.5%
+   -205.8   1     scan_in[37]                                                  u_slice2/scan_in[5]
+   -145.3   15    dma_rd_data[41]                                              u_dma_read_router/u_beat_buffer/spare[41]$_DFFE_PP_/D
+
+The worst endpoints are the slices' scan inputs, fed straight from the top's
+scan ports, and the DMA read data into the beat buffer; both are input port
+budgets, and their paths were not read in full. A trial tree on the placed
+slice's abstract stopped in repair (``RSZ-0090``) on its unbuffered pins, as
+in run top-l1.
+
+8 Not run
+=========
+
+The top's detailed route, GDS and full sign-off run, flat timing (it needs
+the top's routed parasitics), the IR sum and port skew (both need the top's
+sign-off), and any repair after detailed routing at either level.

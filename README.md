@@ -11,7 +11,7 @@ the sequencer, the DMA streams with two write-back buffers, the read crossbar
 to the four tile-column pipes and the edge exchange between slices. The target
 is the ASAP7 kit at 1.125 GHz.
 
-![Slice after global routing, run slice-l1](runs/slice-l1.png)
+![Slice after detailed routing, run slice-l8](runs/slice-l8.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
@@ -23,38 +23,40 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 The design is **not signed off**. The slice has been taken to a GDS: scan
 chains, clock tree with hold repair, global route without overflow and a
-detailed route stopped after iteration 3 with 3,499 violations left
-(run slice-l4), then fill, extraction, GDS and its routed timing views.
-A full `signoff run` of the slice in both modes ends SIGNOFF FAIL: 15
-checks pass, 13 fail (runs/layout-second-pass.rst); setup is met and hold
-misses by 1.2 ps. The top has been placed again on the slice's new pins,
-stitched and given its clock tree (run top-l2: -91.2 ps setup on 181
-endpoints, -38.2 ps hold) but has no routing or GDS, and no
-`signoff run` of the top's layout has been made. signoff/pending lists each
-miss with its figure.
+detailed route stopped after iteration 3 with 2,607 violations left, then
+fill, extraction, GDS and its routed timing views (run slice-l8). A full
+`signoff run` of the slice in both modes ends SIGNOFF FAIL with 15 checks
+passed. Structure, equivalence, RTL comparison, gate-level simulation, power
+and clocks now pass, and fail only because their pending rows from the
+previous run were still listed; routing, DRC, LVS, IR drop, slack (setup
+-26.8 ps on 84 endpoints, hold met) and slew stay open. The top has been
+placed, stitched and given its clock tree on the routed slice's views (run
+top-l3: -205.8 ps setup on 309 endpoints) and globally routed, with no
+detailed route, GDS or `signoff run` of its layout. signoff/pending lists
+each miss with its figure.
 
 The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice WNS +2.0 ps after global route, propagated clock, slow and fast corners loaded; top WNS -87.9 ps on 15 endpoints after scan stitching, ideal clock | slice-l3, top-l2 |
-| Hold | 5 ps uncertainty, fast corner | slice +2.0 ps after global route; top not repaired yet | slice-l3 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice -26.8 ps on 84 endpoints at sign-off (input ports, no repair after routing); top -205.8 ps on 309 endpoints after its tree | slice-l8, top-l3 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.2 ps at sign-off; top +10.0 ps after its tree | slice-l8, top-l3 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | in the SDC and repaired by the flow; not measured after detailed routing | none |
-| Slice utilization | 56% | 59.1% after the clock tree (64.5% in placeable rows), checks/physical_targets.tcl | slice-l1 |
+| Maximum transition | 100 ps on every net | slice 443 pins over at SS, worst 192.7 ps, at sign-off | slice-l8 |
+| Slice utilization | 56% | 60.3% in the final database (65.8% in placeable rows), checks/physical_targets.tcl | slice-l8 |
 | Top channels | at most 10 um | 9.4 to 9.7 um | top-l1 (same floorplan in top-l2) |
-| SLVT share | at most 28% of cells | slice 20.2%, top 18.1% | slice-l3, top-l2 |
-| Hold buffers | under 10% of cell area | slice 4.95% (5,508 cells), checks/physical_targets.tcl on the final database; top not measured | slice-l4 |
-| Static IR drop | 2.5% a rail | not measured | none |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 3,499 violations left | slice-l4 |
+| SLVT share | at most 28% of cells | slice 19.7% (final), top 18.5% (after its tree) | slice-l8, top-l3 |
+| Hold buffers | under 10% of cell area | slice 5.99% (6,786 cells), checks/physical_targets.tcl on the final database; top not measured | slice-l8 |
+| Static IR drop | 2.5% a rail | slice 0.56% (VDD) and 0.79% (VSS) against its own bar of 0.5%; top not measured | slice-l8 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 2,607 violations left | slice-l8 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
-| Slice size | about 26,000 cells, ceiling 52,000 | 49,653 after synthesis, 60,057 after global route (over the ceiling) | slice-l3 |
+| Slice size | about 26,000 cells, ceiling 52,000 | 49,643 after synthesis, 61,533 in the final database (over the ceiling) | slice-l8 |
 | Top size | about 15,000 cells, ceiling 30,000 | 38,069 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-p3 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bench |
 | Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; every chain shifts in checks/scan_shift.sh on the stitched netlists | slice-l1, top-l1 |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; every chain shifts in checks/scan_shift.sh on the stitched netlists, and the slice's 16 on its final netlist | slice-l1, top-l1, slice-l8 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 
 `LANES` is 1: the first synthesis gave 67,420 cells at two lanes against the
@@ -74,18 +76,19 @@ test. Coverage is part of CI from freeze on. The outlines are:
 
 Open items:
 
-- The slice's final netlist joins east_out_valid and west_out_valid to an
-  internal net of the same name with a second driver; this fails
-  structure, equiv, rtl, gatesim, power and ir at sign-off, and has not been
-  traced to its stage.
-- The slice's detailed route stops with violations left; the top's clock
-  tree, routing and GDS; a full `signoff run` at the top in both modes.
-- The slice's route is dense: global routing converged only with few spare
-  tracks (0.15, 0.1 and 0.05), and detailed routing removed about 4% of its
-  violations an iteration after iteration 3 (runs/layout-second-pass.rst).
-- The top misses by 87.9 ps on the scan response path from the crossbar to
-  pipe 0's port before its tree's setup repair, which reached +10.3 ps on a
-  scratch copy.
+- The slice's detailed route stops with 2,607 violations, 2,498 of them in
+  the bottom 10 um under the south pins, where they stand at their minimum
+  pitch; this gives the routing, DRC and LVS misses.
+- No repair runs after detailed routing, so the slice misses setup on input
+  ports by 26.8 ps and slew on 443 pins at sign-off.
+- The slice's static IR drop is 0.56% (VDD) and 0.79% (VSS) against 0.5%,
+  worst at the SRAM clock buffers beside the macros.
+- The tree moves clock gates toward the root, about 100 um from the enable
+  logic of the decompressor's half buffers, whose enables come from input
+  ports.
+- The top misses setup by 205.8 ps after its tree, on the scan inputs into
+  the slices and on the DMA read data into the beat buffer (paths not read
+  in full); its detailed route, GDS and `signoff run` have not been made.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
@@ -108,8 +111,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the slice through global placement with the floorplan check,
 and `signoff run --early` on the placed slice and on the synthesised top. It
-took 1,022 s (17 minutes) in the last CI run with coverage, within the aim of
-20 minutes; most of it is the slice's timing-driven global placement on 4
+took 35 minutes in the last CI run, on a machine that was also running
+layout and sign-off stages, against the aim of 20 minutes (17 minutes on an
+idle machine before); most of it is the slice's timing-driven global placement on 4
 threads.
 
 Other targets:
