@@ -43,6 +43,7 @@ slice-l8    slice      1          grt       -15.2         -218      +7.8      0 
 slice-l8    slice      1          signoff   -26.8         -1,103    +4.2      0      2,607    8,257.4
 top-l3      top        1          stitch    -78.4         -1,399    +1.3      --     --       7,349.5
 top-l3      top        1          cts       -205.8        -14,729   +10.0     --     --       7,926.6
+top-l3      top        1          grt       stopped       --        --        >0     --       --
 ==========  =========  =========  ========  ============  ========  ========  =====  =======  ===========
 
 The records explain the runs that decided something:

@@ -217,6 +217,13 @@ budgets, and their paths were not read in full. A trial tree on the placed
 slice's abstract stopped in repair (``RSZ-0090``) on its unbuffered pins, as
 in run top-l1.
 
+Global routing of that tree (8 threads) found overflow after its first
+pass and was still in its extra iterations to remove it (21 of 30, 50
+minutes) when it was stopped at the end of the session; the overflow figure
+and congestion report were not reached. It is judged again after the top's
+setup misses are mended, since the repair buffers add to the crossbar's
+wiring.
+
 8 Not run
 =========
 

@@ -31,8 +31,9 @@ and clocks now pass, and fail only because their pending rows from the
 previous run were still listed; routing, DRC, LVS, IR drop, slack (setup
 -26.8 ps on 84 endpoints, hold met) and slew stay open. The top has been
 placed, stitched and given its clock tree on the routed slice's views (run
-top-l3: -205.8 ps setup on 309 endpoints) and globally routed, with no
-detailed route, GDS or `signoff run` of its layout. signoff/pending lists
+top-l3: -205.8 ps setup on 309 endpoints). Its global route was still
+removing overflow after 21 of 30 extra iterations (50 minutes) and was
+stopped, so it has no route, GDS or `signoff run` of its layout. signoff/pending lists
 each miss with its figure.
 
 The table gives the specification's targets against what has been measured.
@@ -88,7 +89,8 @@ Open items:
   ports.
 - The top misses setup by 205.8 ps after its tree, on the scan inputs into
   the slices and on the DMA read data into the beat buffer (paths not read
-  in full); its detailed route, GDS and `signoff run` have not been made.
+  in full); its global route did not converge (stopped after 21 extra
+  iterations), and its route, GDS and `signoff run` have not been made.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
