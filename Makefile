@@ -28,6 +28,7 @@ help:
 	@echo "     slice-check slice-image slice-early slice-abstract"
 	@echo "make top-synth top-floorplan top-taps top-pdn top-scan top-place top-dpl top-check"
 	@echo "make slice-stitch slice-cts slice-grt slice-drt slice-eco slice-final slice-views"
+	@echo "make slice-eco-route  trial repair with buffers and an incremental reroute"
 	@echo "make top-stitch top-cts top-grt top-drt top-eco top-final"
 	@echo "make signoff      both levels to GDS, signoff at each level, then the own checks"
 	@echo "make checks       the own checks on the built levels"
@@ -103,7 +104,7 @@ $(1)_LATE    = $(MAKE) --no-print-directory -f flow/stage.mk -f $$($(1)_LAYOUT) 
                  BUILD_DIR=$$($(1)_DIR) NUM_CORES=$(4) STAGE_SCRIPT=$(CURDIR)/$$(1) run
 $(1)_LATE_INPUTS = $$($(1)_CONFIG) $$($(1)_LAYOUT) $$($(1)_SDC) $(COMMON) flow/load_corners.tcl flow/report_timing.tcl
 
-.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-final
+.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-eco-route $(1)-final
 
 $(1)-stitch: $(1)-dpl
 	$(STAGE) $$($(1)_DIR)/8_stitch.odb $$($(1)_DIR)/7_dpl.odb $$($(1)_CONFIG) $$($(1)_LAYOUT) $$($(1)_SDC) $(COMMON) \
@@ -126,6 +127,12 @@ $(1)-drt: $(1)-grt
 $(1)-eco: $(1)-drt
 	$(STAGE) $$($(1)_DIR)/11_eco_swaps.txt $$($(1)_DIR)/11_drt.odb $(3) $$($(1)_LATE_INPUTS) \
 	  flow/eco.tcl flow/extract.tcl -- $$(call $(1)_LATE,flow/eco.tcl)
+
+# Repair with buffers and an incremental reroute, off the main chain
+# until its router run ends clean (runs/layout-fifth-pass.rst)
+$(1)-eco-route: $(1)-drt
+	$(STAGE) $$($(1)_DIR)/11_eco_route.odb $$($(1)_DIR)/11_drt.odb $(3) $$($(1)_LATE_INPUTS) \
+	  flow/eco_route.tcl flow/extract.tcl -- $$(call $(1)_LATE,flow/eco_route.tcl)
 
 $(1)-final: $(1)-eco
 	$(STAGE) $$($(1)_DIR)/12_final.odb $$($(1)_DIR)/11_drt.odb $$($(1)_DIR)/11_eco_swaps.txt $(3) $$($(1)_LATE_INPUTS) \
@@ -212,9 +219,13 @@ ci-slice-function:
 ci-top-function:
 	signoff run signoff/mfmv_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/mfmv_top
 
+# The slice's placement is most of the run, so CI gives it more threads
+# than the pinned layout count; CI compares no layout figures
+CI_CORES := 8
+
 ci-physical:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory slice-abstract top-synth
+	$(MAKE) --no-print-directory ci-flow SLICE_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory slice-abstract top-synth SLICE_CORES=$(CI_CORES)
 	signoff run signoff/mfmv_slice.toml --early $(slice_DIR)/6_gpl.odb -j 4 --out $(CI_OUT)/mfmv_slice.early
 	signoff run signoff/mfmv_top.toml --early $(top_DIR)/1_synth.v -D slice_views=. -j 4 --out $(CI_OUT)/mfmv_top.early
 

@@ -653,8 +653,9 @@ beside the AXI4-Lite and interrupt pins on the west edge. The write-back
 buffers stand on the south edge at both ends of the DMA pins, below the
 channel between slices 0 and 1 (buffer 0, pins facing west) and the channel
 between slices 2 and 3 (buffer 1, pins facing east), so that the crossbar
-in the middle of the strip keeps its full height. Its height, about 50 to 60 um, is set by the
-crossbar's horizontal wires. Placement blockages over the channels beside the
+in the middle of the strip keeps its full height. The strip is 70 um high,
+set by the crossbar's horizontal wires: about 2,100 nets cross its middle,
+and the slices' south pins need room to turn toward their logic. Placement blockages over the channels beside the
 slices and over the band along the north edge keep the logic in the strip;
 only port and repair buffers may stand there. The pipe ports' wires reach the
 strip on M7 across their own slice. Signals use M1 to M7; M8 and M9 carry the supply

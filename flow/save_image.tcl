@@ -9,4 +9,7 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 save_image -resolution 0.08 \
   -display_option {Layers/M5 false} \
   -display_option {Layers/M6 false} \
+  -display_option {Layers/M7 false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
   $::env(IMAGE_FILE)

@@ -18,47 +18,60 @@ Hold is the worst of both corners from the tree on. DRC is the detailed
 router's count of violations left. Area is the standard cells' area, without
 the macros.
 
-==========  =========  =========  ========  ============  ========  ========  ======  =======  ===========
-Run         Level      LANES      Stage     WNS (ps)      TNS (ps)  Hold      Ovfl.   DRC      Area (um2)
-==========  =========  =========  ========  ============  ========  ========  ======  =======  ===========
-slice-p1    slice      2          gpl       -264.2        -201,123  +14.2     --      --       9,622.6
-slice-p2    slice      2          gpl       -595.1        -879,444  +14.0     --      --       9,998.7
-slice-p3    slice      1          dpl       -60.1         -46,024   +15.5     --      --       9,546.7
-slice-p4    slice      1          dpl       +21.0         0         +14.2     --      --       7,401.8
-slice-p5    slice      1          dpl       +66.7         0         +14.2     --      --       7,397.6
-top-p1      top        1          gpl       -230.5        -14,634   +14.8     --      --       7,738.2
-top-p2      top        1          dpl       +0.5          0         +14.5     --      --       7,157.7
-slice-p6    slice      1          dpl       +58.0         0         +14.2     --      --       7,397.0
-top-p3      top        1          dpl       -3.9          -11       +14.2     --      --       7,131.7
-slice-l1    slice      1          grt       +5.6          0         +3.8      0       --       8,088.1
-top-l1      top        1          stitch    -88.6         -1,665    -8.7      --      --       7,410.2
-slice-l2    slice      1          drt       --            --        --        0       8,239    8,088.1
-slice-l3    slice      1          grt       +2.0          0         +2.0      0       2,899    8,143.3
-slice-l4    slice      1          signoff   met           0         -1.2      0       3,499    8,143.3
-top-l2      top        1          stitch    -87.9         -384      -6.5      --      --       7,297.6
-slice-l5    slice      1          cts       -36.2         -50       +14.5     --      --       8,247.7
-slice-l6    slice      1          grt       -7.6          -8        +7.4      0       --       8,165.4
-slice-l7    slice      1          cts       -20.8         -348      +14.9     --      --       8,245.4
-slice-l8    slice      1          grt       -15.2         -218      +7.8      0       --       8,257.1
-slice-l8    slice      1          signoff   -26.8         -1,103    +4.2      0       2,607    8,257.4
-top-l3      top        1          stitch    -78.4         -1,399    +1.3      --      --       7,349.5
-top-l3      top        1          cts       -205.8        -14,729   +10.0     --      --       7,926.6
-top-l3      top        1          grt       stopped       --        --        >0      --       --
-slice-l9    slice      1          cts       -18.9         -37       +14.9     --      --       8,246.7
-slice-l9    slice      1          grt       -23.4         -882      +7.8      0       --       8,258.3
-slice-l9    slice      1          signoff   -6.0          -44       +4.2      0       2,765    8,258.5
-slice-l10   slice      1          signoff   -6.0          -44       +4.2      0       2,765    8,258.5
-top-l4      top        1          gpl       -300.4        -13,703   +14.4     --      --       7,668.6
-top-l4      top        1          dpl       -93.0         -974      +14.8     --      --       7,668.8
-top-l4      top        1          stitch    -59.8         -2,606    -12.4     --      --       7,931.3
-top-l4      top        1          cts       -75.9         -367      +9.8      --      --       8,257.3
-top-l4      top        1          grt       stopped       --        --        99,887  --       --
-top-l5      top        1          gpl       -182.7        -4,876    +14.1     --      --       7,587.6
-top-l5      top        1          dpl       -111.4        -206      +14.3     --      --       7,584.0
-top-l5      top        1          stitch    -60.8         -5,585    -10.2     --      --       7,868.3
-top-l5      top        1          cts       -50.5         -271      +8.6      --      --       8,200.2
-top-l6      top        1          gpl       -378.0        -2,117    +14.1     --      --       7,769.0
-==========  =========  =========  ========  ============  ========  ========  ======  =======  ===========
+=========  =====  =====  =======  ========  ========  =====  =======  =====  ==========
+Run        Level  LANES  Stage    WNS (ps)  TNS (ps)  Hold   Ovfl.    DRC    Area (um2)
+=========  =====  =====  =======  ========  ========  =====  =======  =====  ==========
+slice-p1   slice  2      gpl      -264.2    -201,123  +14.2  --       --     9,622.6
+slice-p2   slice  2      gpl      -595.1    -879,444  +14.0  --       --     9,998.7
+slice-p3   slice  1      dpl      -60.1     -46,024   +15.5  --       --     9,546.7
+slice-p4   slice  1      dpl      +21.0     0         +14.2  --       --     7,401.8
+slice-p5   slice  1      dpl      +66.7     0         +14.2  --       --     7,397.6
+top-p1     top    1      gpl      -230.5    -14,634   +14.8  --       --     7,738.2
+top-p2     top    1      dpl      +0.5      0         +14.5  --       --     7,157.7
+slice-p6   slice  1      dpl      +58.0     0         +14.2  --       --     7,397.0
+top-p3     top    1      dpl      -3.9      -11       +14.2  --       --     7,131.7
+slice-l1   slice  1      grt      +5.6      0         +3.8   0        --     8,088.1
+top-l1     top    1      stitch   -88.6     -1,665    -8.7   --       --     7,410.2
+slice-l2   slice  1      drt      --        --        --     0        8,239  8,088.1
+slice-l3   slice  1      grt      +2.0      0         +2.0   0        2,899  8,143.3
+slice-l4   slice  1      signoff  met       0         -1.2   0        3,499  8,143.3
+top-l2     top    1      stitch   -87.9     -384      -6.5   --       --     7,297.6
+slice-l5   slice  1      cts      -36.2     -50       +14.5  --       --     8,247.7
+slice-l6   slice  1      grt      -7.6      -8        +7.4   0        --     8,165.4
+slice-l7   slice  1      cts      -20.8     -348      +14.9  --       --     8,245.4
+slice-l8   slice  1      grt      -15.2     -218      +7.8   0        --     8,257.1
+slice-l8   slice  1      signoff  -26.8     -1,103    +4.2   0        2,607  8,257.4
+top-l3     top    1      stitch   -78.4     -1,399    +1.3   --       --     7,349.5
+top-l3     top    1      cts      -205.8    -14,729   +10.0  --       --     7,926.6
+top-l3     top    1      grt      stopped   --        --     >0       --     --
+slice-l9   slice  1      cts      -18.9     -37       +14.9  --       --     8,246.7
+slice-l9   slice  1      grt      -23.4     -882      +7.8   0        --     8,258.3
+slice-l9   slice  1      signoff  -6.0      -44       +4.2   0        2,765  8,258.5
+slice-l10  slice  1      signoff  -6.0      -44       +4.2   0        2,765  8,258.5
+top-l4     top    1      gpl      -300.4    -13,703   +14.4  --       --     7,668.6
+top-l4     top    1      dpl      -93.0     -974      +14.8  --       --     7,668.8
+top-l4     top    1      stitch   -59.8     -2,606    -12.4  --       --     7,931.3
+top-l4     top    1      cts      -75.9     -367      +9.8   --       --     8,257.3
+top-l4     top    1      grt      stopped   --        --     99,887   --     --
+top-l5     top    1      gpl      -182.7    -4,876    +14.1  --       --     7,587.6
+top-l5     top    1      dpl      -111.4    -206      +14.3  --       --     7,584.0
+top-l5     top    1      stitch   -60.8     -5,585    -10.2  --       --     7,868.3
+top-l5     top    1      cts      -50.5     -271      +8.6   --       --     8,200.2
+top-l6     top    1      gpl      -378.0    -2,117    +14.1  --       --     7,769.0
+top-l6     top    1      dpl      -114.3    -241      +14.2  --       --     7,747.6
+top-l6     top    1      stitch   -72.6     -10,082   -3.9   --       --     8,206.5
+top-l6     top    1      cts      -83.0     -572      +10.0  --       --     8,488.0
+top-l6     top    1      grt      stopped   --        --     100,744  --     --
+top-l7     top    1      gpl      -61.8     -7,505    +13.9  --       --     7,726.4
+top-l7     top    1      dpl      -3.0      -14       +14.9  --       --     7,715.9
+top-l7     top    1      stitch   -95.9     -18,510   -4.6   --       --     8,140.7
+top-l7     top    1      cts      -52.4     -7,829    +9.5   --       --     8,479.7
+top-l7     top    1      grt      stopped   --        --     404      --     --
+top-l8     top    1      gpl      -192.9    -40,767   +13.7  --       --     7,877.0
+top-l8     top    1      dpl      -29.8     -113      +13.7  --       --     7,827.2
+top-l8     top    1      stitch   -93.0     -23,589   +17.8  --       --     8,321.7
+top-l8     top    1      cts      -61.5     -44,601   +9.9   --       --     8,723.1
+=========  =====  =====  =======  ========  ========  =====  =======  =====  ==========
 
 The records explain the runs that decided something:
 
@@ -83,6 +96,9 @@ The records explain the runs that decided something:
   every corner, repair after routing by threshold swaps, the slice's second
   sign-off run) and top-l4 and top-l5 (logic kept in the south strip, the
   write-back buffers moved);
+* :doc:`layout-fifth-pass` covers top-l6 to top-l8 (the strip's height and
+  the top's spare routing tracks) and the trial repair with buffers and an
+  incremental reroute on slice-l10;
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

@@ -47,7 +47,7 @@ export ADDER_MAP_FILE          =
 
 export CORE_MARGIN   = 0.54
 export SLICE_CHANNEL = 10
-export SOUTH_STRIP   = 56
+export SOUTH_STRIP   = 70
 export MACRO_HALO    = 2.0
 
 # ----------------------------------------------------------------------

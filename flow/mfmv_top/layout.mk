@@ -48,8 +48,11 @@ export SLEW_MARGIN          = 20
 # Routing
 # ----------------------------------------------------------------------
 
-# Spare tracks kept for the detailed router on each layer
+# Spare tracks kept for the detailed router on each layer. The top's
+# cells fill under a fifth of its rows, so it keeps half the slice's
+# spares: with 30%, 20% and 10% top-l7's global route began with 62,341
+# overflows, with these 33,528, and it ended its iterations at 404.
 export MIN_CLOCK_LAYER = M4
-export ADJUST_M2       = 0.3
-export ADJUST_M3       = 0.2
-export ADJUST_UPPER    = 0.1
+export ADJUST_M2       = 0.15
+export ADJUST_M3       = 0.1
+export ADJUST_UPPER    = 0.05

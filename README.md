@@ -31,28 +31,26 @@ port register 46.4 ps from the mean arrival, against 44.4 ps) and leaves
 open routing, DRC and LVS (the unfinished route under the south pins),
 slack (setup -6.0 ps on 10 endpoints, hold met), slew (375 pins) and IR
 drop (0.72% on VSS). The top has been placed with its logic kept in the
-south strip and given its clock tree (run top-l4: -75.9 ps setup on 9
-endpoints), but its global route did not converge, because the write-back
-buffers at the middle of the strip left the crossbar too little room. Run
-top-l5 moved them to both ends of the DMA pins (-50.5 ps after its tree) and
-cut the trial overflow from 99,887 to 88,940. Most of what is left comes from
-the pipe pins, which the pin placer gathered at the slices' inner ends; the
-flow now spreads them over their slices (run top-l6, placed only). The top
-has no route, GDS or `signoff run` of its layout. signoff/pending lists each
+south strip and given its clock tree, but its global route has not yet
+converged. At a strip of 56 um its trial route began with 100,744
+overflows on the horizontal layers (run top-l6). With the strip at 70 um
+and half the spare tracks, the global route ended its iterations with 404
+(run top-l7, -52.4 ps setup after its tree); the top's settings now hold
+both. The top has no detailed route, GDS or `signoff run` of its layout. signoff/pending lists each
 miss with its figure.
 
 The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice -6.0 ps on 10 endpoints at sign-off (a clock gate's enable from `src_valid`); top -50.5 ps on 17 endpoints after its tree | slice-l10, top-l5 |
-| Hold | 5 ps uncertainty, fast corner | slice +4.2 ps at sign-off; top +8.6 ps after its tree | slice-l10, top-l5 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice -6.0 ps on 10 endpoints at sign-off (a clock gate's enable from `src_valid`); top -52.4 ps on 683 endpoints after its tree | slice-l10, top-l7 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.2 ps at sign-off; top +9.5 ps after its tree | slice-l10, top-l7 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
 | Maximum transition | 100 ps on every net | slice 375 pins over at SS, worst 193.2 ps, at sign-off | slice-l10 |
 | Slice utilization | 56% | 60.3% in the final database (65.9% in placeable rows), checks/physical_targets.tcl | slice-l10 |
 | Top channels | at most 10 um | 9.4 to 9.7 um | top-l1 (same floorplan in top-l2) |
-| SLVT share | at most 28% of cells | slice 19.8% (final), top 18.8% (after its tree) | slice-l10, top-l5 |
+| SLVT share | at most 28% of cells | slice 19.8% (final), top 18.8% (after its tree) | slice-l10, top-l7 |
 | Hold buffers | under 10% of cell area | slice 6.01% (6,801 cells), checks/physical_targets.tcl on the final database; top not measured | slice-l10 |
 | Static IR drop | 2.5% a rail | slice 0.72% (VSS) against its own bar of 0.5%, VDD within it; top not measured | slice-l10 |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 2,765 violations left | slice-l9 |
@@ -78,7 +76,10 @@ test. Coverage is part of CI from freeze on. The outlines are:
 | Level | Die width | Die height | Die area | Utilization |
 |---|---|---|---|---|
 | `mfmv_slice` | 120.312 um | 168.210 um | 20,237.7 um2 | 59.1% after the clock tree |
-| `mfmv_top` | 530.388 um | 234.630 um | 124,445.0 um2 | 18.7% of the core outside the slices after scan stitching |
+| `mfmv_top` | 530.388 um | 247.590 um | 131,318.8 um2 | 16.7% of the core outside the slices after global placement (run top-l7) |
+
+The top's south strip was raised from 56 to 70 um after freeze, since the
+global route of run top-l6 overflowed on the horizontal layers.
 
 Open items:
 
@@ -86,7 +87,8 @@ Open items:
   the bottom 10 um under the south pins, where they stand at their minimum
   pitch; this gives the routing, DRC and LVS misses.
 - The repair after routing only swaps thresholds, since an incremental
-  reroute of buffered nets failed. The slice misses setup by 6.0 ps and
+  reroute of buffered nets has not yet routed clean (9,176 router
+  violations after its first iteration, `make slice-eco-route`). The slice misses setup by 6.0 ps and
   slew on 375 pins at sign-off, and one port register is 2 ps over the
   port skew limit.
 - The slice's static drop on VSS is 0.72% against 0.5%, worst at an SRAM
@@ -95,8 +97,8 @@ Open items:
   logic of the decompressor's half buffers, whose enables come from input
   ports. The slices' views then give `src_valid` and `src_half` setup times
   of 381 to 414 ps, which the top missed by up to 75.9 ps after its tree.
-- The top's global route has not converged (runs top-l4 and top-l5), and
-  its route, GDS and `signoff run` have not been made. The pipe ports' inputs reach their
+- The top's global route has not converged (404 overflows left in run
+  top-l7), and its route, GDS and `signoff run` have not been made. The pipe ports' inputs reach their
   registers through up to 18 logic levels from the north pins, which missed
   setup by 182.7 ps after global placement (run top-l5).
 - The cell counts are over the plan's ceilings at both levels; the scan
@@ -121,10 +123,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the slice through global placement with the floorplan check,
 and `signoff run --early` on the placed slice and on the synthesised top. It
-took 35 minutes in the last CI run, on a machine that was also running
-layout and sign-off stages, against the aim of 20 minutes (17 minutes on an
-idle machine before); most of it is the slice's timing-driven global placement on 4
-threads.
+took 32 minutes in the last CI run, against the aim of 20 minutes; most of
+it is the slice's timing-driven global placement, which CI now runs on 8
+threads (`CI_CORES`) instead of the layout's pinned 4.
 
 Other targets:
 
@@ -135,6 +136,7 @@ Other targets:
 | `make slice-abstract` | slice LEF and Liberty views (slow, typical, fast) for the top |
 | `make top-dpl` | top through detailed placement |
 | `make slice-stitch` ... `make slice-final`, `make slice-views` | slice scan chains, clock tree, routing, repair on extracted parasitics (`slice-eco`), GDS and its routed views |
+| `make slice-eco-route` | trial repair of the routed slice with buffers and an incremental reroute (not in the main chain) |
 | `make top-stitch` ... `make top-final` | the same for the top |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then `make checks` |
 | `make checks` | the own checks: four-state reset, scan shift, the scan inputs' cone, physical targets, IR sum, flat timing |
