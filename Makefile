@@ -116,7 +116,7 @@ $(1)-cts: $(1)-stitch
 
 $(1)-grt: $(1)-cts
 	$(STAGE) $$($(1)_DIR)/10_grt.odb $$($(1)_DIR)/9_cts.odb $(3) $$($(1)_LATE_INPUTS) \
-	  flow/global_route.tcl -- $$(call $(1)_LATE,flow/global_route.tcl)
+	  flow/global_route.tcl -- $$(call $(1)_LATE,flow/global_route.tcl) $$($(1)_GRT_REPAIR)
 
 # Detailed routing runs alone at either level, on more threads
 $(1)-drt: $(1)-grt
@@ -142,6 +142,12 @@ $(1)-final: $(1)-eco
 	  $(MAKE) --no-print-directory -f flow/stage.mk -f $$($(1)_LAYOUT) -f flow/stream.mk DESIGN_CONFIG=$$($(1)_CONFIG) \
 	    BUILD_DIR=$$($(1)_DIR) stream
 endef
+
+# The top's repair after global routing reads placement parasitics. On
+# global-route parasitics every buffer that it added rerouted its nets
+# over the whole die, and run top-l9's repair had not ended its first
+# pass over 65,094 nets after 45 minutes.
+top_GRT_REPAIR := GRT_REPAIR_PARASITICS=placement
 
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))

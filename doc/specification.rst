@@ -657,7 +657,10 @@ in the middle of the strip keeps its full height. The strip is 70 um high,
 set by the crossbar's horizontal wires: about 2,100 nets cross its middle,
 and the slices' south pins need room to turn toward their logic. Placement blockages over the channels beside the
 slices and over the band along the north edge keep the logic in the strip;
-only port and repair buffers may stand there. The pipe ports' wires reach the
+only port and repair buffers may stand there. The three channels between
+slices are open from the slices' south edge to 34.56 um above it, beside the
+slices' east and west exchange pins, so that the edge exchange registers of
+each boundary stand between the two slices that they join. The pipe ports' wires reach the
 strip on M7 across their own slice. Signals use M1 to M7; M8 and M9 carry the supply
 mesh. The clock enters at the middle of the south strip.
 

@@ -44,6 +44,19 @@ proc faster_master {master} {
   return $twin
 }
 
+# SLVT share kept under its limit: on top-l9 the swaps reached 28.9% of
+# the cells without moving the worst slack, which no swap can reach
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_cap [expr {int($logic_cells * ($::env(SLVT_LIMIT_PCT) - 1.0) / 100.0)}]
+
 set swapped 0
 # Hold buffers and the clock network keep their threshold, so that hold
 # and the port registers' skew stay as they were (a path's pins include
@@ -58,10 +71,11 @@ proc swap_faster {inst} {
     }
   }
   set twin [faster_master [$inst getMaster]]
-  if {$twin eq ""} {
+  if {$twin eq "" || $::slvt_cells >= $::slvt_cap} {
     return 0
   }
   $inst swapMaster $twin
+  incr ::slvt_cells
   lappend ::swaps [list [$inst getName] [$twin getName]]
   return 1
 }
@@ -107,6 +121,7 @@ foreach name [slew_violators] {
 }
 puts "eco: $count slew drivers to SLVT"
 puts "eco: [llength $swaps] cells swapped in all"
+puts [format "eco: SLVT %.1f%% of %d cells, cap %d" [expr {100.0 * $slvt_cells / $logic_cells}] $logic_cells $slvt_cap]
 
 set file [open $build_dir/11_eco_swaps.txt w]
 foreach swap $swaps {

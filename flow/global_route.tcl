@@ -26,13 +26,28 @@ if {[regexp {GRT-0115} $route_messages]} {
   error "global routing left overflow, see 10_congestion.rpt and 10_grt_overflow.odb"
 }
 
-# Repair on global-route parasitics. Extracted slews came out up to
-# twice the estimate on long nets (502 pins over 100 ps at the slow
-# corner in run slice-l4), so slew is repaired with a margin.
-estimate_parasitics -global_routing
+# Repair on global-route parasitics, or on placement parasitics where
+# each new buffer's reroute over the whole grid is too slow (the top).
+# Extracted slews came out up to twice the estimate on long nets (502
+# pins over 100 ps at the slow corner in run slice-l4), so slew is
+# repaired with a margin.
+set repair_parasitics global_routing
+if {[info exists ::env(GRT_REPAIR_PARASITICS)]} {
+  set repair_parasitics $::env(GRT_REPAIR_PARASITICS)
+}
+
+# On placement parasitics the router does not learn of the repair's new
+# nets, and legalisation then crashed in its callback (run top-l9), so
+# its incremental mode starts ahead of the repair
+if {$repair_parasitics eq "placement"} {
+  global_route -start_incremental
+}
+estimate_parasitics -$repair_parasitics
 read_constraints
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-global_route -start_incremental
+if {$repair_parasitics ne "placement"} {
+  global_route -start_incremental
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_congestion_design.rpt
 

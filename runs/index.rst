@@ -71,6 +71,12 @@ top-l8     top    1      gpl      -192.9    -40,767   +13.7  --       --     7,8
 top-l8     top    1      dpl      -29.8     -113      +13.7  --       --     7,827.2
 top-l8     top    1      stitch   -93.0     -23,589   +17.8  --       --     8,321.7
 top-l8     top    1      cts      -61.5     -44,601   +9.9   --       --     8,723.1
+top-l9     top    1      gpl      -80.6     -4,365    +14.2  --       --     7,689.2
+top-l9     top    1      dpl      -11.6     -43       +14.2  --       --     7,679.4
+top-l9     top    1      stitch   -87.8     -7,683    -5.9   --       --     8,097.0
+top-l9     top    1      cts      -56.6     -358      +10.0  --       --     8,361.1
+top-l9     top    1      grt      -175.6    -48,646   -36.8  0        --     8,682.5
+top-l9     top    1      final    -172.9    -37,477   -32.1  0        11,294 8,682.5
 =========  =====  =====  =======  ========  ========  =====  =======  =====  ==========
 
 The records explain the runs that decided something:
@@ -99,6 +105,10 @@ The records explain the runs that decided something:
 * :doc:`layout-fifth-pass` covers top-l6 to top-l8 (the strip's height and
   the top's spare routing tracks) and the trial repair with buffers and an
   incremental reroute on slice-l10;
+* :doc:`layout-sixth-pass` covers top-l9 (the edge exchange registers
+  between the slices, the top's first detailed route and GDS) and the
+  trial slice-l11 (the slice's south pins spread, with a sparse band
+  under them);
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

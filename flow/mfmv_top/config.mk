@@ -49,6 +49,9 @@ export CORE_MARGIN   = 0.54
 export SLICE_CHANNEL = 10
 export SOUTH_STRIP   = 70
 export MACRO_HALO    = 2.0
+# Height of the channels' open windows for the exchange registers, from the
+# slices' south edge (floorplan.tcl)
+export EDGE_WINDOW   = 34.56
 
 # ----------------------------------------------------------------------
 # Taps and power grid

@@ -110,8 +110,22 @@ foreach x $slice_x {
   lappend gaps $x [expr {$x + $slice_width}]
 }
 lappend gaps $core_ux
+
+# The channels between slices stay open from the slices' south edge to
+# EDGE_WINDOW above it, beside the slices' east and west pins (slice y
+# 4.5 to 29.6 um), so that the exchange registers of each boundary,
+# whose nets run from one slice's pins to its neighbour's, stand there.
+# Placed in the strip (run top-l7), their 176 nets a channel ran down
+# the channel and back, and all 404 overflows left after the global
+# route's iterations lay there. An exclusive fence for them stopped the
+# global placer (GPL-0304: it gave the fences a negative utilization).
+set window [expr {$::env(EDGE_WINDOW)}]
 foreach {gap_lx gap_ux} $gaps {
-  odb::dbBlockage_create $block [ord::microns_to_dbu $gap_lx] [ord::microns_to_dbu $slice_y] \
+  set block_ly $slice_y
+  if {$gap_lx != $core_lx && $gap_ux != $core_ux} {
+    set block_ly [expr {$slice_y + $window}]
+  }
+  odb::dbBlockage_create $block [ord::microns_to_dbu $gap_lx] [ord::microns_to_dbu $block_ly] \
     [ord::microns_to_dbu $gap_ux] [ord::microns_to_dbu $slice_top]
 }
 odb::dbBlockage_create $block [ord::microns_to_dbu $core_lx] [ord::microns_to_dbu $slice_top] \

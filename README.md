@@ -26,17 +26,18 @@ chains, clock tree with hold repair, global route without overflow, a
 detailed route stopped after iteration 3 with 2,765 violations left,
 threshold swaps on extracted parasitics, fill, GDS and its routed timing
 views (runs slice-l9 and slice-l10). A full `signoff run` of the slice in
-both modes ends SIGNOFF FAIL with 20 checks passed. It fails `clocks` (one
-port register 46.4 ps from the mean arrival, against 44.4 ps) and leaves
-open routing, DRC and LVS (the unfinished route under the south pins),
+both modes ends SIGNOFF OPEN with 20 checks passed (run again on the
+rebuilt slice in run top-l9's pass, with the same figures). It leaves open
+`clocks` (one port register 46.4 ps from the mean arrival, against 44.4
+ps), routing, DRC and LVS (the unfinished route under the south pins),
 slack (setup -6.0 ps on 10 endpoints, hold met), slew (375 pins) and IR
-drop (0.72% on VSS). The top has been placed with its logic kept in the
-south strip and given its clock tree, but its global route has not yet
-converged. At a strip of 56 um its trial route began with 100,744
-overflows on the horizontal layers (run top-l6). With the strip at 70 um
-and half the spare tracks, the global route ended its iterations with 404
-(run top-l7, -52.4 ps setup after its tree); the top's settings now hold
-both. The top has no detailed route, GDS or `signoff run` of its layout. signoff/pending lists each
+drop (0.72% on VSS). The top has been taken to a GDS in run top-l9: with
+the edge exchange registers placed between the slices, its global route
+ends without overflow, and its detailed route stops after iteration 3 with
+11,294 violations, nearly all among the read crossbar's cells under the
+slices. It misses setup by 172.9 ps and hold by 32.1 ps after its repair
+stage. A trial route of the slice with its south pins spread (slice-l11)
+left 142 violations, against 2,765. signoff/pending lists each
 miss with its figure.
 
 The table gives the specification's targets against what has been measured.
