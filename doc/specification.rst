@@ -637,10 +637,12 @@ context memory and field bank 3 with their pins facing the second channel.
 The ports toward the top (crossbar, DMA, write-back, sequencer and test) are on
 the south edge, at least 8 um from the corners, the exchange ports on the west
 and east edges at one height. Each south pin stands as near to the mean
-position of its cells as a pitch of 0.115 um allows, in the cells' order and
-on M3 and M5 in turn, so that pins on one layer are at least 0.23 um apart. Signals use M1
-to M6; the grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
-are the M6 straps.
+position of its cells as a pitch of 0.135 um allows, in the cells' order and
+on M3 and M5 in turn, so that pins on one layer are at least 0.27 um apart.
+The lowest ten rows under the south pins are kept to 30% fill in global
+placement, which leaves room there for the port and hold buffers and for the
+pins' escapes. Signals use M1 to M6; the grid has M1 and M2 rails and M5 and
+M6 straps, and its supply pins are the M6 straps.
 
 8.2 Top
 -------

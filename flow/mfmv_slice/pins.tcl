@@ -64,6 +64,19 @@ foreach bterm [$block getBTerms] {
 set middle   [expr {($die_lx + $die_ux) / 2}]
 set south_lx [expr {$die_lx + 8}]
 set south_ux [expr {$die_ux - 8}]
+
+# Escape band above the south pins
+# Global placement may fill the lowest ten rows to 30% only, and the
+# band is made soft before legalisation. The port and hold buffers
+# then land there without packing the rows: at 100% fill beside pins
+# 0.115 um apart, detailed routing left 2,306 violations at x = 10 to
+# 30 um in the bottom 10 um, 86% of them on a port net or the net
+# after its first buffer.
+set band_uy [expr {$core_ly + 10 * 0.270}]
+if {![llength [$block getBlockages]]} {
+  create_blockage -region [list $south_lx $core_ly $south_ux $band_uy] -max_density 30
+}
+
 set_io_pin_constraint -pin_names clk -region [format "bottom:%.3f-%.3f" [expr {$middle - 1}] [expr {$middle + 1}]]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $south_lx $south_ux]
 
@@ -95,8 +108,9 @@ set targets [lsort -integer -index 0 $targets]
 
 # Nearest positions in that order with the minimum step between
 # neighbours: pool adjacent violators on the targets less i steps,
-# then clip to the range
-set south_step 0.115
+# then clip to the range. The 743 pins at 0.135 um span 100 of the
+# 104 um, 7.4 pins per um against 8.7 at 0.115 um.
+set south_step 0.135
 set step   [ord::microns_to_dbu $south_step]
 set lx     [ord::microns_to_dbu $south_lx]
 set ux     [expr {[ord::microns_to_dbu $south_ux] - ([llength $targets] - 1) * $step}]
