@@ -44,24 +44,24 @@ The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice -6.0 ps on 10 endpoints at sign-off (a clock gate's enable from `src_valid`); top -52.4 ps on 683 endpoints after its tree | slice-l10, top-l7 |
-| Hold | 5 ps uncertainty, fast corner | slice +4.2 ps at sign-off; top +9.5 ps after its tree | slice-l10, top-l7 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice -6.0 ps on 10 endpoints at sign-off (a clock gate's enable from `src_valid`); top -172.9 ps on 1,228 endpoints at sign-off (-56.6 ps after its tree) | slice-l10, top-l9 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.2 ps at sign-off; top -19.4 ps at SS and -18.3 ps at TT at sign-off | slice-l10, top-l9 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice 375 pins over at SS, worst 193.2 ps, at sign-off | slice-l10 |
+| Maximum transition | 100 ps on every net | slice 375 pins over at SS, worst 193.2 ps; top 5,770 pins, worst 1.572 ns on a tie cell's net; at sign-off | slice-l10, top-l9 |
 | Slice utilization | 56% | 60.3% in the final database (65.9% in placeable rows), checks/physical_targets.tcl | slice-l10 |
-| Top channels | at most 10 um | 9.4 to 9.7 um | top-l1 (same floorplan in top-l2) |
-| SLVT share | at most 28% of cells | slice 19.8% (final), top 18.8% (after its tree) | slice-l10, top-l7 |
-| Hold buffers | under 10% of cell area | slice 6.01% (6,801 cells), checks/physical_targets.tcl on the final database; top not measured | slice-l10 |
+| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l9 |
+| SLVT share | at most 28% of cells | slice 19.8%, top 27.0% (final) | slice-l10, top-l9 |
+| Hold buffers | under 10% of cell area | slice 6.01% (6,801 cells), top 1.57% (1,867 cells), checks/physical_targets.tcl on the final databases | slice-l10, top-l9 |
 | Static IR drop | 2.5% a rail | slice 0.72% (VSS) against its own bar of 0.5%, VDD within it; top not measured | slice-l10 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 2,765 violations left | slice-l9 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 2,765 violations left (142 in trial slice-l11); top on M2 to M7, 11,294 left | slice-l9, slice-l11, top-l9 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
 | Slice size | about 26,000 cells, ceiling 52,000 | 49,643 after synthesis, 61,544 in the final database (over the ceiling) | slice-l10 |
 | Top size | about 15,000 cells, ceiling 30,000 | 38,069 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-p3 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bench |
 | Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; every chain shifts in checks/scan_shift.sh on the stitched netlists, and the slice's 16 on its final netlist | slice-l1, top-l1, slice-l10 |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; all 76 shift in checks/scan_shift.sh on the final netlists (1,225 cycles) | slice-l10, top-l9 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 
 `LANES` is 1: the first synthesis gave 67,420 cells at two lanes against the
@@ -77,7 +77,7 @@ test. Coverage is part of CI from freeze on. The outlines are:
 | Level | Die width | Die height | Die area | Utilization |
 |---|---|---|---|---|
 | `mfmv_slice` | 120.312 um | 168.210 um | 20,237.7 um2 | 59.1% after the clock tree |
-| `mfmv_top` | 530.388 um | 247.590 um | 131,318.8 um2 | 16.7% of the core outside the slices after global placement (run top-l7) |
+| `mfmv_top` | 530.388 um | 247.590 um | 131,318.8 um2 | 18.7% of the core outside the slices in the final database (run top-l9) |
 
 The top's south strip was raised from 56 to 70 um after freeze, since the
 global route of run top-l6 overflowed on the horizontal layers.
@@ -86,7 +86,10 @@ Open items:
 
 - The slice's detailed route stops with 2,765 violations, 2,306 of them in
   the bottom 10 um under the south pins, where they stand at their minimum
-  pitch; this gives the routing, DRC and LVS misses.
+  pitch; this gives the routing, DRC and LVS misses. The pins are now
+  0.135 um apart with a sparse band of rows under them, which left 142
+  violations in a trial route (slice-l11); neither level has been built on
+  them yet.
 - The repair after routing only swaps thresholds, since an incremental
   reroute of buffered nets has not yet routed clean (9,176 router
   violations after its first iteration, `make slice-eco-route`). The slice misses setup by 6.0 ps and
@@ -98,10 +101,13 @@ Open items:
   logic of the decompressor's half buffers, whose enables come from input
   ports. The slices' views then give `src_valid` and `src_half` setup times
   of 381 to 414 ps, which the top missed by up to 75.9 ps after its tree.
-- The top's global route has not converged (404 overflows left in run
-  top-l7), and its route, GDS and `signoff run` have not been made. The pipe ports' inputs reach their
-  registers through up to 18 logic levels from the north pins, which missed
-  setup by 182.7 ps after global placement (run top-l5).
+- The top's detailed route stops with 11,294 violations in the upper band
+  of the strip, where the read crossbar's cells stand closest together
+  (run top-l9). Its repair after routing swaps thresholds only, and it
+  misses setup by 172.9 ps (the crossbar's nets into the slices' south
+  pins and the pipe responses) and hold by 19.4 ps.
+- A tie cell drives the 87 tied exchange inputs at the die's west and east
+  edges (1.572 ns of slew), since the flow does not split tie fanout.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
