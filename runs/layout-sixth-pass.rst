@@ -224,7 +224,81 @@ step and how much from the sparse band. The pins of ``scan_out`` still
 stand at x = 8 um, about 48 um from their flip-flops, since they have no
 cells when the pins are placed.
 
-8 Not done
+8 Top-l9: sign-off run
+======================
+
+``signoff run signoff/mfmv_top.toml -j 14 --record`` ran on top-l9's final
+database and GDS with the slices' routed views. The kernel's out-of-memory
+killer stopped it 28 minutes in, during ``drc`` (96 of 270 windows done),
+when signoff's own process held 40.5 GB of the machine's 48 GB; the
+project's flat timing check (2.3 GB) ran beside it. The checks it had
+finished:
+
+===============  ======  ===============================================
+Check            Result  Items
+===============  ======  ===============================================
+lock             PASS    2 of 2
+size             PASS    2 of 2
+placement        PASS    4 of 4
+structure        FAIL    5 of 6 (30 constant outputs not under [[allow]])
+grid             PASS    7 of 7
+design           PASS    14 of 14
+crossings        FAIL    1 of 2 (the 64 scan inputs into the slices)
+equiv            PASS    6 of 6
+bench            PASS    16 of 16
+coverage         PASS    3 of 3
+parasitics       PASS    3 of 3
+electrical       FAIL    7 of 13 (5,770 slew misses at SS)
+slack            FAIL    25 of 36
+corners          PASS    11 of 11
+macros           PASS    11 of 11
+gatesim          PASS    24 of 24
+exceptions       PASS    3 of 3
+constrained      FAIL    18 of 19 (clk to axil_clk into a scan input)
+clocks           FAIL    14 of 16 (clock slew at TT on axil_clk)
+sdc              PASS    23 of 23
+mutants          PASS    2 of 2
+routing          FAIL    4 of 39
+rtl              PASS    6 of 6
+===============  ======  ===============================================
+
+Lines from its log:
+
+::
+
+   fail setup/func/SS: -0.17293 ns (at least 0), u_sequencer/u_source_table/table_entries[44]$_DFFE_PP_/QN
+        to u_slice3/src_table[44]; 1228 of 16088 endpoints miss, by 35.43 ns in all
+   fail hold/func/SS: -0.019361 ns (at least 0), u_slice2/frr_data[60] to
+        u_read_crossbar/field_held_data[192]$_DFF_P_/D; 74 of 16164 endpoints miss
+   fail slew/func/SS: 5770 pins over; worst u_edge_exchange/_058_/A 1.572 ns (at most 0.1)
+   fail slew/func/TT: 127.32 ps (at most 60), u_register_block/write_strobe[1]$_DFFE_PP_/CLK;
+        26 of 6863 pins over
+
+The worst slew is the net of one tie cell (``u_edge_exchange/_023_``) that
+drives all 87 tied exchange inputs at the die's west and east edges
+through buffers; the flow does not split tie fanout. The 30 constant
+outputs are ``axil_bresp`` and ``axil_rresp``, descriptor bits 3 to 0
+(2 to 0 of the write descriptor), 55 to 52 and 63 to 59, and
+``dma_wr_tag[3]``, all of which the interface specification fixes. They
+are now listed under ``[[allow]]`` in the top's configuration, and the
+scan inputs' crossing as static in the functional mode, where
+``scan_en`` is held low; ``signoff run --only structure,crossings`` then
+passes both but for their pending rows, which were removed.
+
+``signoff run --only power,ir,levels`` followed. Power and ir stop with
+``power.macro_mw: fakeram7_256x34 must be a macro of the layout``: the
+locked limits give macro powers for the slices' SRAMs too, and those are
+not macros of the top's layout. Levels is open, since the slice's run is
+open. The top's drc and lvs have no result.
+
+The project's own checks on top-l9: ``checks/physical_targets.tcl``
+passes (channels 9.40 to 9.72 um, SLVT 27.0%, hold buffers 1.57% of cell
+area), the scan shift passes on all 76 chains of the final netlists (1,225
+cycles), the scan input cone and the four-state reset pass, and
+``checks/flat_timing.tcl`` fails all six sessions (setup -153.2 ps and
+hold -30.6 ps at func/SS, boundary clock arrivals up to 173.8 ps apart).
+
+9 Not done
 ==========
 
 * The top's detailed route stopped with 11,294 violations in the strip's

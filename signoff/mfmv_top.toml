@@ -44,3 +44,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp*", "axil_rresp*", "dma_rd_desc_data*", "dma_wr_desc_data*", "dma_wr_tag*"]
+reason = "every AXI4-Lite access responds OKAY; descriptor addresses are 16-byte aligned, bursts are at most eight beats, tags run from 0 to 4 and descriptor bits 63 to 60 are zero, so those bits and the write tag's bit 3 are constant"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "the top's scan inputs feed the slices' chains directly; in the functional mode scan_en is held low, so no flip-flop captures them"

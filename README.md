@@ -36,8 +36,15 @@ the edge exchange registers placed between the slices, its global route
 ends without overflow, and its detailed route stops after iteration 3 with
 11,294 violations, nearly all among the read crossbar's cells under the
 slices. It misses setup by 172.9 ps and hold by 32.1 ps after its repair
-stage. A trial route of the slice with its south pins spread (slice-l11)
-left 142 violations, against 2,765. signoff/pending lists each
+stage. Its full `signoff run` was stopped by the kernel's out-of-memory
+killer during `drc`, when signoff's own process held 40.5 GB of the
+machine's 48 GB. Of the checks it finished, 16 passed and routing, slack,
+electrical, clocks, constrained, structure and crossings failed (the last
+two are mended in the configuration since). `power` and `ir` stop on the
+locked limits, which give macro powers for the slices' SRAMs, not macros of
+the top's layout. The top's DRC and LVS have no result. A trial route of
+the slice with its south pins spread (slice-l11) left 142 violations,
+against 2,765. signoff/pending lists each
 miss with its figure.
 
 The table gives the specification's targets against what has been measured.
