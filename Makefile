@@ -48,8 +48,11 @@ $(1)_RUN     = $(MAKE) --no-print-directory -f flow/stage.mk DESIGN_CONFIG=$$($(
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-taps $(1)-pdn $(1)-scan $(1)-place $(1)-dpl $(1)-check
 
+# ORFS's synthesis rule names two targets, so under a parallel make its
+# Yosys ran twice at once into the same files (CI stopped on it); its
+# make gets no job server
 $(1)-synth:
-	$(STAGE) $$($(1)_DIR)/1_synth.v $(3) $(4) $$($(1)_CONFIG) $$($(1)_SDC) flow/synth.sh -- \
+	MAKEFLAGS= MFLAGS= $(STAGE) $$($(1)_DIR)/1_synth.v $(3) $(4) $$($(1)_CONFIG) $$($(1)_SDC) flow/synth.sh -- \
 	  flow/synth.sh $$($(1)_CONFIG) $$($(1)_DIR) $(5)
 
 $(1)-floorplan: $(1)-synth

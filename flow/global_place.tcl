@@ -23,6 +23,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # placement and repair took as long and left setup 300 ps worse.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_LEVEL_DIR)/pins.tcl
+
+# One tie cell a load, beside it, once the loads have places: a shared
+# tie cell drove 87 exchange inputs across the top in run top-l9
+set tie_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master -> kind]} {
+    set lib_cell [lindex [get_lib_cells $master] 0]
+    set lib [get_name [get_property $lib_cell library]]
+    dict set tie_pins $lib/$master/[string index $kind 0] 1
+  }
+}
+foreach tie_pin [dict keys $tie_pins] {
+  repair_tie_fanout -separation 0.5 $tie_pin
+}
 if {$::env(GPL_TIMING_DRIVEN)} {
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
 } else {
