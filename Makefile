@@ -115,7 +115,7 @@ $(1)-stitch: $(1)-dpl
 
 $(1)-cts: $(1)-stitch
 	$(STAGE) $$($(1)_DIR)/9_cts.odb $$($(1)_DIR)/8_stitch.odb $(3) $$($(1)_LATE_INPUTS) \
-	  flow/clock_tree.tcl flow/vt_recover.tcl -- $$(call $(1)_LATE,flow/clock_tree.tcl)
+	  flow/clock_tree.tcl flow/vt_recover.tcl $(wildcard flow/$(2)/cts_repair.tcl) -- $$(call $(1)_LATE,flow/clock_tree.tcl)
 
 $(1)-grt: $(1)-cts
 	$(STAGE) $$($(1)_DIR)/10_grt.odb $$($(1)_DIR)/9_cts.odb $(3) $$($(1)_LATE_INPUTS) \
@@ -124,7 +124,7 @@ $(1)-grt: $(1)-cts
 # Detailed routing runs alone at either level, on more threads
 $(1)-drt: $(1)-grt
 	$(STAGE) $$($(1)_DIR)/11_drt.odb $$($(1)_DIR)/10_grt.odb $(3) $$($(1)_LATE_INPUTS) \
-	  flow/detail_route.tcl -- $$(subst NUM_CORES=$(4),NUM_CORES=$(ROUTE_CORES),$$(call $(1)_LATE,flow/detail_route.tcl))
+	  flow/detail_route.tcl -- $$(subst NUM_CORES=$(4),NUM_CORES=$(ROUTE_CORES),$$(call $(1)_LATE,flow/detail_route.tcl)) DRT_END_ITER=$$($(1)_DRT_END_ITER)
 
 # Threshold swaps on extracted parasitics, applied by the final stage
 $(1)-eco: $(1)-drt
@@ -151,6 +151,13 @@ endef
 # over the whole die, and run top-l9's repair had not ended its first
 # pass over 65,094 nets after 45 minutes.
 top_GRT_REPAIR := GRT_REPAIR_PARASITICS=placement
+
+# Detailed routing iterations. The slice's route stood at 92 violations
+# after iteration 3 (run slice-l11), which the router's later iterations
+# take on; the top's route, with thousands left there, is capped so that
+# the stage stays near an hour and a half.
+slice_DRT_END_ITER := 20
+top_DRT_END_ITER   := 8
 
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))

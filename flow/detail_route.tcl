@@ -16,7 +16,7 @@ if {![grt::have_routes]} {
 # router would not have ended within a session.
 detailed_route \
   -output_drc $build_dir/11_drt_drc.rpt \
-  -droute_end_iter 3 \
+  -droute_end_iter $::env(DRT_END_ITER) \
   -verbose 1
 
 # ASAP7 has no antenna rules; the check is logged for the record
