@@ -175,6 +175,11 @@ if {[info exists ::env(CTS_BALANCE)]} {
 
 detailed_placement
 
+# A level's own settings for the repair below (CTS_REPAIR_TCL)
+if {[info exists ::env(CTS_REPAIR_TCL)]} {
+  source $::env(PROJECT_DIR)/$::env(CTS_REPAIR_TCL)
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_crit_vt_swap

@@ -13,6 +13,9 @@ foreach blockage [$block getBlockages] {
   $blockage setSoft
 }
 
+if {[info exists ::env(PLACE_PAD)]} {
+  set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+}
 detailed_placement
 optimize_mirroring
 

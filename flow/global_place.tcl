@@ -21,6 +21,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Placement, then pins by the placed cells, then placement again.
 # Timing-driven placement buffers as it spreads; on the slice, plain
 # placement and repair took as long and left setup 300 ps worse.
+# Sites kept free beside each cell, where a level sets them
+# (PLACE_PAD): the top's detailed route left most of its violations on
+# the pin layers between the read crossbar's cells (run top-l9)
+if {[info exists ::env(PLACE_PAD)]} {
+  set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+}
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_LEVEL_DIR)/pins.tcl
 

@@ -72,6 +72,8 @@ export RC_M9           = 8.9e-3
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
-export PLACE_DENSITY     = 0.60
+export PLACE_DENSITY     = 0.50
+# One site kept free on each side of a cell in placement and legalisation
+export PLACE_PAD         = 1
 export PLACE_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export SLVT_LIMIT_PCT    = 28

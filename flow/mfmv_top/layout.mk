@@ -43,6 +43,11 @@ export CTS_BALANCE_STEP     = 15
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 10
 export SLEW_MARGIN          = 20
+# Hold uncertainty (ps) for the repair on the registers that capture the
+# slices' outputs (cts_repair.tcl): the routed clock reached them up to
+# 37 ps later than the tree's estimate in run top-l9
+export CTS_REPAIR_TCL         = flow/mfmv_top/cts_repair.tcl
+export BLOCK_HOLD_UNCERTAINTY = 45
 
 # ----------------------------------------------------------------------
 # Routing
