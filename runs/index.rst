@@ -77,6 +77,10 @@ top-l9     top    1      stitch   -87.8     -7,683    -5.9   --       --     8,0
 top-l9     top    1      cts      -56.6     -358      +10.0  --       --     8,361.1
 top-l9     top    1      grt      -175.6    -48,646   -36.8  0        --     8,682.5
 top-l9     top    1      final    -172.9    -37,477   -32.1  0        11,294 8,682.5
+slice-l11  slice  1      cts      +12.3     0         +14.8  --       --     8,190.4
+slice-l11  slice  1      grt      -2.3      -14       +8.6   0        --     8,199.2
+slice-l11  slice  1      final    +8.4      0         +5.5   0        4      8,199.2
+slice-l11  slice  1      signoff  +7.8      0         +5.5   0        4      8,202.8
 =========  =====  =====  =======  ========  ========  =====  =======  =====  ==========
 
 The records explain the runs that decided something:
@@ -109,6 +113,10 @@ The records explain the runs that decided something:
   between the slices, the top's first detailed route and GDS) and the
   trial slice-l11 (the slice's south pins spread, with a sparse band
   under them);
+* :doc:`layout-seventh-pass` covers slice-l11 (the slice built on its
+  spread south pins, routed to iteration 20, and its sign-off run) and
+  top-l10 (the top's cells spread, hold uncertainty on the registers
+  behind the slices);
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 
