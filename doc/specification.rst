@@ -607,7 +607,10 @@ tree balances the slices' clock pins by the insertion delay that their timing
 views give, and ``axil_clk`` is delayed at its root by buffers until its
 registers' mean arrival matches that of the ``clk`` registers at the slow
 corner. Port budgets count from the mean clock arrival at each level's
-registers.
+registers. The top's repair after its tree gives the registers that capture
+the slices' outputs a hold uncertainty of 45 ps in place of 5 ps, since the
+routed clock reached them later than the tree's estimate (by up to 37 ps in
+run top-l9); the SDC is not changed.
 
 8 Floorplan
 ===========
@@ -664,7 +667,10 @@ slices are open from the slices' south edge to 34.56 um above it, beside the
 slices' east and west exchange pins, so that the edge exchange registers of
 each boundary stand between the two slices that they join. The pipe ports' wires reach the
 strip on M7 across their own slice. Signals use M1 to M7; M8 and M9 carry the supply
-mesh. The clock enters at the middle of the south strip.
+mesh. The clock enters at the middle of the south strip. The top's cells are
+placed at a density of 0.50 with one free site beside each cell, since at
+0.60 and no spacing the detailed route of run top-l9 left most of its
+violations on the pin layers among the read crossbar's cells.
 
 9 Budgets
 =========

@@ -81,6 +81,13 @@ slice-l11  slice  1      cts      +12.3     0         +14.8  --       --     8,1
 slice-l11  slice  1      grt      -2.3      -14       +8.6   0        --     8,199.2
 slice-l11  slice  1      final    +8.4      0         +5.5   0        4      8,199.2
 slice-l11  slice  1      signoff  +7.8      0         +5.5   0        4      8,202.8
+top-l10    top    1      gpl      -440.4    -10,955   +15.0  --       --     7,729.6
+top-l10    top    1      dpl      -94.6     -427      +15.2  --       --     7,722.1
+top-l10    top    1      stitch   -65.2     -2,205    -7.1   --       --     8,146.3
+top-l10    top    1      cts      -40.9     -167      +9.7   --       --     8,723.1
+top-l10    top    1      grt      -304.5    -42,268   -36.5  0        --     9,032.5
+top-l10    top    1      final    -248.6    -11,667   -34.8  0        801    9,032.5
+top-l10    top    1      signoff  -247.9    --        -34.8  0        801    9,038.1
 =========  =====  =====  =======  ========  ========  =====  =======  =====  ==========
 
 The records explain the runs that decided something:

@@ -75,3 +75,148 @@ database: ``checks/physical_targets.tcl`` passes (utilization 59.9%,
 density 65.4% of the rows, SLVT 20.0%, hold buffers 5.44% of cell area),
 and the scan shift passes on the slice's 16 chains (longest 515, 1,093
 cycles).
+
+3 Top-l10: placement and tree
+=============================
+
+The top was built from synthesis on slice-l11's placed abstract, and from
+its tree on on slice-l11's routed views. Its placement density went from
+0.60 to 0.50, with one free site on each side of every cell in global
+placement and legalisation (``PLACE_PAD``). Its tie cells were split into
+128 TIELO and 12 TIEHI cells. The tree stage's repair gave the 1,410
+registers that capture a slice output through at most eight cells a hold
+uncertainty of 45 ps (``flow/mfmv_top/cts_repair.tcl``). Timing after
+each stage, against top-l9:
+
+==========  ======================  ======================
+Stage       top-l9                  top-l10
+==========  ======================  ======================
+gpl         -80.6 ps (258)          -440.4 ps (482)
+dpl         -11.6 ps (34)           -94.6 ps (69)
+stitch      -87.8 ps (401)          -65.2 ps (191)
+tree        -56.6 ps (12)           -40.9 ps (16)
+hold        +10.0 ps                +9.7 ps
+grt         -175.6 ps (1,395)       -304.5 ps (1,244)
+grt hold    -36.8 ps                -36.5 ps
+final       -172.9 ps               -248.6 ps (657)
+cells       65,346                  69,996
+==========  ======================  ======================
+
+The worst paths after placement ran from the write-back pointers to the
+write-back SRAMs' ``we_in`` and ``ce_in``; the legaliser's repair took
+them to -94.6 ps, and the tree stage's repair cleared them. After the tree
+the 16 endpoints left are ``src_half`` and ``src_valid`` into the slices
+(the slices' views give them setup times of 381 to 414 ps) and pipe
+inputs. The tree stage took 599 s and added hold buffers: the top's hold
+buffers are 4.90% of its cell area (6,069 cells), against 1.57% in top-l9.
+
+4 Top-l10: global route
+=======================
+
+The global route ended without overflow. On global-route parasitics the
+worst path is the output ``pipe1_srr_data[19]`` at -304.5 ps: the net
+from the strip to the north edge crosses slice 1 on M7, where one wire
+buffer drives 60.1 fF and the next one sees a slew of 741 ps and 247.5 ps
+of wire delay (a report of that path, at -331.5 ps, on a first global
+route of the same top made on the views of slice-l11's first route, which
+stopped after iteration 3). Then come the
+sequencer's source table into the slices' ``src_table`` pins (-165.9 ps)
+and the DMA read router's ``win_data`` registers (-148.1 ps). The
+frr_data paths that missed hold in top-l9 now meet it; the worst hold at
+the fast corner is at the ``scan_in`` ports into the slices' scan inputs
+(-36.5 ps).
+
+5 Top-l10: detailed route, repair and GDS
+=========================================
+
+The detailed route on 12 threads took 5,565 s (peak 24.8 GB) and stopped
+after its last iteration, as the stage is now set to (8):
+
+::
+
+   56222 25475 22964 5844 3171 1883 1302 964 801
+
+against 65,175, 32,268, 30,790 and 11,294 in top-l9's four iterations.
+All 801 left lie at y = 40 to 70 um (524 at y = 50 to 60 um), 153 of them
+on a supply net; by kind, 176 shorts and 150 end-of-line keep-outs on M2,
+71 keep-outs on M4, 66 spacing and 44 shorts on M3. The repair stage's
+threshold swaps took setup from -325.5 ps (extracted) to -248.6 ps and
+the SLVT share to 27.0%.
+
+.. figure:: top-l10.png
+
+   Top-l10 after the final stage: the slices, the crossbar spread over
+   the middle of the strip, the write-back SRAMs at the south edge.
+
+A trial of ``make slice-eco-route`` on slice-l11 ran beside the top's
+route: before its repair the extracted slice had 447 slew misses at the
+slow corner. It added or moved 86 cells and rerouted 180 nets; its first
+detailed route left 1,311 violations after its first iteration and 130
+after its last (1,818 s on 4 threads). It then stopped on a pin without
+an access point (``u_proj/g_lane[0].u_lane/p6_ref_offset[0]``), began a
+second route and was stopped to free memory for the top's sign-off run.
+
+6 Top-l10: sign-off
+===================
+
+``signoff run signoff/mfmv_top.toml -j 10 --record`` ran alone on the
+machine this time; its drc ended 3,014 s in, and its own process held
+about 10 GB whenever it was sampled. It ends SIGNOFF OPEN with 19 checks
+passed: lock, size, placement,
+structure, design, crossings, grid, equiv, bench, parasitics, corners,
+coverage, macros, gatesim, exceptions, sdc, rtl, mutants and goals. Open,
+each under its row in ``signoff/pending``:
+
+::
+
+   fail setup/func/SS: -0.14254 ns, u_sequencer/u_source_table/table_entries[74]$_DFFE_PP_/QN
+        to u_slice3/src_table[74]; 658 of 16088 endpoints miss
+   fail output_setup/func/SS: -0.24786 ns, ... out_data[19]$_DFFE_PP_/QN to pipe1_srr_data[19]; 22 of 941
+   fail hold/func/FF: -0.034831 ns, u_register_block/src_saved[15]$_SDFFE_PN0P_/QN to
+        u_sequencer/saved_copy[15]$_DFFE_PP_/D; 447 of 16164 endpoints miss
+   fail slew/func/SS: 5167 pins over; worst u_slice3/test_mode 1.246 ns (at most 0.1)
+   fail slew/func/TT: 145.64 ps (at most 60), u_register_block/write_data[28]$_DFFE_PP_/CLK; 15 of 6863 pins over
+   fail crossings/func: clk to axil_clk: no bound on the paths to u_register_reset/stages[0]$_DFF_P_/SI
+   fail shorts: 131 shorts
+   fail rule/M6.W.2: 1013 of 'Max. vertical width of M6 : 640nm'
+   fail rule/M7.W.2: 223 of 'Max. horizontal width of M7 : 640nm'
+
+Routing fails 27 of its 31 items, from the 801 violations left by the
+detailed route. ``drc`` ran on 270 of the die's 1,350 windows and 12
+rules fail there (the two width rules above, M4 bends and spacing on 94
+markers, M6 on 22, V3, V4, M5 and M7 spacing on 12). ``lvs`` now has a
+result: 131 shorts, VDD and VSS to signal nets among them. Power and ir
+stop again on the locked ``[power] macro_mw`` entry, and levels is open
+since the slice's run is open. The run wrote the top's figures to
+``runs/signoff.csv``.
+
+The clock slew miss comes from one leaf of the ``axil_clk`` tree:
+``clknet_leaf_23_axil_clk`` (a BUFx8) drives 19 registers at x = 1.8 to
+21 um and ``u_register_block/write_data[28]`` at x = 149.7 um, about 148
+um of wire (a probe of ``12_final.odb``). The worst slew is the
+``test_mode`` input into the four slices, which the flow's port
+buffering skips since it is under case analysis.
+
+The project's checks on top-l10: ``checks/physical_targets.tcl`` passes
+(channels 9.40 to 9.72 um, SLVT 27.0%, hold buffers 4.90% of cell area,
+6,069 cells), the scan shift passes on all 76 chains (longest 581, 1,225
+cycles), the scan input cone and the four-state reset pass, and
+``checks/flat_timing.tcl`` fails (setup -246.1 ps and hold -9.2 ps at
+func/SS, hold -38.3 ps at func/FF; boundary registers' mean arrivals up
+to 132.9 ps apart).
+
+7 Not done
+==========
+
+* The top's routing, DRC and LVS fail on the 801 violations left in the
+  crossbar's band; spreading the cells halved them but did not clear
+  them. The wide M6 and M7 shapes that the deck reports were not traced
+  to their cause.
+* The top misses setup by 142.5 ps into the slices and by 247.9 ps at a
+  pipe output whose net crosses its slice on M7; its repair after routing
+  swaps thresholds only.
+* The ``axil_clk`` leaf with one register 130 um from the others, and the
+  unbuffered ``test_mode`` net, have no fix in the flow yet.
+* The slice's four M4 spacing violations beside SRAM pins, its slew on
+  357 pins and its drop stay open; the trial repair with buffers and an
+  incremental reroute was stopped before its second route ended.

@@ -14,3 +14,18 @@ mfmv_slice,setup_slack_ns,0.007754
 mfmv_slice,synth_cells,49643
 mfmv_slice,timed_endpoints,34762
 mfmv_slice,wire_length_um,355387
+mfmv_top,bench_idle_read_latency,8
+mfmv_top,bench_lanes,1
+mfmv_top,bench_sbrow_cycles,2887
+mfmv_top,cell_area_um2,9038.08
+mfmv_top,core_area_um2,130480
+mfmv_top,die_area_um2,131319
+mfmv_top,excepted_endpoints,76
+mfmv_top,exceptions,5
+mfmv_top,hold_slack_ns,-0.034831
+mfmv_top,period_ns,0.8889
+mfmv_top,projection_cycles_at_two_lanes,1443.5
+mfmv_top,setup_slack_ns,-0.247861
+mfmv_top,synth_cells,38063
+mfmv_top,timed_endpoints,34130
+mfmv_top,wire_length_um,1.2693e+06

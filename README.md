@@ -11,7 +11,7 @@ the sequencer, the DMA streams with two write-back buffers, the read crossbar
 to the four tile-column pipes and the edge exchange between slices. The target
 is the ASAP7 kit at 1.125 GHz.
 
-![Slice after detailed routing, run slice-l10](runs/slice-l10.png)
+![Slice after detailed routing, run slice-l11](runs/slice-l11.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
@@ -21,54 +21,56 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. The slice has been taken to a GDS: scan
-chains, clock tree with hold repair, global route without overflow, a
-detailed route stopped after iteration 3 with 2,765 violations left,
-threshold swaps on extracted parasitics, fill, GDS and its routed timing
-views (runs slice-l9 and slice-l10). A full `signoff run` of the slice in
-both modes ends SIGNOFF OPEN with 20 checks passed (run again on the
-rebuilt slice in run top-l9's pass, with the same figures). It leaves open
-`clocks` (one port register 46.4 ps from the mean arrival, against 44.4
-ps), routing, DRC and LVS (the unfinished route under the south pins),
-slack (setup -6.0 ps on 10 endpoints, hold met), slew (375 pins) and IR
-drop (0.72% on VSS). The top has been taken to a GDS in run top-l9: with
-the edge exchange registers placed between the slices, its global route
-ends without overflow, and its detailed route stops after iteration 3 with
-11,294 violations, nearly all among the read crossbar's cells under the
-slices. It misses setup by 172.9 ps and hold by 32.1 ps after its repair
-stage. Its full `signoff run` was stopped by the kernel's out-of-memory
-killer during `drc`, when signoff's own process held 40.5 GB of the
-machine's 48 GB. Of the checks it finished, 16 passed and routing, slack,
-electrical, clocks, constrained, structure and crossings failed (the last
-two are mended in the configuration since). `power` and `ir` stop on the
-locked limits, which give macro powers for the slices' SRAMs, not macros of
-the top's layout. The top's DRC and LVS have no result. A trial route of
-the slice with its south pins spread (slice-l11) left 142 violations,
-against 2,765. signoff/pending lists each
-miss with its figure.
+The design is **not signed off**. Both levels have been taken to a GDS and
+through a full `signoff run` in both modes (runs slice-l11 and top-l10).
+
+The slice (slice-l11) has its south pins 0.135 um apart with a sparse band
+of rows under them, one tie cell a load, and a detailed route run to
+iteration 20, which leaves 4 violations (M4 spacing beside SRAM pins). It
+meets setup (+7.8 ps) and hold (+5.5 ps) at sign-off. Its `signoff run`
+ends SIGNOFF OPEN with 24 checks passed, `drc`, `lvs`, `slack` and
+`clocks` among them; open are routing (the 4 violations), slew on 357 pins
+at SS and static drop (0.851% on VSS, 0.529% on VDD, against 0.5%).
+
+The top (top-l10) is placed at a density of 0.50 with a free site beside
+each cell. Its global route ends without overflow and its detailed route
+leaves 801 violations (11,294 in top-l9), all among the read crossbar's
+cells in the strip's upper band. Its `signoff run`, alone on the machine,
+finished every check this time and ends SIGNOFF OPEN with 19 checks
+passed. Open are slack (setup -142.5 ps into the slices, -247.9 ps at a
+pipe output whose net crosses its slice on M7; hold -34.8 ps at FF from
+the register block into the sequencer), electrical (5,167 slew misses,
+worst the unbuffered `test_mode` net), clocks (one `axil_clk` leaf with a
+register 130 um from the rest, 145.6 ps), constrained (a scan path from
+`clk` into `axil_clk`), routing, DRC (12 rules, M6 and M7 width among
+them) and LVS (131 shorts), all from the unfinished route; power and ir,
+which stop on the locked limits' `[power]` entry (it gives macro powers
+for the slices' SRAMs, which are not macros of the top's layout); and
+levels, since the slice is open. signoff/pending lists each miss with its
+figure.
 
 The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice -6.0 ps on 10 endpoints at sign-off (a clock gate's enable from `src_valid`); top -172.9 ps on 1,228 endpoints at sign-off (-56.6 ps after its tree) | slice-l10, top-l9 |
-| Hold | 5 ps uncertainty, fast corner | slice +4.2 ps at sign-off; top -19.4 ps at SS and -18.3 ps at TT at sign-off | slice-l10, top-l9 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +7.8 ps at sign-off; top -142.5 ps on 658 endpoints into the slices and -247.9 ps at a pipe output at sign-off (-40.9 ps after its tree) | slice-l11, top-l10 |
+| Hold | 5 ps uncertainty, fast corner | slice +5.5 ps at sign-off; top -34.8 ps at FF, -23.2 ps at TT, -9.2 ps at SS at sign-off (register block into the sequencer) | slice-l11, top-l10 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice 375 pins over at SS, worst 193.2 ps; top 5,770 pins, worst 1.572 ns on a tie cell's net; at sign-off | slice-l10, top-l9 |
-| Slice utilization | 56% | 60.3% in the final database (65.9% in placeable rows), checks/physical_targets.tcl | slice-l10 |
-| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l9 |
-| SLVT share | at most 28% of cells | slice 19.8%, top 27.0% (final) | slice-l10, top-l9 |
-| Hold buffers | under 10% of cell area | slice 6.01% (6,801 cells), top 1.57% (1,867 cells), checks/physical_targets.tcl on the final databases | slice-l10, top-l9 |
-| Static IR drop | 2.5% a rail | slice 0.72% (VSS) against its own bar of 0.5%, VDD within it; top not measured | slice-l10 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 2,765 violations left (142 in trial slice-l11); top on M2 to M7, 11,294 left | slice-l9, slice-l11, top-l9 |
+| Maximum transition | 100 ps on every net | slice 357 pins over at SS, worst 165.4 ps; top 5,167 pins, worst 1.246 ns on the `test_mode` net; at sign-off | slice-l11, top-l10 |
+| Slice utilization | 56% | 59.9% in the final database (65.4% in placeable rows), checks/physical_targets.tcl | slice-l11 |
+| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l10 |
+| SLVT share | at most 28% of cells | slice 20.0%, top 27.0% (final) | slice-l11, top-l10 |
+| Hold buffers | under 10% of cell area | slice 5.44% (6,116 cells), top 4.90% (6,069 cells), checks/physical_targets.tcl on the final databases | slice-l11, top-l10 |
+| Static IR drop | 2.5% a rail | slice 0.851% (VSS) and 0.529% (VDD) against its own bar of 0.5%; top not measured (its ir check stops on the locked `[power]` entry) | slice-l11, top-l10 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 4 violations left; top on M2 to M7, 801 left | slice-l11, top-l10 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
-| Slice size | about 26,000 cells, ceiling 52,000 | 49,643 after synthesis, 61,544 in the final database (over the ceiling) | slice-l10 |
+| Slice size | about 26,000 cells, ceiling 52,000 | 49,643 after synthesis, 60,829 in the final database (over the ceiling) | slice-l11 |
 | Top size | about 15,000 cells, ceiling 30,000 | 38,069 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-p3 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bench |
 | Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; all 76 shift in checks/scan_shift.sh on the final netlists (1,225 cycles) | slice-l10, top-l9 |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; all 76 shift in checks/scan_shift.sh on the final netlists (1,225 cycles) | slice-l11, top-l10 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 
 `LANES` is 1: the first synthesis gave 67,420 cells at two lanes against the
@@ -84,37 +86,37 @@ test. Coverage is part of CI from freeze on. The outlines are:
 | Level | Die width | Die height | Die area | Utilization |
 |---|---|---|---|---|
 | `mfmv_slice` | 120.312 um | 168.210 um | 20,237.7 um2 | 59.1% after the clock tree |
-| `mfmv_top` | 530.388 um | 247.590 um | 131,318.8 um2 | 18.7% of the core outside the slices in the final database (run top-l9) |
+| `mfmv_top` | 530.388 um | 247.590 um | 131,318.8 um2 | 19.4% of the core outside the slices in the final database (run top-l10) |
 
 The top's south strip was raised from 56 to 70 um after freeze, since the
 global route of run top-l6 overflowed on the horizontal layers.
 
 Open items:
 
-- The slice's detailed route stops with 2,765 violations, 2,306 of them in
-  the bottom 10 um under the south pins, where they stand at their minimum
-  pitch; this gives the routing, DRC and LVS misses. The pins are now
-  0.135 um apart with a sparse band of rows under them, which left 142
-  violations in a trial route (slice-l11); neither level has been built on
-  them yet.
-- The repair after routing only swaps thresholds, since an incremental
-  reroute of buffered nets has not yet routed clean (9,176 router
-  violations after its first iteration, `make slice-eco-route`). The slice misses setup by 6.0 ps and
-  slew on 375 pins at sign-off, and one port register is 2 ps over the
-  port skew limit.
-- The slice's static drop on VSS is 0.72% against 0.5%, worst at an SRAM
-  clock buffer.
+- The slice's detailed route leaves 4 M4 spacing violations beside the
+  upper pins of four SRAMs, which the router's last 13 iterations did not
+  move (run slice-l11).
+- The repair after routing only swaps thresholds. A trial repair with
+  buffers and an incremental reroute (`make slice-eco-route`) left 130
+  router violations on slice-l11 (9,176 on slice-l10) and stopped on a
+  pin without an access point. The slice has slew over 100 ps on 357 pins
+  at sign-off.
+- The slice's static drop is 0.851% on VSS and 0.529% on VDD against 0.5%,
+  worst at the SRAM clock buffers.
 - The tree moves clock gates toward the root, about 100 um from the enable
   logic of the decompressor's half buffers, whose enables come from input
   ports. The slices' views then give `src_valid` and `src_half` setup times
-  of 381 to 414 ps, which the top missed by up to 75.9 ps after its tree.
-- The top's detailed route stops with 11,294 violations in the upper band
-  of the strip, where the read crossbar's cells stand closest together
-  (run top-l9). Its repair after routing swaps thresholds only, and it
-  misses setup by 172.9 ps (the crossbar's nets into the slices' south
-  pins and the pipe responses) and hold by 19.4 ps.
-- A tie cell drives the 87 tied exchange inputs at the die's west and east
-  edges (1.572 ns of slew), since the flow does not split tie fanout.
+  of 381 to 414 ps, which the top missed by up to 40.9 ps after its tree.
+- The top's detailed route leaves 801 violations in the upper band of the
+  strip among the read crossbar's cells (run top-l10), which give its
+  routing, DRC and LVS misses. Its repair after routing swaps thresholds
+  only; it misses setup by 142.5 ps into the slices and by 247.9 ps at a
+  pipe output whose net crosses its slice on M7, and hold by 34.8 ps at
+  FF from the register block into the sequencer.
+- One leaf of the `axil_clk` tree drives a register 130 um from the rest
+  (145.6 ps of clock slew at TT), and the `test_mode` input into the
+  slices is not buffered (1.246 ns of slew), since the flow's port
+  buffering skips inputs under case analysis.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
@@ -136,10 +138,13 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the slice through global placement with the floorplan check,
-and `signoff run --early` on the placed slice and on the synthesised top. It
-took 32 minutes in the last CI run, against the aim of 20 minutes; most of
-it is the slice's timing-driven global placement, which CI now runs on 8
-threads (`CI_CORES`) instead of the layout's pinned 4.
+and `signoff run --early` on the placed slice and on the synthesised top. A
+CI run took 32 minutes, against the aim of 20 minutes; most of it is the
+slice's timing-driven global placement, which CI now runs on 8 threads
+(`CI_CORES`) instead of the layout's pinned 4. The last CI run stopped
+after 16 minutes in the top's synthesis, where ORFS's Yosys ran twice at
+once under the parallel make; synthesis now runs without the job server,
+and no CI run has been seen since.
 
 Other targets:
 
