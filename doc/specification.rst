@@ -610,7 +610,9 @@ corner. Port budgets count from the mean clock arrival at each level's
 registers. The top's repair after its tree gives the registers that capture
 the slices' outputs a hold uncertainty of 45 ps in place of 5 ps, since the
 routed clock reached them later than the tree's estimate (by up to 37 ps in
-run top-l9); the SDC is not changed.
+run top-l9); the SDC is not changed. After the tree is built, a register
+farther than 40 um from the driver of its leaf moves to the leaf of the same
+clock whose driver is nearest to it.
 
 8 Floorplan
 ===========

@@ -137,6 +137,61 @@ foreach entry $sram_clocks {
 }
 
 # ----------------------------------------------------------------------
+# Sinks far from their leaf onto a nearer leaf
+# ----------------------------------------------------------------------
+
+# The builder's clusters can keep a register far from the rest: in run
+# top-l10 the axil_clk leaf clknet_leaf_23_axil_clk drove 19 registers
+# within 20 um and one 130 um away, 145.6 ps of clock slew at sign-off
+# against 60 ps. A register farther than CTS_CLUSTER_DIAMETER from its
+# leaf's driver moves to the leaf of the same clock whose driver is
+# nearest to it.
+proc sink_distance {iterm driver} {
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [$driver getLocation] dx dy
+  return [expr {abs($x - $dx) + abs($y - $dy)}]
+}
+set far_limit [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set leaves {}
+  foreach leaf [tree_leaves $net] {
+    set driver [net_driver $leaf]
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend leaves [list $leaf $driver]
+    }
+  }
+  foreach entry $leaves {
+    lassign $entry leaf driver
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[sink_distance $iterm $driver] <= $far_limit} continue
+      set best $leaf
+      set best_distance [sink_distance $iterm $driver]
+      foreach other $leaves {
+        lassign $other other_leaf other_driver
+        set distance [sink_distance $iterm $other_driver]
+        if {$distance < $best_distance} {
+          set best $other_leaf
+          set best_distance $distance
+        }
+      }
+      if {$best ne $leaf} {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        [$inst findITerm CLK] connect $best
+        incr moved
+        puts [format "cts: %s moved from %s to %s, %.1f um from its driver" [$inst getName] \
+          [$leaf getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+      }
+    }
+  }
+}
+puts "cts: $moved registers moved to a nearer leaf"
+
+# ----------------------------------------------------------------------
 # Repair with the propagated tree
 # ----------------------------------------------------------------------
 

@@ -51,9 +51,21 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 
 # Port buffers, electrical repair, threshold mix
+# Inputs that the SDC holds by case analysis (CASE_HELD_INPUTS) get no
+# port buffer and no electrical repair: the top's test_mode net into the
+# four slices had 1.246 ns of slew at sign-off (run top-l10). They are
+# freed for the repair, then held again.
+set held_inputs {}
+if {[info exists ::env(CASE_HELD_INPUTS)]} {
+  set held_inputs [get_ports $::env(CASE_HELD_INPUTS)]
+  unset_case_analysis $held_inputs
+}
 estimate_parasitics -placement
 buffer_ports
 repair_design
+if {[llength $held_inputs]} {
+  set_case_analysis 0 $held_inputs
+}
 source $::env(PROJECT_DIR)/flow/vt_recover.tcl
 global_connect
 

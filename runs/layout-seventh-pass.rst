@@ -220,3 +220,21 @@ to 132.9 ps apart).
 * The slice's four M4 spacing violations beside SRAM pins, its slew on
   357 pins and its drop stay open; the trial repair with buffers and an
   incremental reroute was stopped before its second route ended.
+
+8 Flow changes after top-l10
+============================
+
+Two changes to the flow were tried on a copy of top-l10's scan database,
+from global placement through the tree stage, and are not yet built
+through routing or signed off:
+
+* Inputs that the SDC holds by case analysis (``CASE_HELD_INPUTS``,
+  ``test_mode`` at the top) are freed for the port buffering and the
+  electrical repair after global placement, then held again. The placed
+  top had 57,475 cells against 57,468.
+* After the tree is built, a register farther than
+  ``CTS_CLUSTER_DIAMETER`` (40 um) from its leaf's driver moves to the
+  leaf of the same clock whose driver is nearest. The tree stage moved 19
+  registers, ``u_register_block/write_data[28]`` to
+  ``clknet_leaf_22_axil_clk`` 8.7 um from its driver, and ended at the
+  same slack as top-l10's (-40.9 ps, TNS -166.9 ps, hold +9.7 ps).

@@ -76,4 +76,6 @@ export PLACE_DENSITY     = 0.50
 # One site kept free on each side of a cell in placement and legalisation
 export PLACE_PAD         = 1
 export PLACE_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+# Inputs held at 0 by the SDC that still need port buffers and repair
+export CASE_HELD_INPUTS  = test_mode
 export SLVT_LIMIT_PCT    = 28

@@ -116,7 +116,9 @@ Open items:
 - One leaf of the `axil_clk` tree drives a register 130 um from the rest
   (145.6 ps of clock slew at TT), and the `test_mode` input into the
   slices is not buffered (1.246 ns of slew), since the flow's port
-  buffering skips inputs under case analysis.
+  buffering skips inputs under case analysis. The flow now moves such
+  registers to a nearer leaf and frees such inputs for its repair; both
+  were tried through the top's tree stage only, not yet through routing.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
