@@ -17,6 +17,17 @@ set view_dir $build_dir/$::env(ABSTRACT_DIR)
 file mkdir $view_dir
 set routed [info exists ::env(ABSTRACT_SPEF)]
 if {$routed} {
+  # load.tcl gives the clock gates' pins the latency that the stages
+  # before the tree assume (-150 ps on CLK, 0 on GCLK). OpenSTA keeps a
+  # pin's latency as an ideal value even on a propagated clock, so the
+  # built tree's arrivals would be lost there: on run slice-l12 the
+  # decompressor's half-buffer gate read -150 ps where its tree gives
+  # 179.7 ps, and the view gave src_half and src_valid setup times
+  # about 330 ps too long.
+  if {[llength $clock_gates]} {
+    unset_clock_latency [get_pins -of_objects $clock_gates -filter "name == CLK"]
+    unset_clock_latency [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+  }
   set_propagated_clock [all_clocks]
   read_spef $build_dir/$::env(ABSTRACT_SPEF)
 } else {
