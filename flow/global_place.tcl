@@ -30,6 +30,71 @@ if {[info exists ::env(PLACE_PAD)]} {
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_LEVEL_DIR)/pins.tcl
 
+# Buffers and inverters on constant nets go, their loads joining a tie
+# cell. The slice is synthesised module by module, so a constant that
+# one module drives out (the first projection lane's rank bits) reaches
+# the next as an input, and synthesis buffered it there into trees of
+# BUFx2 with ten loads each. The repair leaves constant nets alone, and
+# 321 of the 383 pins over the slew limit at SS in run slice-l12 were
+# on two such trees. A buffer that drives a port stays: the scan
+# outputs are constants until the chains are stitched.
+proc tie_master {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [$master getName]]} {
+      return [$master getName]
+    }
+  }
+  return ""
+}
+proc collapse_constant_buffers {} {
+  global block
+  set db [ord::get_db]
+  set removed 0
+  set ties 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB)} $master -> type]} continue
+      set in_net NULL
+      set out_net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+      }
+      if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} continue
+      set driver [tie_master $in_net]
+      if {![regexp {^TIE(HI|LO)} $driver -> kind]} continue
+      set target $in_net
+      if {$type eq "INV"} {
+        # The inverted constant comes from a new tie cell of the other kind
+        set other [expr {$kind eq "HI" ? "LO" : "HI"}]
+        set tie [odb::dbInst_create $block [$db findMaster [regsub {^TIE(HI|LO)} $driver TIE$other]] [$inst getName]_tie]
+        $tie setLocation {*}[$inst getLocation]
+        $tie setPlacementStatus PLACED
+        set target [odb::dbNet_create $block [$out_net getName]_const]
+        [$tie findITerm [string index $other 0]] connect $target
+        incr ties
+      }
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $target
+      }
+      odb::dbInst_destroy $inst
+      if {[llength [$out_net getITerms]] == 0} {
+        odb::dbNet_destroy $out_net
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  puts "constant nets: $removed buffers and inverters removed, $ties tie cells added"
+}
+collapse_constant_buffers
+
 # One tie cell a load, beside it, once the loads have places: a shared
 # tie cell drove 87 exchange inputs across the top in run top-l9
 set tie_pins {}

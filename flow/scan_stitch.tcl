@@ -10,6 +10,10 @@ set first      $::env(SCAN_CHAIN_FIRST)
 set chains     $::env(SCAN_CHAIN_COUNT)
 set max_length $::env(SCAN_CHAIN_LENGTH)
 set buffer     [$db findMaster BUFx2_ASAP7_75t_R]
+# A chain's last flop may stand far from its port, and the slice's
+# scan outputs left 100 to 121 ps of slew at SS behind a BUFx2 with the
+# port's load (six ports, run slice-l12)
+set out_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
 
 # ----------------------------------------------------------------------
 # Clock domain of each scan flop
@@ -129,9 +133,12 @@ foreach port [lsort [dict keys $domains]] {
 # ----------------------------------------------------------------------
 
 # A buffer beside a chain's end drives or takes its port
-proc port_buffer {name inst} {
+proc port_buffer {name inst {master ""}} {
   global block buffer
-  set buf [odb::dbInst_create $block $buffer $name]
+  if {$master eq ""} {
+    set master $buffer
+  }
+  set buf [odb::dbInst_create $block $master $name]
   $buf setLocation {*}[$inst getLocation]
   $buf setPlacementStatus PLACED
   return $buf
@@ -264,7 +271,7 @@ foreach entry $ordered {
       remove_dead_driver [$iterm getInst]
     }
   }
-  set buf [port_buffer scan_out_buffer_$index [lindex $flops end]]
+  set buf [port_buffer scan_out_buffer_$index [lindex $flops end] $out_buffer]
   [$buf findITerm A] connect $net
   [$buf findITerm Y] connect $out_net
 

@@ -102,6 +102,13 @@ top-l13    top    1      cts      -193.3    -93,872   +7.5   --       --      10
 top-l14    top    1      cts      -193.3    -93,872   +6.7   --       --      9,979.9
 top-l14    top    1      grt      stopped   --        --     70       --      --
 top-l15    top    1      cts      -154.8    -6,771    +9.9   --       --      9,146.1
+top-l16    top    1      cts      -40.7     -1,477    +9.9   --       --      9,127.6
+top-l16    top    1      grt      stopped   --        --     0        --      --
+slice-l13  slice  1      gpl      +7.2      0         +12.8  --       --      7,388.1
+slice-l13  slice  1      cts      +0.8      0         +14.7  --       --      8,139.4
+slice-l13  slice  1      grt      -7.4      -45       +4.6   0        --      8,147.5
+slice-l13  slice  1      final    +8.1      0         +5.5   0        4       8,147.5
+slice-l13  slice  1      signoff  +5.1      0         +5.5   0        4       8,167.0
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 The records explain the runs that decided something:
@@ -144,6 +151,10 @@ The records explain the runs that decided something:
   (top-l11a and top-l11b: rows cut in the channels, then an upper-layer
   wire estimate; top-l12 to top-l15: placement at 0.40, wider hold
   margins, and the committed flow through its tree);
+* :doc:`layout-ninth-pass` covers the views' clock gate latency, top-l16
+  (the top on the corrected views, stopped in its global route), slice-l13
+  (buffers on constant nets removed, stronger scan output buffers, and its
+  sign-off run) and top-l17 (the top on slice-l13);
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 
