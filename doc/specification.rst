@@ -598,11 +598,13 @@ estimated on M5. The SRAM clock pins are taken off the tree builder's macro
 tree, and each SRAM is then driven by a buffer of its own, a copy of the
 nearest leaf buffer on the same parent net, so that it is clocked with the
 registers around it rather than well before them and the leaf's edges keep
-their slew. The buffer stands 4 um into the channel that the SRAM's pins face,
-clear of the macro's halo. The tree places each clock gate near the root of its branch, so a
+their slew. The buffer stands in the channel that the SRAM's pins face, centred
+on the nearest ground strap on M5 that crosses its row, about 4 to 12 um from
+the pin, so that it does not sit on the loose end of its rails. The tree places each clock gate near the root of its branch, so a
 gate is clocked about 160 ps before the registers. Until the tree is built,
 the flow gives the gates' clock pins a latency of -150 ps, so that placement
-and repair see the real slack of their enables. The top's
+and repair see the real slack of their enables. The routed block's timing views are
+written without that latency, from the built tree's arrivals. The top's
 tree balances the slices' clock pins by the insertion delay that their timing
 views give, and ``axil_clk`` is delayed at its root by buffers until its
 registers' mean arrival matches that of the ``clk`` registers at the slow

@@ -97,6 +97,32 @@ proc net_driver_location {net} {
 # its supply drop was the block's worst (run slice-l8). Its names carry
 # no hierarchy divider, which a SPEF reader takes as a path.
 set sram_buffer_offset [ord::microns_to_dbu 4.0]
+
+# A buffer 4 um off the pin sat on the loose end of its rails, beyond
+# the last M5 strap that crosses its row: the static drop on VSS peaked
+# there, 5.63 mV (0.805%) at clkbuf_sram_u_index_u_macro, 7.4 um past
+# that strap and 1.6 um from the row's end (run slice-l13). The buffer
+# now centres on the nearest VSS strap on M5, away from the macro, that
+# crosses its row, when there is one within 10 um.
+proc ground_strap {x y left} {
+  global block
+  set limit [ord::microns_to_dbu 10.0]
+  set best ""
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} continue
+      if {[$sbox yMin] > $y || [$sbox yMax] < $y || [$sbox getDY] < [$sbox getDX]} continue
+      set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set distance [expr {$left ? $x - $centre : $centre - $x}]
+      if {$distance < 0 || $distance > $limit} continue
+      if {$best eq "" || $distance < $best_distance} {
+        set best $centre
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
 foreach entry $sram_clocks {
   lassign $entry inst name
   set root [$block findNet $name]
@@ -120,10 +146,15 @@ foreach entry $sram_clocks {
   set suffix [string map {/ _ [ _ ] _ \\ {}} [$inst getName]]
   set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$suffix]
   set box [$inst getBBox]
-  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+  set left [expr {$x < ([$box xMin] + [$box xMax]) / 2}]
+  if {$left} {
     set x [expr {$x - $sram_buffer_offset}]
   } else {
     set x [expr {$x + $sram_buffer_offset}]
+  }
+  set strap [ground_strap $x $y $left]
+  if {$strap ne ""} {
+    set x [expr {$strap - [[$buffer getMaster] getWidth] / 2}]
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -132,7 +163,8 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  puts [format "cts: %s clock from %s beside the leaf %s, %.1f um away" [$inst getName] [[$driver getMaster] getName] \
+  puts [format "cts: %s clock from %s at (%.2f, %.2f) um%s, beside the leaf %s, %.1f um away" [$inst getName] \
+    [[$driver getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {$strap ne "" ? " on a VSS strap" : ""}] \
     [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 

@@ -109,6 +109,15 @@ slice-l13  slice  1      cts      +0.8      0         +14.7  --       --      8,
 slice-l13  slice  1      grt      -7.4      -45       +4.6   0        --      8,147.5
 slice-l13  slice  1      final    +8.1      0         +5.5   0        4       8,147.5
 slice-l13  slice  1      signoff  +5.1      0         +5.5   0        4       8,167.0
+top-l17    top    1      gpl      -82.3     -8,502    +16.0  --       --      7,700.6
+top-l17    top    1      dpl      -3.0      -21       +16.0  --       --      7,691.4
+top-l17    top    1      stitch   -125.8    -12,080   +2.1   --       --      8,115.9
+top-l17    top    1      cts      -27.3     -73       +9.9   --       --      9,013.3
+top-l17    top    1      grt      stopped   --        --     502      --      --
+slice-l14  slice  1      cts      +0.7      0         +14.8  --       --      8,140.9
+slice-l14  slice  1      grt      -11.1     -129      +5.0   0        --      8,149.8
+slice-l14  slice  1      final    +7.4      0         +4.0   0        4       8,149.8
+slice-l14  slice  1      signoff  +3.6      0         +4.0   0        4       8,169.2
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 The records explain the runs that decided something:
@@ -154,7 +163,9 @@ The records explain the runs that decided something:
 * :doc:`layout-ninth-pass` covers the views' clock gate latency, top-l16
   (the top on the corrected views, stopped in its global route), slice-l13
   (buffers on constant nets removed, stronger scan output buffers, and its
-  sign-off run) and top-l17 (the top on slice-l13);
+  sign-off run), slice-l14 (SRAM clock buffers on a ground strap, the
+  slice's drop within its bar) and top-l17 (the top on slice-l13, stopped
+  on global-route overflow);
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

@@ -2,9 +2,9 @@
 .. layout-ninth-pass.rst  Views' clock gate latency, constant trees
 .. ----------------------------------------------------------------------
 
-========================================================
-Runs top-l16, slice-l13 and top-l17: ninth pass
-========================================================
+==========================================================
+Runs top-l16, slice-l13, slice-l14 and top-l17: ninth pass
+==========================================================
 
 1 What was run
 ==============
@@ -22,7 +22,8 @@ The slice's views were written again from slice-l12's routed database
 with the fix, and the top built on them (top-l16) to its global route,
 where the stage was stopped. The slice was then built again with the two
 slice fixes (slice-l13), signed off, and the top started on it
-(top-l17). No top was routed in this pass. Placement and the tree ran on
+(top-l17); slice-l14 then moved the SRAM clock buffers onto a ground
+strap (section 5). No top was routed in this pass. Placement and the tree ran on
 8 threads at the top, the slice on 4 and detailed routing on 12. Figures
 are copied from the stage logs, the router's reports, the sign-off log
 and the probes named.
@@ -177,9 +178,88 @@ project's own checks on slice-l13: ``checks/physical_targets.tcl`` PASS
 cell area) and ``checks/scan_shift.sh`` PASS (16 chains shift back on the
 final netlist, longest 515, 1,093 cycles).
 
-5 Top-l17: slice-l13's views
-============================
+5 Slice-l14: SRAM clock buffers on a ground strap
+=================================================
 
-The top's synthesis ran again on slice-l13's placed abstract, and the
-top inherited the removal of constant buffers. See the table in the
-index for the stages it reached.
+The drop map of slice-l13's sign-off run (``ir/VSS.voltage.csv``) rose
+along the row from 2.4 mV at x = 47 um to 5.63 mV at the SRAM clock
+buffer ``clkbuf_sram_u_index_u_macro`` (x = 51.462 um) and the row's end
+cap (x = 53.028 um): the buffer sat on the loose end of its rails, 7.4 um
+past the last M5 strap that crosses that row. The second peak (3.80 mV)
+had the same shape at the field bank 3 buffer (x = 107.19 um). The tree
+stage now centres each SRAM's clock buffer on the nearest VSS strap on M5
+that crosses its row, away from the macro, within 10 um
+(``flow/clock_tree.tcl``); the buffers moved 4 to 12 um, the one of
+``u_index`` to x = 43.72 um. Slice-l14 reran the slice from its tree
+stage on slice-l13's scan-stitched database (same content):
+
+==========  ======================  ======================
+Stage       slice-l13               slice-l14
+==========  ======================  ======================
+cts         +0.8 ps                 +0.7 ps
+grt         -7.4 ps (21 endpoints)  -11.1 ps (42 endpoints)
+final       +8.1 ps                 +7.4 ps
+cells       60,136                  60,159
+==========  ======================  ======================
+
+The detailed route on 12 threads took 1,874 s and left the same four M4
+spacing violations (18,801, 2,972, 2,315, 126, 13, then 4 from the sixth
+iteration on).
+
+.. figure:: slice-l14.png
+
+   Slice-l14 after the final stage.
+
+Its full sign-off run (``signoff run signoff/mfmv_slice.toml -j 8
+--record``) passed 24 checks; ``slack`` passes at +3.6 ps setup and +4.0
+ps hold. The static drop now passes on both rails: 2.06 mV (0.294%) on
+VSS, worst at ``clkload15`` (20.385, 52.380) um, and 2.00 mV (0.286%) on
+VDD (0.805% and 0.487% in slice-l13). The run ended SIGNOFF FAIL on
+``ir`` alone, whose pending row no longer covered a miss::
+
+   fail pending/*: nothing fails under the pending row mfmv_slice:ir: remove the row
+
+The row has been removed; ``ir`` was not run again. Still open::
+
+   fail slew/func/SS: 45 pins over; worst u_proj/u_resolver/_19259_/B 0.1573 ns (at most 0.1)
+   fail slew/func/TT: 17 pins over; worst u_proj/u_resolver/_19259_/B 0.1426 ns (at most 0.1)
+   fail slew/func/FF: 13 pins over; worst u_proj/u_resolver/_19259_/B 0.1408 ns (at most 0.1)
+   fail rules/Metal_Spacing/M4: 4 (the SRAM pins above)
+
+The project's own checks on slice-l14: ``checks/physical_targets.tcl``
+PASS (utilization 59.7%, SLVT 20.1% of 60,159 cells, hold buffers 5.01%
+of cell area, 5,603 cells) and ``checks/scan_shift.sh`` PASS (16 chains,
+longest 515, 1,093 cycles).
+
+6 Top-l17: the top on slice-l13
+===============================
+
+The top's synthesis ran again on slice-l13's placed abstract, and the top
+inherited the removal of constant buffers (its placement is therefore not
+comparable with top-l10's). After global placement it stood at -82.3 ps
+(196 endpoints), after legalisation at -3.0 ps (17), after scan
+stitching at -125.8 ps (676). A first tree stage stopped on a Tcl error
+when ``flow/clock_tree.tcl`` was edited while it ran; the second, with
+the SRAM buffer change, ended at -27.3 ps on 6 endpoints (TNS -72.9 ps),
+hold +9.9 ps, 71,472 cells, the best tree result of any top run so far
+(top-l10 -40.9 ps on 16). Its global route needed extra iterations
+against overflow in its first pass and took the non-default rule off
+``clknet_0_clk`` (``GRT-0273``); the first pass ended after 22 min 14 s with an overflow of 502 (3
+horizontal and 5 vertical at the worst edges; 1,391,094 um of wire,
+against 1,323,388 um and none in top-l16), and the stage stopped there
+(``10_grt_overflow.odb``).
+
+.. figure:: top-l17.png
+
+   Top-l17 after its tree stage.
+
+7 Next
+======
+
+* Trace why the top's global route no longer converges (top-l16's
+  incremental route after the repair, top-l17's first route), with the
+  congestion map, before any detailed route.
+* Remove the resolver's logic with constant outputs without leaving SRAM
+  inputs on tie cells that the setup check takes as unconstrained, or
+  make the constant rank bits local to the resolver.
+* The four M4 spacing violations at the SRAMs' upper pins.

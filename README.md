@@ -22,16 +22,19 @@ that decided something is recorded in [runs/](runs/index.rst).
 ## Status
 
 The design is **not signed off**. Both levels have been taken to a GDS and
-through a full `signoff run` in both modes (runs slice-l13 and top-l10).
+through a full `signoff run` in both modes (runs slice-l14 and top-l10).
 
-The slice (slice-l13) has its south pins 0.135 um apart with a sparse band
+The slice (slice-l14) has its south pins 0.135 um apart with a sparse band
 of rows under them, one tie cell a load, no buffers or inverters on
-constant nets, and a detailed route run to iteration 20, which leaves 4
-violations (M4 spacing beside SRAM pins). It meets setup (+5.1 ps) and hold
-(+5.5 ps) at sign-off. Its `signoff run` ends SIGNOFF OPEN with 24 checks
-passed, `drc`, `lvs`, `slack` and `clocks` among them; open are routing
-(the 4 violations), slew on 44 pins at SS (386 in slice-l12) and static
-drop on VSS (0.805% against 0.5%; VDD 0.487% passes).
+constant nets, its SRAM clock buffers centred on a ground strap, and a
+detailed route run to iteration 20, which leaves 4 violations (M4 spacing
+beside SRAM pins). It meets setup (+3.6 ps) and hold (+4.0 ps) at
+sign-off, and its static drop now passes (0.294% on VSS, 0.286% on VDD).
+Its `signoff run` passed 24 checks, `drc`, `lvs`, `slack`, `clocks` and
+`power` among them; open are routing (the 4 violations) and slew on 45
+pins at SS (386 in slice-l12). The run ended SIGNOFF FAIL on `ir` only
+because the pending row for the drop no longer had a miss to cover; the
+row has been removed since, and `ir` has not been run again.
 
 The top (top-l10) is placed at a density of 0.50 with a free site beside
 each cell. Its global route ends without overflow and its detailed route
@@ -73,24 +76,24 @@ The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +5.1 ps at sign-off; top -142.5 ps on 658 endpoints into the slices and -247.9 ps at a pipe output at sign-off (-40.9 ps after its tree) | slice-l13, top-l10 |
-| Hold | 5 ps uncertainty, fast corner | slice +5.5 ps at sign-off; top -34.8 ps at FF, -23.2 ps at TT, -9.2 ps at SS at sign-off (register block into the sequencer) | slice-l13, top-l10 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +3.6 ps at sign-off; top -142.5 ps on 658 endpoints into the slices and -247.9 ps at a pipe output at sign-off (-40.9 ps after its tree) | slice-l14, top-l10 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.0 ps at sign-off; top -34.8 ps at FF, -23.2 ps at TT, -9.2 ps at SS at sign-off (register block into the sequencer) | slice-l14, top-l10 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice 44 pins over at SS, worst 169.6 ps on a net with a constant value; top 5,167 pins, worst 1.246 ns on the `test_mode` net; at sign-off | slice-l13, top-l10 |
-| Slice utilization | 56% | 59.6% in the final database (65.1% in placeable rows), checks/physical_targets.tcl | slice-l13 |
+| Maximum transition | 100 ps on every net | slice 45 pins over at SS, worst 157.3 ps on a net with a constant value; top 5,167 pins, worst 1.246 ns on the `test_mode` net; at sign-off | slice-l14, top-l10 |
+| Slice utilization | 56% | 59.7% in the final database, checks/physical_targets.tcl | slice-l14 |
 | Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l10 |
-| SLVT share | at most 28% of cells | slice 20.1%, top 27.0% (final) | slice-l13, top-l10 |
-| Hold buffers | under 10% of cell area | slice 5.00% (5,582 cells), top 4.90% (6,069 cells), checks/physical_targets.tcl on the final databases | slice-l13, top-l10 |
-| Static IR drop | 2.5% a rail | slice 0.805% (VSS) and 0.487% (VDD) against its own bar of 0.5%; top not measured (its ir check stops on the locked `[power]` entry) | slice-l13, top-l10 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 4 violations left; top on M2 to M7, 801 left | slice-l13, top-l10 |
+| SLVT share | at most 28% of cells | slice 20.1%, top 27.0% (final) | slice-l14, top-l10 |
+| Hold buffers | under 10% of cell area | slice 5.01% (5,603 cells), top 4.90% (6,069 cells), checks/physical_targets.tcl on the final databases | slice-l14, top-l10 |
+| Static IR drop | 2.5% a rail | slice 0.294% (VSS) and 0.286% (VDD), within its own bar of 0.5%; top not measured (its ir check stops on the locked `[power]` entry) | slice-l14, top-l10 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6, 4 violations left; top on M2 to M7, 801 left | slice-l14, top-l10 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
-| Slice size | about 26,000 cells, ceiling 52,000 | 49,643 after synthesis, 60,136 in the final database (over the ceiling) | slice-l13 |
+| Slice size | about 26,000 cells, ceiling 52,000 | 49,643 after synthesis, 60,159 in the final database (over the ceiling) | slice-l14 |
 | Top size | about 15,000 cells, ceiling 30,000 | 38,069 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-p3 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bench |
 | Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; all 76 shift in checks/scan_shift.sh on the final netlists (1,225 cycles; the slice's 16 again on slice-l13, 1,093 cycles) | slice-l13, top-l10 |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; all 76 shift in checks/scan_shift.sh on the final netlists (1,225 cycles; the slice's 16 again on slice-l14, 1,093 cycles) | slice-l14, top-l10 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 
 `LANES` is 1: the first synthesis gave 67,420 cells at two lanes against the
@@ -115,22 +118,21 @@ Open items:
 
 - The slice's detailed route leaves 4 M4 spacing violations beside the
   upper pins of four SRAMs, which the router's later iterations did not
-  move (runs slice-l11 to slice-l13).
+  move (runs slice-l11 to slice-l14).
 - The repair after routing only swaps thresholds. A trial repair with
   buffers and an incremental reroute (`make slice-eco-route`) left 130
   router violations on slice-l11 (9,176 on slice-l10) and stopped on a
-  pin without an access point. The slice has slew over 100 ps on 44 pins
-  at sign-off (slice-l13; 386 in slice-l12, most of them on buffer trees
-  behind tie cells, which the flow now removes). 38 of the 44 are on nets
+  pin without an access point. The slice has slew over 100 ps on 45 pins
+  at sign-off (slice-l14; 386 in slice-l12, most of them on buffer trees
+  behind tie cells, which the flow now removes). Most of the rest are on nets
   with a constant value behind logic gates in the resolver, which no
   repair touches; a wider removal of cells with constant outputs left SRAM
   write-data inputs on tie cells that the placement stage's setup check
   reports as unconstrained, and was not taken in.
-- The slice's static drop on VSS is 0.805% against 0.5% (0.690% in
-  slice-l12), worst at the SRAM clock buffer of `u_index` (slice-l13).
-- The top's global route on top-l16 did not end: the incremental route
-  after the repair's 2,568 buffers ran 1 h 50 min on one thread and was
-  stopped. Not traced.
+- The top's global route no longer completes: on top-l16 the incremental
+  route after the repair's 2,568 buffers ran 1 h 50 min on one thread and
+  was stopped; on top-l17 (slice-l13's views) the first route left an
+  overflow of 502. Not traced.
 - The top's detailed route leaves 801 violations in the upper band of the
   strip among the read crossbar's cells (run top-l10), which give its
   routing, DRC and LVS misses; the grid's fix for the M6 and M7 width
