@@ -119,7 +119,7 @@ $(1)-cts: $(1)-stitch
 
 $(1)-grt: $(1)-cts
 	$(STAGE) $$($(1)_DIR)/10_grt.odb $$($(1)_DIR)/9_cts.odb $(3) $$($(1)_LATE_INPUTS) \
-	  flow/global_route.tcl flow/route_layers.tcl -- $$(call $(1)_LATE,flow/global_route.tcl) $$($(1)_GRT_REPAIR)
+	  flow/global_route.tcl flow/route_layers.tcl flow/pipe_routes.tcl -- $$(call $(1)_LATE,flow/global_route.tcl) $$($(1)_GRT_REPAIR)
 
 # Detailed routing runs alone at either level, on more threads
 $(1)-drt: $(1)-grt

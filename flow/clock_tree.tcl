@@ -267,16 +267,36 @@ if {[info exists ::env(CTS_REPAIR_TCL)]} {
   source $::env(PROJECT_DIR)/$::env(CTS_REPAIR_TCL)
 }
 
+# HOLD_BUFFER_CELLS frees cells for the hold repair alone, which picks
+# the one buffer with the most delay per area among those allowed. The
+# platform bars the delay cells (HB*xp67) with its other *xp* cells, and
+# the repair then took BUFx2 throughout: 12,919 of them at the top, 11.4%
+# of its cell area, with the limit under 10% (run top-l21).
+proc hold_repair {} {
+  set freed {}
+  if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
+    set freed [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+    if {![llength $freed]} {
+      error "clock_tree: no cell matches HOLD_BUFFER_CELLS"
+    }
+    unset_dont_use $freed
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+  if {[llength $freed]} {
+    set_dont_use $freed
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_crit_vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+hold_repair
 
 # Hold buffers at input ports lie on setup paths too: in run slice-l7
 # they left 28 endpoints behind mw_valid up to 20.8 ps short. Setup is
 # repaired once more without taking them out, then hold is checked again.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+hold_repair
 source $::env(PROJECT_DIR)/flow/vt_recover.tcl
 detailed_placement
 check_placement -verbose

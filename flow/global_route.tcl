@@ -32,10 +32,15 @@ if {$repair_parasitics eq "placement"} {
 }
 
 # A route with overflow is kept for inspection, and the stage stops
-pin_access
-utl::teeStringBegin
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/10_congestion.rpt -allow_congestion -verbose
-set route_messages [utl::teeStringEnd]
+if {[info exists ::env(PIPE_WIRE_BUFFER)]} {
+  source $::env(PROJECT_DIR)/flow/pipe_routes.tcl
+  set route_messages $pipe_route_messages
+} else {
+  pin_access
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/10_congestion.rpt -allow_congestion -verbose
+  set route_messages [utl::teeStringEnd]
+}
 if {[regexp {GRT-0115} $route_messages]} {
   write_db $build_dir/10_grt_overflow.odb
   error "global routing left overflow, see 10_congestion.rpt and 10_grt_overflow.odb"

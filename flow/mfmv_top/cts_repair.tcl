@@ -89,3 +89,15 @@ if {[info exists ::env(BLOCK_HOLD_UNCERTAINTY)]} {
   puts [format "cts: %s ps less input delay on %d scan inputs for the hold repair" \
     $::env(BLOCK_HOLD_UNCERTAINTY) [llength $scan_inputs]]
 }
+
+# The crossings between axil_clk and clk get CROSSING_HOLD_UNCERTAINTY
+# in place of the SDC's 35 ps for the repair. Run top-l21 met hold
+# after its tree and missed it by 57.6 ps at FF at sign-off on up to 414
+# endpoints from the register block into the sequencer: the routed tree
+# reached the sequencer's registers on the write buffer's SRAM branch
+# 115 ps after the register block's at FF (460.1 ps against 345.3 ps).
+if {[info exists ::env(CROSSING_HOLD_UNCERTAINTY)]} {
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold $::env(CROSSING_HOLD_UNCERTAINTY)
+  set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold $::env(CROSSING_HOLD_UNCERTAINTY)
+  puts [format "cts: hold uncertainty %s ps between axil_clk and clk for the repair" $::env(CROSSING_HOLD_UNCERTAINTY)]
+}

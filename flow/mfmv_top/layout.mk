@@ -42,6 +42,8 @@ export CTS_BALANCE_BUFFER   = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_STEP     = 15
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 10
+# The delay cells, for the hold repair only (flow/clock_tree.tcl)
+export HOLD_BUFFER_CELLS    = */HB*xp67_ASAP7_75t_R
 # Repair aims 20% under the slew limit. Run top-l10 signed off with
 # 5,167 pins over 100 ps at SS, the unbuffered test_mode net first, then
 # the crossbar's long nets; a margin of 40% cost the slice 43 ps of setup
@@ -53,6 +55,8 @@ export SLEW_MARGIN          = 20
 # later than the tree's estimate in run top-l9
 export CTS_REPAIR_TCL         = flow/mfmv_top/cts_repair.tcl
 export BLOCK_HOLD_UNCERTAINTY = 45
+# Between axil_clk and clk, for the repair (the SDC gives 35 ps)
+export CROSSING_HOLD_UNCERTAINTY = 95
 
 # ----------------------------------------------------------------------
 # Routing
