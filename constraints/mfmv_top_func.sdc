@@ -99,5 +99,8 @@ set_output_delay {*}$outside -min 0   $other_outputs
 # The scan inputs reach only SI pins of scan flip-flops, here and in the
 # slices, and the held scan enable selects D in all of them, so they
 # have no setup path in this mode (checks/scan_in_cone.tcl shows the
-# fan-out). Shift mode times them at 200 MHz. Hold stays checked.
-set_false_path -setup -from [get_ports scan_in*]
+# fan-out). Shift mode times them at 200 MHz. Hold stays checked. They
+# are bounded by one axil_clk period rather than cut, since one of the
+# top's chains starts at a register on axil_clk, and a cut path between
+# the clocks has no bound (runs top-l10 to top-l21).
+set_max_delay -ignore_clock_latency 1777.8 -from [get_ports scan_in*]
