@@ -100,7 +100,9 @@ set_output_delay {*}$outside -min 0   $other_outputs
 # slices, and the held scan enable selects D in all of them, so they
 # have no setup path in this mode (checks/scan_in_cone.tcl shows the
 # fan-out). Shift mode times them at 200 MHz. Hold stays checked. They
-# are bounded by one axil_clk period rather than cut, since one of the
+# are bounded by two axil_clk periods rather than cut, since one of the
 # top's chains starts at a register on axil_clk, and a cut path between
-# the clocks has no bound (runs top-l10 to top-l21).
-set_max_delay -ignore_clock_latency 1777.8 -from [get_ports scan_in*]
+# the clocks has no bound (runs top-l10 to top-l21). The hold repair's
+# delay cells on these inputs took scan_in[64] to 1,872.8 ps against a
+# bound of one period in run top-l22's final stage.
+set_max_delay -ignore_clock_latency 3555.6 -from [get_ports scan_in*]

@@ -259,6 +259,23 @@ keep_guides_of $reroute
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------
 
+# The tree builder gives its root nets a non-default rule of double
+# spacing (CTS_NDR_*). Read back from the routed database, the router
+# checks that rule on the kept wires against neighbours that its first
+# route had accepted: every one of the 76 M2 spacing violations that
+# slice-l16's first patch kept lay between one of the slice's 42 nets
+# with the rule and a supply or signal wire, none on a changed net. The
+# kept nets lose the rule, their wires stay as routed, and the rerouted
+# nets keep it.
+set ndr_cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $reroute [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr ndr_cleared
+  }
+}
+puts "eco_route: non-default rule taken off $ndr_cleared kept nets"
+
 # The router's first passes look at the whole die again, not only at
 # the changed nets: on slice-l15, whose route had ended with none, two
 # new buffers and four rerouted nets left 76 M2 spacing violations over

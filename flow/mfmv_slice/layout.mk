@@ -54,14 +54,14 @@ export ADJUST_UPPER    = 0.05
 # ----------------------------------------------------------------------
 
 # The threshold swaps also take paths within 5 ps of failing, since
-# slice-l15's final stage read +0.8 ps where sign-off read -0.9 ps. No
-# repair with new cells: buffers beside scan_out[15] and clk (ports,
-# flow/eco_route.tcl) took their slew under the limit on the estimate,
-# but the router, which reads the whole routed slice again, found 95
-# M2 and M1 spacing violations away from the four changed nets, kept 76
-# through three iterations and ran out of memory (48 GB) in the fourth
-# (run slice-l16's trials)
-export ECO_ROUTE_REPAIRS =
+# slice-l15's final stage read +0.8 ps where sign-off read -0.9 ps.
+# Buffers beside the ports whose nets break the slew limit (scan_out[15]
+# and clk in slice-l16). In slice-l16's trials the router, reading the
+# whole routed slice again, kept 76 M2 spacing violations away from the
+# changed nets, all on clock nets with the tree's non-default rule, and
+# ran out of memory (48 GB) in its fourth iteration; flow/eco_route.tcl
+# now takes that rule off the kept nets.
+export ECO_ROUTE_REPAIRS = ports
 export ECO_PORT_BUFFER   = BUFx12f_ASAP7_75t_L
 export ECO_ROUTE_ITERATIONS = 20
 export ECO_SETUP_MARGIN  = 5
