@@ -116,6 +116,23 @@ step_done "snapshot"
 # Repair
 # ----------------------------------------------------------------------
 
+# A port whose only cell is a held buffer (the pipe ports' buffers in
+# the north band, flow/pipe_wires.tcl) keeps its net as it is: top-l22's
+# hold repair stopped on 'insert_buffer failed on drvr_pin
+# pipe2_mw_data[73]' (RSZ-3009), and the repair then takes the path's
+# later nets
+set held_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] getInst] ne "NULL" && [[[lindex $iterms 0] getInst] isDoNotTouch]} {
+    $net setDoNotTouch 1
+    incr held_port_nets
+  }
+}
+puts "eco_route: $held_port_nets port nets held with their buffers"
+
 # The incremental global route starts before the edits, so that it sees
 # every cell and net they change
 source $::env(PROJECT_DIR)/flow/route_layers.tcl

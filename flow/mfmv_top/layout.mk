@@ -85,15 +85,13 @@ export GRT_EMPTY_LAYER       = M8
 # Repair on the routed database
 # ----------------------------------------------------------------------
 
-# No repair with new cells yet. Top-l18's tree stage met hold on
-# placement estimates (+9.9 ps), and the routed top missed it by 40.6 ps
-# at FF on 390 endpoints, from the register block (axil_clk) into the
-# sequencer (clk), whose routed tree reached the sequencer 87 ps after
-# the register block at FF; hold buffers on the routed database
-# (ECO_ROUTE_REPAIRS = hold) wait until the incremental reroute ends
-# clean, which it did not on the slice (run slice-l16's trials).
-# Threshold swaps on failing paths only.
-export ECO_ROUTE_REPAIRS =
+# Setup and hold repair with new cells, then threshold swaps on failing
+# paths only. Top-l22's sign-off missed setup by 35.8 ps on 9 endpoints
+# at the slices' inputs and hold by up to 12.9 ps at FF on 13 pipe
+# inputs and 7 scan outputs; the reroute of the changed nets ends clean
+# since the kept nets lose the tree's non-default rule (slice-l17's
+# patch).
+export ECO_ROUTE_REPAIRS = setup hold
 export ECO_PORT_BUFFER   = BUFx12f_ASAP7_75t_L
 export ECO_ROUTE_ITERATIONS = 8
 export ECO_SETUP_MARGIN  = 0
