@@ -143,6 +143,13 @@ top-l21    top    1      final    -234.1    -17,864   -57.6  0        206     8,
 slice-l16  slice  1      final    +3.3      0         +2.1   0        0       8,038.1
 slice-l16  slice  1      signoff  +1.6      0         +2.1   0        0       8,041.5
 top-l21    top    1      signoff  -234.1    -16,470   -57.6  0        207     8,264.0
+top-l22    top    1      gpl      -16.5     -529      +14.9  --       --      7,025.8
+top-l22    top    1      cts      +10.0     0         +9.6   --       --      7,874.2
+top-l22    top    1      grt      -83.3     -9,240    -15.4  0        --      7,874.2
+top-l22    top    1      final    -95.0     -213      -16.4  0        166     7,874.2
+top-l22    top    1      signoff  -35.8     -118      -15.9  0        166     7,879.8
+slice-l17  slice  1      patch    -0.2      0         +5.0   0        0       8,038.6
+slice-l17  slice  1      signoff  +3.6      0         +5.0   0        0       8,042.0
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over
@@ -203,6 +210,10 @@ The records explain the runs that decided something:
   global router's top layer blocked over the slices), top-l21 (each pipe
   wire on an M7 column of its own) and slice-l16 (repair after routing,
   a wider swap margin);
+* :doc:`layout-twelfth-pass` covers the slice's views on the abstract
+  that obstructs its outline, top-l22 (pipe wires routed first, delay
+  cells for the hold repair) and slice-l17 (port buffers on the routed
+  slice, rerouted clean);
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 
