@@ -136,6 +136,15 @@ puts "eco_route: $held_port_nets port nets held with their buffers"
 # The incremental global route starts before the edits, so that it sees
 # every cell and net they change
 source $::env(PROJECT_DIR)/flow/route_layers.tcl
+# The global router's extra layer without tracks (GRT_EMPTY_LAYER) stays
+# out of the repair: with it, the incremental route of top-l23 put 347
+# nets on M8, above the level's top routing layer, and the router
+# followed those guides. The changed nets lie in the strip and the
+# channels and need no M7 over the slices.
+if {[info exists ::env(GRT_EMPTY_LAYER)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 global_route -start_incremental
 step_done "global route start"
 

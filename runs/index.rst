@@ -148,6 +148,9 @@ top-l22    top    1      cts      +10.0     0         +9.6   --       --      7,
 top-l22    top    1      grt      -83.3     -9,240    -15.4  0        --      7,874.2
 top-l22    top    1      final    -95.0     -213      -16.4  0        166     7,874.2
 top-l22    top    1      signoff  -35.8     -118      -15.9  0        166     7,879.8
+top-l23    top    1      patch    -35.2     -1,606    +8.2   0        361     7,899.6
+top-l23    top    1      final    +0.4      0         -3.0   0        361     7,899.6
+top-l23    top    1      signoff  +0.4      0         -3.0   0        361     7,905.2
 slice-l17  slice  1      patch    -0.2      0         +5.0   0        0       8,038.6
 slice-l17  slice  1      signoff  +3.6      0         +5.0   0        0       8,042.0
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
@@ -212,8 +215,9 @@ The records explain the runs that decided something:
   a wider swap margin);
 * :doc:`layout-twelfth-pass` covers the slice's views on the abstract
   that obstructs its outline, top-l22 (pipe wires routed first, delay
-  cells for the hold repair) and slice-l17 (port buffers on the routed
-  slice, rerouted clean);
+  cells for the hold repair), slice-l17 (port buffers on the routed
+  slice, rerouted clean) and top-l23 (setup and hold repair on top-l22's
+  routed database);
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

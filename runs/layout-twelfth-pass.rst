@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 ==============================================================
-Run top-l22: twelfth pass
+Runs top-l22, top-l23 and slice-l17: twelfth pass
 ==============================================================
 
 1 What was run
@@ -14,8 +14,11 @@ its whole outline (section 2), found why the pipe wires still left their
 M7 columns in the full global route and routed them first (section 3),
 let the top's hold repair use the delay cells and gave it a wider
 margin between the two clocks (section 4), bounded the scan inputs
-instead of cutting them (section 5), and built the top again from
-synthesis on the new abstract (top-l22, sections 6 and 7). The slice's
+instead of cutting them (section 5), built the top again from
+synthesis on the new abstract (top-l22, sections 6 and 7), took the
+slice through its repair after routing with port buffers (slice-l17,
+section 7), and repaired top-l22's routed database for setup and hold
+(top-l23, section 8). The slice's
 layout is slice-l16's. Placement and the tree ran on 8 threads at the
 top, the probes on 4, detailed routing on 12. Figures are copied from
 the stage logs, the router's reports, the sign-off logs and the probes
@@ -225,11 +228,64 @@ failed, setup -52.6 ps at func/SS on 407 endpoints, hold -105.8 ps at SS,
 minutes; top-l21: setup -269.3 ps, hold -104.3 ps).
 
 
-8 What is left
+8 Top-l23: repair on the routed database
+========================================
+
+Top-l23 is top-l22's routed database through the repair stage with
+``ECO_ROUTE_REPAIRS = setup hold`` (``make top-patch``), then top-l22's
+threshold swaps and final stage. A first try stopped in the hold repair,
+which tried to buffer the pipe port's own net (``insert_buffer failed on
+drvr_pin pipe2_mw_data[73]``, RSZ-3009); ``flow/eco_route.tcl`` now holds
+each port net whose only cell is a held buffer (1,228 nets).
+
+On the extracted route, before its swaps, the top stood at -175.3 ps on
+496 endpoints with hold at -13.0 ps at FF. The setup repair resized 1,155
+cells (326 larger, 829 to a faster threshold flavour) and the hold repair
+added 224 buffers on 212 endpoints, so that 1,036 cells were new or
+changed and 1,963 nets were routed again, the tree's rule taken off the
+49 kept nets that carried it. The router took 3,122 s on 8 threads:
+30,740 violations after its first pass, 3,691, 2,383, 1,143, 654, 483,
+409, 387 and 361 after the ninth, against 166 before the repair. They
+lie at the strip's top rows as before (62 at x 320 to 340 um, y 40 to
+60 um), 200 of them on M2, 174 shorts. Every threshold swap counts as a
+changed cell in the stage, so that most of the rerouted nets belonged to
+cells whose layout did not change.
+
+=====================================  ==================  ==================
+Figure                                 top-l22             top-l23
+=====================================  ==================  ==================
+WNS / TNS before the swaps (ps)        -175.3 / -29,029    -35.2 / -1,606
+cells swapped to SLVT                  4,832               3,299
+final WNS / hold WNS (ps)              -95.0 / -16.4       +0.4 / -3.0
+SLVT share (final)                     25.5%               24.2%
+hold buffers                           5,564 (7.09%)       5,788 (7.28%)
+router violations                      166                 361
+=====================================  ==================  ==================
+
+Top-l23's ``signoff run`` ended SIGNOFF OPEN with 20 checks passed
+(every failing item on a pending row). Setup is met at every corner
+(+0.4 ps at SS), and one hold path misses by 3.0 ps at FF, a scan path
+from ``u_read_crossbar/slice_mw_valid[2]`` to ``field_given[6]`` SI. But
+the repair made the layout worse: ``routing`` found 347 nets on M8,
+above the top routing layer M7. The stage's incremental global route
+kept the global router's extra layer (``GRT_EMPTY_LAYER``, which the
+full route leaves empty), put guides on M8 under congestion, and the
+router followed them; ``flow/eco_route.tcl`` now keeps the repair to
+M7. With 361 router violations, 166 shorts in the routing check, 121
+in LVS, and 85 DRC markers (58 of them M8 spacing at those wires), the
+repaired route is not one to build on; what it shows is that the top's
+timing closes with setup and hold repair after routing. Slew misses:
+4,058 at SS (4,114 in top-l22). ``checks/physical_targets.tcl`` passed
+(hold buffers 7.28%, SLVT 24.2%) and ``checks/scan_shift.sh`` passed on
+its netlists; flat timing was not run on top-l23.
+
+9 What is left
 ==============
 
 - Build the top again from its tree on slice-l17's views; its ``levels``
-  check needs a top built on the slice that passed.
+  check needs a top built on the slice that passed. Its repair after
+  routing should then count a threshold swap as an unchanged cell, since
+  most of top-l23's 1,963 rerouted nets belonged to such cells.
 - The top's slew misses (4,114 at SS): a repair after the global route,
   and a way to drive the 168 um pipe wires within 100 ps.
 - The router's violations at the strip's top rows, under the slices,

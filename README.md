@@ -23,7 +23,7 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 The design is **not signed off**. Both levels have been taken to a GDS and
 through a full `signoff run` in both modes. The slice passes (slice-l17);
-the top does not (top-l22).
+the top does not (top-l22 and top-l23).
 
 The slice (slice-l17) is slice-l15's routed database, which carries the
 one RTL change made after freeze (see RTL freeze), with a BUFx12f beside
@@ -60,12 +60,21 @@ limits' `[power]` entry (it gives macro powers for the slices' SRAMs,
 which are not macros of the top's layout). signoff/pending lists each
 miss with its figure.
 
+Top-l23 is top-l22's routed database repaired for setup and hold
+(`make top-patch`). Its `signoff run` ends SIGNOFF OPEN with 20 checks
+passed: setup is met at every corner (+0.4 ps at SS) and one hold path
+misses by 3.0 ps at FF. But the repair rerouted 1,963 nets, left 361
+router violations (121 LVS shorts) and put 347 nets on M8, above the
+top's routing layers, since its incremental global route kept the
+global router's extra layer; the stage now keeps the repair to M7
+(runs/layout-twelfth-pass.rst).
+
 The table gives the specification's targets against what has been measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +3.6 ps at sign-off; top -35.8 ps on 9 endpoints into the slices' inputs at sign-off (+10.0 ps after its tree) | slice-l17, top-l22 |
-| Hold | 5 ps uncertainty, fast corner | slice +5.0 ps at sign-off; top -12.9 ps at FF on up to 13 pipe inputs and -15.9 ps at SS on up to 7 scan outputs at sign-off | slice-l17, top-l22 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +3.6 ps at sign-off; top -35.8 ps on 9 endpoints into the slices' inputs at sign-off (+10.0 ps after its tree), +0.4 ps after the repair on the routed database | slice-l17, top-l22, top-l23 |
+| Hold | 5 ps uncertainty, fast corner | slice +5.0 ps at sign-off; top -12.9 ps at FF on up to 13 pipe inputs and -15.9 ps at SS on up to 7 scan outputs at sign-off, -3.0 ps at FF on one endpoint after the repair | slice-l17, top-l22, top-l23 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
 | Maximum transition | 100 ps on every net | slice none over; top 4,114 pins over at SS, worst 290.4 ps in the read crossbar and 272.4 ps at a strip buffer's input; at sign-off | slice-l17, top-l22 |
@@ -74,7 +83,7 @@ The table gives the specification's targets against what has been measured.
 | SLVT share | at most 28% of cells | slice 19.2%, top 25.5% (final) | slice-l17, top-l22 |
 | Hold buffers | under 10% of cell area | slice 4.88% (5,379 cells); top 7.09% (5,564 cells, most of them HB4xp67); checks/physical_targets.tcl on the final databases | slice-l17, top-l22 |
 | Static IR drop | 2.5% a rail | slice 0.497% (VSS, at the register tree's first buffer) and 0.279% (VDD), within its own bar of 0.5%; top not measured (its ir check stops on the locked `[power]` entry) | slice-l17, top-l22 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7, 166 left | slice-l17, top-l22 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7 with 166 violations left; after the repair 347 nets on M8 (over) and 361 violations | slice-l17, top-l22, top-l23 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
 | Slice size | about 26,000 cells, ceiling 52,000 | 48,610 after synthesis, 58,925 placed at sign-off (over the ceiling) | slice-l17 |
@@ -119,8 +128,10 @@ Open items:
   `clk` changes the slice's clock latency, so the top must be built again
   from its tree on slice-l17's views, and `levels` stays open until then.
 - The top misses setup by 35.8 ps on 9 paths into the slices' inputs, hold
-  by up to 12.9 ps on 13 pipe inputs and 15.9 ps on 7 scan outputs, and
-  clock slew on one leaf (64.2 ps against 60 ps at TT).
+  by up to 12.9 ps on 13 pipe inputs and 15.9 ps on 7 scan outputs
+  (top-l22), and clock slew on one leaf (64.2 ps against 60 ps at TT).
+  The repair after routing closes setup and leaves 3.0 ps of hold
+  (top-l23), but its reroute is not clean (see above).
 - The top has 4,114 slew misses at SS. It has no repair after its global
   route, and each pipe wire runs 168 um of M7 unbuffered over a slice,
   which a BUFx12f cannot drive within 100 ps (272.4 ps at worst).
