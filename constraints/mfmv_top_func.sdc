@@ -98,7 +98,7 @@ set_output_delay {*}$outside -min 0   $other_outputs
 
 # The scan inputs reach only SI pins of scan flip-flops, here and in the
 # slices, and the held scan enable selects D in all of them, so they
-# have no setup path in this mode (checks/scan_in_cone.tcl shows the
+# have no setup path in this mode (checks/scan_in_cone.py shows the
 # fan-out). Shift mode times them at 200 MHz. Hold stays checked. They
 # are bounded by two axil_clk periods rather than cut, since one of the
 # top's chains starts at a register on axil_clk, and a cut path between

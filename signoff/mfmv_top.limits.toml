@@ -73,9 +73,7 @@ top_layer        = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x64  = 1.5
-macro_mw.fakeram7_256x34 = 1.0
-macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64  = 1.5            # the write-back buffers; the slices' macros count in their own limits
 
 [[goal]]
 figure = "projection_cycles_at_two_lanes"     # three sources over one superblock row, scaled to two lanes

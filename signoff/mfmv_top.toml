@@ -47,8 +47,11 @@ reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties 
 
 [[allow]]
 what   = "constant_output"
-names  = ["axil_bresp*", "axil_rresp*", "dma_rd_desc_data*", "dma_wr_desc_data*", "dma_wr_tag*"]
-reason = "every AXI4-Lite access responds OKAY; descriptor addresses are 16-byte aligned, bursts are at most eight beats, tags run from 0 to 4 and descriptor bits 63 to 60 are zero, so those bits and the write tag's bit 3 are constant"
+names  = ["axil_bresp*", "axil_rresp*",
+          "dma_rd_desc_data[0]", "dma_rd_desc_data[1]", "dma_rd_desc_data[2]", "dma_rd_desc_data[3]", "dma_rd_desc_data[51]", "dma_rd_desc_data[52]", "dma_rd_desc_data[53]", "dma_rd_desc_data[54]", "dma_rd_desc_data[55]", "dma_rd_desc_data[59]", "dma_rd_desc_data[60]", "dma_rd_desc_data[61]", "dma_rd_desc_data[62]", "dma_rd_desc_data[63]",
+          "dma_wr_desc_data[0]", "dma_wr_desc_data[1]", "dma_wr_desc_data[2]", "dma_wr_desc_data[3]", "dma_wr_desc_data[51]", "dma_wr_desc_data[52]", "dma_wr_desc_data[53]", "dma_wr_desc_data[54]", "dma_wr_desc_data[55]", "dma_wr_desc_data[59]", "dma_wr_desc_data[60]", "dma_wr_desc_data[61]", "dma_wr_desc_data[62]", "dma_wr_desc_data[63]",
+          "dma_wr_tag[3]"]
+reason = "every AXI4-Lite access responds OKAY; descriptor addresses are 16-byte aligned (bits 3 to 0), bursts are at most eight beats (beat count bits 55 to 51), tags run from 0 to 4 (tag bit 59 and the write tag's bit 3) and descriptor bits 63 to 60 are zero"
 
 [[crossing]]
 scheme = "static"
