@@ -21,7 +21,10 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to a GDS and
+The design is **not signed off**. The B0 hold and slew ECO (hold uncertainty
+10 ps at the fast corner, a maximum transition of 75 ps on every net) follows
+A0's sign-off and has not been started: no constraint, limit or script of the
+project sets its targets yet, and the table below lists them without a figure. Both levels have been taken to a GDS and
 through a full `signoff run` in both modes. The slice passes (slice-l17);
 the top does not (top-l24b).
 
@@ -90,6 +93,9 @@ The table gives the specification's targets against what has been measured.
 | Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
 | Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; all 76 shift in checks/scan_shift.sh on the final netlists (1,225 cycles; the slice's 16 alone, 1,093 cycles) | slice-l17, top-l24 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
+| B0 hold | 10 ps uncertainty, fast corner | not measured: the B0 ECO has not been started | none |
+| B0 maximum transition | 75 ps on every net | not measured: the B0 ECO has not been started | none |
+| B0 change | setup met, at most 4% of instances added or resized and 2% moved per level, equivalent to A0 | not measured: the B0 ECO has not been started | none |
 
 `LANES` is 1: the first synthesis gave 67,420 cells at two lanes against the
 plan's 26,000 a slice, and one lane comes nearest while still meeting the
