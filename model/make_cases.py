@@ -769,7 +769,7 @@ def build_case(case):
         for slice_index, row, group, words in model.save_band(
                 band_writes, case["pipes"]):
             global_group = slice_index * model.GROUPS_PER_ROW + group
-            # Halves of one group from two pipes code as two groups
+            # Halves of one group from two pipes code as two half groups
             if (band, row, global_group) in saved_groups:
                 twin_groups[(band, row, global_group)] = words
             else:

@@ -20,6 +20,8 @@ PIPES           = 4
 COMPONENT_BITS  = 13
 HEADER_BITS     = 38
 WORD_MASK       = (1 << 64) - 1
+HALF_RECORDS    = 4
+SEGMENT_WORDS   = 512
 
 LENGTH_TABLE    = 0x000
 SEGMENT_OFFSET  = 0x400
@@ -43,6 +45,8 @@ FORMAT_FIELD = {1: 0, 2: 12, 3: 21, 4: 29}
 Record = namedtuple("Record", "ref mv_row mv_col")
 TableEntry = namedtuple("TableEntry", "valid ref_offset scale")
 Position = namedtuple("Position", "mv_row mv_col ref_offset")
+IndexEntry = namedtuple("IndexEntry",
+                        "start words mask second_start second_words split")
 
 ZERO_RECORD = Record(0, 0, 0)
 INVALID_ENTRY = TableEntry(False, 0, 0)
@@ -146,15 +150,48 @@ def encode_group(row, group, records):
     return [(bits >> (64 * k)) & WORD_MASK for k in range(form)]
 
 
+def encode_half_group(row, group, side, records):
+    """Two words for a half that is coded alone: format 4's layout for
+    records 0 to 3, the side in bit 126 and bit 127 set."""
+    records = [saved_record(record) for record in records]
+    bits = 1 | (row << 2) | (group << 5)
+    bits |= pack_record(records[0]) << 9
+    for i in range(1, HALF_RECORDS):
+        bits |= pack_record(records[i]) << (HEADER_BITS + 29 * (i - 1))
+    bits |= side << 126
+    bits |= 1 << 127
+    return [bits & WORD_MASK, bits >> 64]
+
+
 def group_word_count(first_word):
     return (first_word & 3) + 1
 
 
+def half_group_side(words):
+    """0 or 1 for a half group, None for a full group."""
+    if group_word_count(words[0]) != 2 or not (words[1] >> 63) & 1:
+        return None
+    return (words[1] >> 62) & 1
+
+
 def decode_group(words):
+    """(row, group, records) that a coding supplies. A half group supplies
+    its four records at their places and zero for the other four."""
     count = group_word_count(words[0])
     bits = 0
     for k in range(count):
         bits |= (words[k] & WORD_MASK) << (64 * k)
+
+    side = half_group_side(words)
+    if side is not None:
+        row = (bits >> 2) & 7
+        group = (bits >> 5) & 15
+        half = [unpack_record(bits >> 9)]
+        for i in range(1, HALF_RECORDS):
+            half.append(unpack_record(bits >> (HEADER_BITS + 29 * (i - 1))))
+        records = [ZERO_RECORD] * GROUP_RECORDS
+        records[HALF_RECORDS * side:HALF_RECORDS * (side + 1)] = half
+        return row, group, records
 
     form = count
     field = FORMAT_FIELD[form]
@@ -213,7 +250,7 @@ def memory_beats(base, segments, bands):
         lengths = 0
         for slice_index in range(SLICES):
             words = segments.get((band, slice_index), [])
-            if len(words) > 512:
+            if len(words) > SEGMENT_WORDS:
                 raise ValueError("segment longer than 512 words")
             lengths |= len(words) << (16 * slice_index)
             padded = list(words) + [0] * (len(words) % 2)
@@ -248,11 +285,74 @@ def split_groups(words):
     return groups
 
 
+def record_mask(records):
+    mask = 0
+    for i, record in enumerate(records):
+        if record.ref:
+            mask |= 1 << i
+    return mask
+
+
+def index_segment(words):
+    """Group index of one segment, {(row, group): IndexEntry}, as the
+    window writer builds it while it parses the codings in segment order.
+    Addresses count words from the segment's first."""
+    index = {}
+    address = 0
+    for coding in split_groups(words):
+        row, group, records = decode_group(coding)
+        side = half_group_side(coding)
+        mask = record_mask(records)
+        count = len(coding)
+        old = index.get((row, group))
+
+        if side is None or old is None:
+            entry = IndexEntry(address, count, mask, 0, 0, False)
+        elif side == 0:
+            if old.split:
+                second = (old.second_start, old.second_words)
+            else:
+                second = (old.start, old.words)
+            entry = IndexEntry(address, count, mask & 0x0F | old.mask & 0xF0,
+                               second[0], second[1], True)
+        else:
+            entry = old._replace(mask=old.mask & 0x0F | mask & 0xF0,
+                                 second_start=address, second_words=count,
+                                 split=True)
+
+        index[(row, group)] = entry
+        address += count
+    return index
+
+
+def entry_records(entry, words):
+    """Records of one group as the decompressor fetches them."""
+    first = words[entry.start:entry.start + entry.words]
+    records = decode_group(first)[2]
+    if entry.split:
+        second = words[entry.second_start:
+                       entry.second_start + entry.second_words]
+        later = decode_group(second)[2]
+        records = records[:HALF_RECORDS] + later[HALF_RECORDS:]
+    return records
+
+
+def decode_segment(words):
+    """{(row, group): records} of one segment; groups with a zero mask are
+    skipped, as the decompressor skips them."""
+    groups = {}
+    for key, entry in index_segment(words).items():
+        if entry.mask:
+            groups[key] = entry_records(entry, words)
+    return groups
+
+
 def load_saved_frame(beats, base, bands):
     """Records of a saved frame, indexed [row8][col8] over whole bands.
 
-    A group that appears twice in a segment takes the later copy, as the
-    window index keeps the last group written for each position.
+    Each segment is decoded through the group index, so a group's halves
+    coded apart are joined, and of two codings of one half the later one
+    is used.
     """
     grid = [[ZERO_RECORD] * FRAME_COLUMNS for _ in range(bands * BAND_ROWS)]
     for band in range(bands):
@@ -260,8 +360,7 @@ def load_saved_frame(beats, base, bands):
         for slice_index in range(SLICES):
             words = segment_words(beats, base, band, slice_index,
                                   lengths[slice_index])
-            for group_words in split_groups(words):
-                row, group, records = decode_group(group_words)
+            for (row, group), records in decode_segment(words).items():
                 row8 = band * BAND_ROWS + row
                 col8 = slice_index * SLICE_COLUMNS + group * GROUP_RECORDS
                 grid[row8][col8:col8 + GROUP_RECORDS] = records
@@ -439,19 +538,29 @@ def save_band(writes, pipes_mask):
 
     writes lists (pipe, word) in any interleaving that keeps each pipe's
     order. Returns a list of (slice, row, group, words). Each slice stages
-    one half group per pipe, so the staging key is (slice, pipe).
+    one half per pipe, so the staging key is (slice, pipe). A half that is
+    not completed is coded alone as a half group, and a coding that would
+    take its slice's segment past 512 words is dropped whole.
     """
     coded = []
     staged = {}
+    used = [0] * SLICES
 
     def code(slice_index, row, halves):
-        records = [ZERO_RECORD] * GROUP_RECORDS
-        for half, half_records in halves:
-            start = (half & 1) * 4
-            records[start:start + 4] = half_records
         group = (halves[0][0] >> 1) % GROUPS_PER_ROW
-        coded.append((slice_index, row, group,
-                      encode_group(row, group, records)))
+        if len(halves) == 1:
+            half, records = halves[0]
+            words = encode_half_group(row, group, half & 1, records)
+        else:
+            records = [ZERO_RECORD] * GROUP_RECORDS
+            for half, half_records in halves:
+                start = (half & 1) * HALF_RECORDS
+                records[start:start + HALF_RECORDS] = half_records
+            words = encode_group(row, group, records)
+        if used[slice_index] + len(words) > SEGMENT_WORDS:
+            return
+        used[slice_index] += len(words)
+        coded.append((slice_index, row, group, words))
 
     for pipe, word in writes:
         if not (pipes_mask >> pipe) & 1:
@@ -477,3 +586,32 @@ def save_band(writes, pipes_mask):
         row, half, records = staged[key]
         code(key[0], row, [(half, records)])
     return coded
+
+
+def save_frame(writes, pipes_mask, bands):
+    """Segments of a saved frame, {(band, slice): words}.
+
+    writes lists (pipe, word) in arrival order over the frame. A pipe's
+    writes belong to its current band, which advances after its write with
+    the band mark, so a band's save end closes exactly that band's
+    segments however early the pipes go on with the next band. Writes after
+    a pipe's last band are not saved.
+    """
+    band_writes = [[] for _ in range(bands)]
+    current = [0] * PIPES
+    for pipe, word in writes:
+        if not (pipes_mask >> pipe) & 1:
+            continue
+        if current[pipe] < bands:
+            band_writes[current[pipe]].append((pipe, word))
+        if write_is_last(word):
+            current[pipe] += 1
+
+    segments = {}
+    for band in range(bands):
+        for slice_index in range(SLICES):
+            segments[(band, slice_index)] = []
+        for slice_index, _, _, words in save_band(band_writes[band],
+                                                  pipes_mask):
+            segments[(band, slice_index)].extend(words)
+    return segments

@@ -436,12 +436,311 @@ class PortTest(unittest.TestCase):
         decoded = {(s, row, group): model.decode_group(words)[2]
                    for s, row, group, words in coded}
         self.assertEqual(len(coded), 6)
+        sides = {(s, row, group): model.half_group_side(words)
+                 for s, row, group, words in coded}
+        self.assertEqual(sides, {(0, 0, 0): None, (1, 1, 4): None,
+                                 (0, 1, 15): None, (0, 2, 1): 0,
+                                 (0, 3, 2): 0, (0, 4, 2): 1})
         self.assertEqual(decoded[(0, 0, 0)], a + [ZERO_RECORD] * 4)
         self.assertEqual(decoded[(1, 1, 4)], a + b)
         self.assertEqual(decoded[(0, 1, 15)], b + a)
         self.assertEqual(decoded[(0, 2, 1)], b + [ZERO_RECORD] * 4)
         self.assertEqual(decoded[(0, 3, 2)], a + [ZERO_RECORD] * 4)
         self.assertEqual(decoded[(0, 4, 2)], [ZERO_RECORD] * 4 + b)
+
+
+# ----------------------------------------------------------------------
+# Save path: half groups, segment bound, group index
+# ----------------------------------------------------------------------
+
+def raw_records(rng, count=8):
+    """Records whose neighbours differ by more than 255, so a group is raw."""
+    records = []
+    for i in range(count):
+        sign = 1 if i % 2 else -1
+        records.append(Record(rng.randint(1, 7), rng.randint(-4000, 4000),
+                              sign * rng.randint(3000, 4000)))
+    return records
+
+
+def half_write(row, group, side, records, slice_index=0, last=False):
+    half = 2 * (model.GROUPS_PER_ROW * slice_index + group) + side
+    return model.records_write(row, half, records, last)
+
+
+def segment_groups(writes, pipes_mask=0x1, slice_index=0):
+    words = []
+    for s, _, _, coded in model.save_band(writes, pipes_mask):
+        if s == slice_index:
+            words.extend(coded)
+    return words, model.decode_segment(words)
+
+
+def mark_last(writes):
+    pipe, word = writes[-1]
+    writes[-1] = (pipe, word | 1 << 126)
+
+
+class HalfGroupTest(unittest.TestCase):
+
+    def test_layout(self):
+        records = [Record(6, -512, -2078), Record(1, 4095, -4096),
+                   Record(0, 77, 77), Record(7, -1, 1)]
+        for side in (0, 1):
+            words = model.encode_half_group(5, 9, side, records)
+            self.assertEqual(len(words), 2)
+            bits = words[0] | words[1] << 64
+            self.assertEqual(bits >> 125, 4 | side << 1)
+            self.assertEqual(model.half_group_side(words), side)
+
+            # The first 125 bits are format 4's for records 0 to 3
+            raw = model.encode_group(5, 9, records + [Record(1, 0, 4000)] * 4)
+            raw_bits = raw[0] | raw[1] << 64
+            self.assertEqual(bits & ((1 << 125) - 1),
+                             raw_bits & ((1 << 125) - 1) & ~3 | 1)
+
+            row, group, decoded = model.decode_group(words)
+            saved = [model.saved_record(r) for r in records]
+            zero = [ZERO_RECORD] * 4
+            self.assertEqual((row, group), (5, 9))
+            self.assertEqual(decoded, saved + zero if side == 0
+                             else zero + saved)
+
+    def test_format_2_is_not_a_half_group(self):
+        records = [Record(1, 0, 0)] + [Record(1, 1, -1)] * 7
+        words = model.encode_group(0, 0, records)
+        self.assertEqual(len(words), 2)
+        self.assertIsNone(model.half_group_side(words))
+
+    def test_halves_apart_in_block_order(self):
+        # One pipe over the frame, 512 x 8. In each slice groups 0 to 3 come
+        # in 32x32 blocks (four rows of even halves, then of odd halves),
+        # the other groups in pairs
+        rng = random.Random(21)
+        grid = empty_grid()
+        for row in range(8):
+            for base in range(0, model.FRAME_COLUMNS, 8):
+                grid[row][base:base + 8] = raw_records(rng)
+        grid[0][0] = Record(6, -512, -2078)
+
+        writes = []
+
+        def send(row, global_half):
+            col8 = 4 * global_half
+            writes.append((0, model.records_write(
+                row, global_half, grid[row][col8:col8 + 4], False)))
+
+        for slice_index in range(model.SLICES):
+            first = 2 * model.GROUPS_PER_ROW * slice_index
+            for group in range(4):
+                for rows in (range(4), range(4, 8)):
+                    for side in (0, 1):
+                        for row in rows:
+                            send(row, first + 2 * group + side)
+            for row in range(8):
+                for group in range(4, model.GROUPS_PER_ROW):
+                    send(row, first + 2 * group)
+                    send(row, first + 2 * group + 1)
+        mark_last(writes)
+
+        segments = model.save_frame(writes, 0x1, 1)
+        for slice_index in range(model.SLICES):
+            # 64 half groups of two words and 96 raw groups
+            self.assertEqual(len(segments[(0, slice_index)]), 512)
+        beats = model.memory_beats(0x1000, segments, 1)
+        loaded = model.load_saved_frame(beats, 0x1000, 1)
+        self.assertEqual(loaded[0][0], Record(6, -512, -2078))
+        self.assertEqual(loaded, grid)
+
+    def test_even_then_odd_halves_of_a_band(self):
+        # 512 x 16, four pipes of a slice each, raw motion; each pipe writes
+        # a band as all its even halves and then all its odd halves
+        rng = random.Random(22)
+        grid = empty_grid(16)
+        for row8 in range(16):
+            for base in range(0, model.FRAME_COLUMNS, 8):
+                grid[row8][base:base + 8] = raw_records(rng)
+
+        streams = []
+        for pipe in range(model.PIPES):
+            stream = []
+            for band in range(2):
+                for side in (0, 1):
+                    for row in range(8):
+                        for group in range(model.GROUPS_PER_ROW):
+                            half = 32 * pipe + 2 * group + side
+                            row8 = 8 * band + row
+                            stream.append((pipe, model.records_write(
+                                row, half, grid[row8][4 * half:4 * half + 4],
+                                False)))
+                mark_last(stream)
+            streams.append(stream)
+        writes = [item for batch in zip(*streams) for item in batch]
+
+        segments = model.save_frame(writes, 0xF, 2)
+        self.assertEqual({len(words) for words in segments.values()}, {512})
+        base = 0x3_0000_0000
+        beats = model.memory_beats(base, segments, 2)
+        for address in beats:
+            offset = address - base
+            if offset >= 0x400:
+                band, slice_index = divmod((offset - 0x400) // 0x1000, 4)
+                self.assertLess(band, 2)
+                self.assertLess(slice_index, 4)
+            else:
+                self.assertIn(offset, (0, 16))
+        self.assertEqual(model.load_saved_frame(beats, base, 2), grid)
+
+    def test_half_rewritten(self):
+        rng = random.Random(23)
+        a, a2, b, x = [raw_records(rng, 4) for _ in range(4)]
+        writes = [(0, half_write(2, 5, 0, a)),
+                  (0, half_write(3, 1, 0, x)),
+                  (0, half_write(2, 5, 0, a2)),
+                  (0, half_write(3, 1, 1, x)),
+                  (0, half_write(2, 5, 1, b))]
+        words, groups = segment_groups(writes)
+        self.assertEqual(len(words), 5 * 2)
+        self.assertEqual(groups[(2, 5)], a2 + b)
+        entry = model.index_segment(words)[(2, 5)]
+        self.assertEqual(entry, model.IndexEntry(4, 2, 0xFF, 8, 2, True))
+
+        # A lone odd half, later its even half, also apart
+        writes = [(0, half_write(0, 0, 1, b)),
+                  (0, half_write(0, 1, 0, x)),
+                  (0, half_write(0, 0, 0, a))]
+        words, groups = segment_groups(writes)
+        self.assertEqual(groups[(0, 0)], a + b)
+
+    def test_full_group_after_halves(self):
+        rng = random.Random(24)
+        a, b, a2, b2, x = [raw_records(rng, 4) for _ in range(5)]
+        writes = [(0, half_write(7, 15, 0, a)),
+                  (0, half_write(6, 15, 0, x)),
+                  (0, half_write(7, 15, 1, b)),
+                  (0, half_write(6, 15, 1, x)),
+                  (0, half_write(7, 15, 0, a2)),
+                  (0, half_write(7, 15, 1, b2))]
+        words, groups = segment_groups(writes)
+        self.assertEqual(len(words), 4 * 2 + 4)
+        self.assertEqual(groups[(7, 15)], a2 + b2)
+        self.assertEqual(groups[(6, 15)], x + x)
+        entry = model.index_segment(words)[(7, 15)]
+        self.assertEqual(entry, model.IndexEntry(8, 4, 0xFF, 0, 0, False))
+
+    def test_halves_after_full_group(self):
+        rng = random.Random(25)
+        a, b, a2, b2, x = [raw_records(rng, 4) for _ in range(5)]
+        full = [(0, half_write(1, 3, 0, a)), (0, half_write(1, 3, 1, b))]
+        other = (0, half_write(4, 4, 1, x))
+
+        words, groups = segment_groups(full + [(0, half_write(1, 3, 0, a2))])
+        self.assertEqual(groups[(1, 3)], a2 + b)
+
+        words, groups = segment_groups(full + [(0, half_write(1, 3, 1, b2))])
+        self.assertEqual(groups[(1, 3)], a + b2)
+
+        words, groups = segment_groups(full + [(0, half_write(1, 3, 1, b2)),
+                                               other,
+                                               (0, half_write(1, 3, 0, a2))])
+        self.assertEqual(groups[(1, 3)], a2 + b2)
+        entry = model.index_segment(words)[(1, 3)]
+        self.assertEqual(entry, model.IndexEntry(8, 2, 0xFF, 4, 2, True))
+
+    def test_mask_follows_the_halves(self):
+        records = [Record(3, 1, 1), ZERO_RECORD, ZERO_RECORD, Record(2, 0, 0)]
+        empty = [Record(0, 9, 9)] * 4
+        writes = [(0, half_write(0, 0, 1, records)),
+                  (0, half_write(0, 1, 0, records)),
+                  (0, half_write(0, 0, 0, empty))]
+        words, groups = segment_groups(writes)
+        self.assertEqual(model.index_segment(words)[(0, 0)].mask, 0x90)
+        self.assertEqual(groups[(0, 0)], [ZERO_RECORD] * 4 + records)
+
+        # A group whose records all lack a reference is skipped
+        words, groups = segment_groups([(0, half_write(0, 0, 1, empty))])
+        self.assertEqual(model.index_segment(words)[(0, 0)].mask, 0)
+        self.assertNotIn((0, 0), groups)
+
+    def test_drop_at_512_words(self):
+        rng = random.Random(26)
+        grid = empty_grid()
+        writes = []
+        for row in range(8):
+            for group in range(model.GROUPS_PER_ROW):
+                records = raw_records(rng)
+                grid[row][8 * group:8 * group + 8] = records
+                if (row, group) == (7, 15):
+                    writes.append((0, half_write(row, group, 0, records[:4])))
+                    grid[row][8 * group + 4:8 * group + 8] = [ZERO_RECORD] * 4
+                    continue
+                writes.append((0, half_write(row, group, 0, records[:4])))
+                writes.append((0, half_write(row, group, 1, records[4:])))
+
+        # 127 raw groups and a half group take 510 words: a raw group of
+        # row 0 written again is dropped whole, a one-word group still fits
+        again = raw_records(rng)
+        uniform = [Record(5, -3, 3)] * 8
+        writes.append((0, half_write(0, 0, 0, again[:4])))
+        writes.append((0, half_write(0, 0, 1, again[4:])))
+        writes.append((0, half_write(0, 1, 0, uniform[:4])))
+        writes.append((0, half_write(0, 1, 1, uniform[4:])))
+        grid[0][8:16] = uniform
+
+        coded = model.save_band(writes, 0x1)
+        self.assertEqual([len(c[3]) for c in coded[-3:]], [4, 2, 1])
+        self.assertEqual(sum(len(c[3]) for c in coded), 511)
+
+        # A half written again at the band's end no longer fits either
+        writes.append((0, half_write(3, 3, 1, again[:4], last=True)))
+        segments = model.save_frame(writes, 0x1, 1)
+        self.assertEqual(len(segments[(0, 0)]), 511)
+        beats = model.memory_beats(0, segments, 1)
+        self.assertEqual(model.load_saved_frame(beats, 0, 1), grid)
+
+        # Each slice is bounded on its own
+        shifted = [(0, word + (32 << 119)) for _, word in writes[:-1]]
+        coded = model.save_band(writes[:-1] + shifted, 0x1)
+        for slice_index in (0, 1):
+            self.assertEqual(sum(len(c[3]) for c in coded
+                                 if c[0] == slice_index), 511)
+
+    def test_band_ends_own_segment(self):
+        # 512 x 32, four pipes. In band 0 pipe p writes 93 raw groups of
+        # slice p, then the marks of bands 1 and 2 as context writes, then
+        # band 3's groups, which must not reach band 2's segment
+        rng = random.Random(27)
+        grid = empty_grid(32)
+        streams = []
+        for pipe in range(model.PIPES):
+            stream = []
+            for band, count in ((0, 93), (3, 20)):
+                for index in range(count):
+                    row, group = divmod(index, model.GROUPS_PER_ROW)
+                    records = raw_records(rng)
+                    col8 = model.SLICE_COLUMNS * pipe + 8 * group
+                    grid[8 * band + row][col8:col8 + 8] = records
+                    stream.append((pipe, half_write(row, group, 0, records[:4],
+                                                    pipe)))
+                    stream.append((pipe, half_write(row, group, 1, records[4:],
+                                                    pipe)))
+                mark_last(stream)
+                if band == 0:
+                    for column in (0, 1):
+                        stream.append((pipe, model.context_write(
+                            32 * pipe + column, 0, True)))
+            streams.append(stream)
+        writes = [item for batch in zip(*streams) for item in batch]
+
+        segments = model.save_frame(writes, 0xF, 4)
+        for slice_index in range(model.SLICES):
+            self.assertEqual([len(segments[(band, slice_index)])
+                              for band in range(4)], [372, 0, 0, 80])
+        beats = model.memory_beats(0x4000, segments, 4)
+        self.assertEqual([model.segment_lengths(beats, 0x4000, band)
+                          for band in range(4)],
+                         [[372] * 4, [0] * 4, [0] * 4, [80] * 4])
+        self.assertEqual(model.load_saved_frame(beats, 0x4000, 4), grid)
 
 
 # ----------------------------------------------------------------------
@@ -489,6 +788,10 @@ class NewCaseTest(unittest.TestCase):
                              [False, True])
             self.assertEqual(sorted(h[4:] == zero for h in halves),
                              [False, True])
+            sides = sorted(model.half_group_side(w)
+                           for w in (words, built["groups"][key]))
+            self.assertEqual(sides, [0, 1])
+            self.assertEqual(len(words), 2)
         total = sum(len(w) for w in built["groups"].values())
         total += sum(len(w) for w in twins.values())
         self.assertEqual(sum(built["lengths"].values()), total)
@@ -496,7 +799,9 @@ class NewCaseTest(unittest.TestCase):
     def test_lone_half_at_frame_end(self):
         case, built = self.build("edges")
         for band, row in [(0, r) for r in range(8)]:
-            records = model.decode_group(built["groups"][(band, row, 32)])[2]
+            words = built["groups"][(band, row, 32)]
+            self.assertEqual(model.half_group_side(words), 0)
+            records = model.decode_group(words)[2]
             self.assertEqual(records[4:], [ZERO_RECORD] * 4)
 
     def test_edge_targets_beyond_frame_dropped(self):
