@@ -80,6 +80,8 @@ Bits         Kind 0: saved records (bit 127 = 0)
 [126]        ``last``: the pipe's last motion write of its band
 ===========  ======================================================================
 
+Records at columns from ``FRAME.cols`` on must have ``ref`` 0.
+
 ===========  ======================================================================
 Bits         Kind 1: context entry (bit 127 = 1)
 ===========  ======================================================================
@@ -170,7 +172,8 @@ Address     Register         Type  Fields
 ==========  ===============  ====  =========================================================
 
 ``k`` is the source slot, 0 to 2, and slots are projected in that order. Bits
-not listed read zero. ``STATUS`` reads the ``clk`` domain's state.
+not listed read zero. ``STATUS`` reads the ``clk`` domain's state as it stood
+up to two ``axil_clk`` cycles before the read is accepted.
 
 3 Operation at the ports
 ========================
@@ -178,9 +181,10 @@ not listed read zero. ``STATUS`` reads the ``clk`` domain's state.
 3.1 Frame
 ---------
 
-A frame starts when ``CTRL.start`` is written with 1 while ``STATUS.busy`` is
-clear; a start while busy is ignored. ``busy`` rises within 8 ``clk`` cycles
-and ``done`` clears. The frame has ``ceil(rows / 8)`` bands. For each band and
+A frame starts when ``CTRL.start`` is written with 1. A start or a ``done``
+clear acts two ``clk`` cycles after its write response. A start is ignored if
+``busy`` is then set. ``busy`` rises within 8 ``clk`` cycles and ``done``
+clears. The frame has ``ceil(rows / 8)`` bands. For each band and
 each enabled source the unit reads the length beat (tag 4) and then the
 band's segments, and projects them. When a slice's band is open, field reads
 of that band are served. Each active pipe writes its motion for the band and
@@ -214,10 +218,11 @@ unit is projecting or has open:
 ----------
 
 A motion write is routed to the slice that owns its columns. A write from a
-pipe that is not active is accepted and discarded. Once a pipe has sent its
-band mark, ``mw_ready`` stays low for that pipe until every active pipe has
-sent its mark for the band and the band's save has ended. A motion write may
-take several cycles to be accepted.
+pipe that is not active is accepted and discarded. While no frame runs no
+pipe is active, so motion writes of both kinds are accepted and discarded.
+Once a pipe has sent its band mark, ``mw_ready`` stays low for that pipe until
+every active pipe has sent its mark for the band and the band's save has
+ended. A motion write may take several cycles to be accepted.
 
 3.4 Requests that meet
 ----------------------
@@ -230,7 +235,7 @@ Case                                            Outcome
 Two pipes' reads of one slice in one cycle      served one a cycle, round robin over the
                                                 pipes; the order between pipes is free
 One pipe's reads of one kind                    responses in request order
-Two pipes write one slice in one cycle          accepted one a cycle, round robin; the order
+Two pipes write one slice in one cycle          accepted one at a time, round robin; the order
                                                 of their groups in the segment is free
 Two pipes write halves of one group             each pipe's half is coded as its own group
                                                 with the other half zero; the one later in
@@ -243,9 +248,12 @@ Scan read and context write of one column       a read accepted 16 or more cycle
                                                 accepted earlier returns the old or new entry
 Field read of a band not yet open               waits at its port (3.2)
 Field read of an older band                     returns zero
-Register write during a frame                   changes only the next frame's parameters
-``CTRL.start`` while busy                       ignored
-``STATUS.done`` cleared in the cycle it is set  the set wins
+Register write during a frame                   changes only the next frame's parameters;
+                                                ``irq_en`` acts at once
+``CTRL.start`` while busy                       ignored if ``busy`` is still set when the
+                                                start acts (3.1)
+``STATUS.done`` cleared in the cycle it is set  a ``done`` set in the cycle that the clear
+                                                acts stays set
 ==============================================  ==============================================
 
 3.5 Resets
@@ -254,7 +262,9 @@ Register write during a frame                   changes only the next frame's pa
 No port accepts a transfer while the logic behind it is in reset. ``rst_n``
 and ``axil_rst_n`` are each registered in the top before they act, so a domain
 enters reset up to two cycles after its reset input falls, and a transfer in
-those cycles is lost with the rest of the domain's state. After the reset
+those cycles is lost with the rest of the domain's state. ``rst_n`` stays low
+for at least three ``clk`` cycles, so that the DMA engine, reset with it, is
+still in reset when the unit's outputs reach their reset state. After the reset
 input rises, the ports accept transfers again within four cycles; a request
 presented in the first cycle after the reset ends waits for ready and is then
 served normally.

@@ -204,9 +204,9 @@ the lower address is in bits [63:0].
 ---------
 
 Software writes the next frame's parameters (frame size, order hints, the
-three source slots, the save buffer's base, the active pipes) and then sets
-``CTRL.start``. At that moment the sequencer copies the complete parameter
-set into its own registers in the ``clk`` domain. It derives each source's
+three source slots, the save buffer's base, the active pipes, ``CTRL.save``)
+and then sets ``CTRL.start``. At that moment the sequencer copies the complete
+parameter set into its own registers in the ``clk`` domain. It derives each source's
 table (4.2) from that copy just before the source is commanded. Writes to the registers while the frame runs change only the next
 frame's copy.
 
@@ -581,14 +581,19 @@ chain ``16k + j`` through chain ``j`` of slice ``k``; chain 64 holds the top's
 writes the order of every chain to ``scan_chains.txt`` in each level's build
 folder.
 
-In ``func`` the top's scan inputs have no setup check. Every load that they
-reach through buffers and inverters, in the top and in the slices, is the SI
-pin of a scan flip-flop whose SE pin follows ``scan_en`` without inversion,
-so the held enable deselects them all. ``checks/scan_in_cone.py`` shows this
-on the final netlists of both levels. Their hold check stays, and ``shift``
-times them at 200 MHz. Without the exception a slice's scan input would need
-its 203 ps setup time after the 445 ps port budget and a clock 378 ps later
-than the top's mean arrival.
+In ``func`` the top's scan inputs have no setup check against a clock, and
+their paths are bounded instead by a maximum delay of two ``axil_clk`` periods
+(3,555.6 ps). Every load that they reach through buffers and inverters, in the
+top and in the slices, is the SI pin of a scan flip-flop whose SE pin follows
+``scan_en`` without inversion, so the held enable deselects them all.
+``checks/scan_in_cone.py`` shows this on the final netlists of both levels.
+The paths are bounded rather than cut because chain 64 starts at a register
+on ``axil_clk``, and a cut path between the clocks would have no bound. Two
+periods leave room for the hold repair's delay cells on these inputs
+(1,872.8 ps on ``scan_in[64]`` in run top-l22). Their hold check stays, and
+``shift`` times them at 200 MHz. With a setup check a slice's scan input
+would need its 203 ps setup time after the 445 ps port budget and a clock
+378 ps later than the top's mean arrival.
 
 7.4 Clock trees
 ---------------
@@ -615,8 +620,9 @@ routed clock reached them later than the tree's estimate (by up to 37 ps in
 run top-l9), and the scan inputs 45 ps less minimum input delay (they missed
 hold by 36.5 ps into the slices' scan inputs after the global route of run
 top-l10); the SDC is not changed. After the tree is built, a register
-farther than 40 um from the driver of its leaf moves to the leaf of the same
-clock whose driver is nearest to it.
+farther from the driver of its leaf than the tree's cluster diameter (30 um at
+the top, 40 um in the slice) moves to the leaf of the same clock whose driver
+is nearest to it.
 
 8 Floorplan
 ===========
@@ -698,15 +704,26 @@ landings stay under the 640 nm maximum width of those layers.
 9.1 Throughput
 --------------
 
-One band holds 1,024 records of each source in each slice. Three sources at
-two records a cycle take 1,536 cycles, plus the pipeline fill, about 1,540
-cycles, against a goal of 1,600 cycles scaled to two lanes. At 2:1 compression
-a group averages two words, so a source is 256 words a slice and 1,024 words
-for the four slices, which the 128-bit DMA stream delivers in 512 cycles, the
-same time that two lanes take. The window therefore holds the next source
-while the current one is projected. With more than two lanes the DMA stream
-binds unless the data compresses better, so three or four lanes are measured
-on data compressed at 3:1 or 4:1.
+One band holds 1,024 records of each source in each slice. The goal is 1,600
+cycles a band scaled to two lanes (``sbrow_cycles`` x ``LANES`` / 2). At 2:1
+compression a group averages two words, so a source is 256 words a slice and
+1,024 words for the four slices, which the 128-bit DMA stream delivers in 512
+cycles, the time that two lanes take for the source's records. The window
+therefore holds the next source while the current one is projected. With more
+than two lanes the DMA stream binds unless the data compresses better, so four
+lanes are measured on data compressed at 4:1.
+
+The following table gives the band time with three sources and every record
+projected. The scaled goal is met at ``LANES`` = 1 only. Three lanes have not
+been measured.
+
+=========  ===========  ===============  ===================
+``LANES``  Compression  Cycles a band    Scaled to two lanes
+=========  ===========  ===============  ===================
+1          2:1          about 3,120      about 1,560
+2          2:1          1,700 to 1,800   1,700 to 1,800
+4          4:1          940 to 980       1,880 to 1,960
+=========  ===========  ===============  ===================
 
 The bench prints ``FIGURE lanes`` and ``FIGURE sbrow_cycles``, counted from
 the start of a band whose first source is prefetched, as in steady operation,

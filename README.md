@@ -82,7 +82,7 @@ The table gives the specification's targets against what has been measured.
 | Hold buffers | under 10% of cell area | slice 4.88% (5,379 cells); top 6.69% (5,686 cells, most of them HB4xp67); checks/physical_targets.tcl on the final databases | slice-l17, top-l24b |
 | Static IR drop | 2.5% a rail | slice 0.497% (VSS, at the register tree's first buffer) and 0.279% (VDD), within its own bar of 0.5%; top not measured (its ir check stops on the locked `[power]` entry) | slice-l17, top-l22 |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7 with 2 violations after the detailed route and 111 after the repair on the routed database | slice-l17, top-l24, top-l24b |
-| Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) | bench |
+| Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) on the bench's workload case, compressed at 2:1, in which about 8% of the groups carry no motion and are skipped; about 1,560 with every record projected (functional specification, section 9.1) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
 | Slice size | about 26,000 cells, ceiling 52,000 | 48,610 after synthesis, 58,925 placed at sign-off (over the ceiling) | slice-l17 |
 | Top size | about 15,000 cells, ceiling 30,000 | 38,063 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-l22 |
@@ -92,8 +92,9 @@ The table gives the specification's targets against what has been measured.
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 
 `LANES` is 1: the first synthesis gave 67,420 cells at two lanes against the
-plan's 26,000 a slice, and one lane comes nearest while still meeting the
-throughput goal, which is scaled to two lanes.
+plan's 26,000 a slice, and one lane is the only value measured that meets the
+throughput goal scaled to two lanes (the functional specification, section
+9.1, gives the band time for each value).
 
 ## RTL freeze
 
