@@ -68,8 +68,12 @@ module mfmv_context (
   // Response register
   // ----------------------------------------------------------------------
 
+  // A read that finds a write of its column waiting at the port returns that
+  // write's entry. The write cannot leave while the read holds the port, so
+  // its entry is still there a cycle later.
   logic               read_flight;
   logic [1:0]         read_flight_tag;
+  logic               read_flight_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,10 +87,11 @@ module mfmv_context (
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      read_flight_tag <= request_tag;
+      read_flight_tag     <= request_tag;
+      read_flight_waiting <= write_valid & (write_column == request_col);
     end
     if (read_flight) begin
-      srr_data <= macro_read_data[75:0];
+      srr_data <= read_flight_waiting ? write_entry : macro_read_data[75:0];
       srr_tag  <= read_flight_tag;
     end
   end

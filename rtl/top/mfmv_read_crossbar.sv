@@ -197,6 +197,56 @@ module mfmv_read_crossbar #(
   end
 
   // ----------------------------------------------------------------------
+  // Scan reads held behind context writes of their column
+  // ----------------------------------------------------------------------
+
+  // A scan read waits while a context write of its column is at a port or in
+  // the slice's write register. No bound on the write's path is relied on,
+  // since a context write can wait without limit behind a saved-record write
+  // that the compressor holds in the slice. The port copies lag a cycle, as
+  // the read's own copy does, so a write accepted no later than the read holds
+  // it from its first arbitration. A write's port copy stays three cycles
+  // after the write enters the slice register, so a write found in neither has
+  // been taken by the slice at least two cycles before the read arrives there,
+  // and the slice's context port returns every write that the slice has taken.
+  logic [3:0]        port_context_valid;
+  logic [3:0][9:0]   port_context_column;
+  logic [3:0][9:0]   scan_column;
+  logic [3:0]        scan_behind_port;
+  logic [3:0][3:0]   scan_behind_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_context_valid <= 4'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        port_context_valid[p] <= write_valid[p] & write_data[p][127];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      port_context_column[p] <= write_data[p][85:76];
+      scan_column[p]         <= scan_col[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      scan_behind_port[p] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        scan_behind_port[p] = scan_behind_port[p]
+                            | (port_context_valid[q] & (port_context_column[q] == scan_column[p]));
+      end
+      for (int s = 0; s < 4; s++) begin
+        scan_behind_slice[s][p] = slice_mw_valid[s] & slice_mw_data[s][127]
+                                & (slice_mw_data[s][83:76] == scan_column[p][7:0]);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Slice ports: round robin over the pipes, registered toward the slice
   // ----------------------------------------------------------------------
 
@@ -209,7 +259,7 @@ module mfmv_read_crossbar #(
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       write_request[s] = write_copy[s] & {4{~slice_mw_valid[s]}};
-      scan_request[s]  = scan_copy[s];
+      scan_request[s]  = scan_copy[s] & ~scan_behind_port & ~scan_behind_slice[s];
       field_request[s] = field_copy[s];
     end
   end
