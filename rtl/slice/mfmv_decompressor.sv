@@ -271,7 +271,7 @@ module mfmv_decompressor (
   logic               index_flight_half;
 
   // The head stays in entry 0, so that no select lies before the bank read
-  logic [1:0][20:0]   index_queue;
+  logic [1:0][33:0]   index_queue;
   logic               index_slot;
   logic [1:0]         index_queue_count;
   logic               index_pop;
@@ -280,6 +280,9 @@ module mfmv_decompressor (
   logic [9:0]         head_start;
   logic [1:0]         head_words;
   logic [7:0]         head_mask;
+  logic [9:0]         head_second_start;
+  logic [1:0]         head_second_words;
+  logic               head_split;
   logic               head_half;
 
   assign index_go           = probe_valid & (index_credits != 2'd2);
@@ -287,7 +290,7 @@ module mfmv_decompressor (
   assign index_read_address = {probe_half, probe_position};
 
   assign head_valid = index_queue_count != 2'd0;
-  assign {head_half, head_mask, head_words, head_start} = index_queue[0];
+  assign {head_half, head_split, head_second_words, head_second_start, head_mask, head_words, head_start} = index_queue[0];
   assign index_slot = index_queue_count[1] | (index_queue_count[0] & ~index_pop);
 
   always_ff @(posedge clk) begin
@@ -310,7 +313,7 @@ module mfmv_decompressor (
       index_queue[0] <= index_queue[1];
     end
     if (index_flight_valid) begin
-      index_queue[index_slot] <= {index_flight_half, index_read_data[19:0]};
+      index_queue[index_slot] <= {index_flight_half, index_read_data[32:0]};
     end
   end
 
@@ -318,52 +321,73 @@ module mfmv_decompressor (
   // Bank read
   // ----------------------------------------------------------------------
 
-  // Credits count groups from the bank read to the output register, which has four slots.
+  // Credits count codings from the bank read to the output register, which has four slots.
+  // The two codings of a split entry share the output register, so the second returns its
+  // credit when it joins the first there.
   // The bank read is registered, so that the window writer sees the banks taken from flops.
   logic [2:0]         data_credits;
   logic               bank_go;
+  logic               head_second;
+  logic [9:0]         fetch_start;
+  logic [1:0]         fetch_words;
+  logic [1:0]         fetch_takes;
   logic               read_valid;
   logic [1:0]         read_start;
   logic [1:0]         read_format;
+  logic [1:0]         read_takes;
   logic               read_half;
   logic               bank_flight_valid;
   logic [1:0]         bank_flight_start;
   logic [1:0]         bank_flight_format;
+  logic [1:0]         bank_flight_takes;
   logic               bank_flight_half;
   logic               group_handoff;
+  logic               group_join;
+
+  // A split entry reads the coding at start first, then the one at second_start.
+  // Takes bit 0 writes output records 0 to 3, bit 1 records 4 to 7.
+  assign fetch_start = head_second ? head_second_start : head_start;
+  assign fetch_words = head_second ? head_second_words : head_words;
+  assign fetch_takes = head_split ? {head_second, ~head_second} : 2'b11;
 
   assign bank_go       = head_valid & (head_mask != 8'd0) & (data_credits != 3'd4);
-  assign index_pop     = head_valid & ((head_mask == 8'd0) | bank_go);
+  assign index_pop     = head_valid & ((head_mask == 8'd0) | (bank_go & (~head_split | head_second)));
   assign group_handoff = grp_valid & grp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_credits      <= 3'd0;
+      head_second       <= 1'b0;
       read_valid        <= 1'b0;
       bank_read         <= 4'd0;
       bank_flight_valid <= 1'b0;
     end else begin
-      data_credits      <= data_credits + {2'd0, bank_go} - {2'd0, group_handoff};
+      data_credits      <= data_credits + {2'd0, bank_go} - {2'd0, group_handoff} - {2'd0, group_join};
       read_valid        <= bank_go;
       bank_flight_valid <= read_valid;
+      if (bank_go) begin
+        head_second <= head_split & ~head_second;
+      end
       for (int b = 0; b < 4; b++) begin
-        bank_read[b] <= bank_go & (2'(b[1:0] - head_start[1:0]) <= head_words);
+        bank_read[b] <= bank_go & (2'(b[1:0] - fetch_start[1:0]) <= fetch_words);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (bank_go) begin
-      read_start  <= head_start[1:0];
-      read_format <= head_words;
+      read_start  <= fetch_start[1:0];
+      read_format <= fetch_words;
+      read_takes  <= fetch_takes;
       read_half   <= head_half;
       for (int b = 0; b < 4; b++) begin
-        bank_read_address[b] <= head_start[9:2] + {7'd0, b[1:0] < head_start[1:0]};
+        bank_read_address[b] <= fetch_start[9:2] + {7'd0, b[1:0] < fetch_start[1:0]};
       end
     end
     if (read_valid) begin
       bank_flight_start  <= read_start;
       bank_flight_format <= read_format;
+      bank_flight_takes  <= read_takes;
       bank_flight_half   <= read_half;
     end
   end
@@ -376,6 +400,7 @@ module mfmv_decompressor (
   logic [3:0][63:0]   data_banks;
   logic [3:0][3:0]    data_select;
   logic [3:0]         data_format;
+  logic [1:0]         data_takes;
   logic               data_half;
 
   // fields: record 0, then per record a delta pair or the raw vector, and the ref
@@ -386,6 +411,7 @@ module mfmv_decompressor (
   logic               field_raw;
   logic [2:0]         field_row;
   logic [3:0]         field_group;
+  logic [1:0]         field_takes;
   logic               field_half;
 
   // partial sums of the deltas from record 1
@@ -396,6 +422,7 @@ module mfmv_decompressor (
   logic               partial_raw;
   logic [2:0]         partial_row;
   logic [3:0]         partial_group;
+  logic [1:0]         partial_takes;
   logic               partial_half;
 
   logic               out_free;
@@ -411,6 +438,7 @@ module mfmv_decompressor (
   assign field_move   = field_valid & partial_free;
   assign field_free   = ~field_valid | field_move;
   assign data_move    = data_valid & field_free;
+  assign group_join   = partial_move & ~partial_takes[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -422,14 +450,15 @@ module mfmv_decompressor (
       data_valid    <= bank_flight_valid | (data_valid & ~data_move);
       field_valid   <= data_move | (field_valid & ~field_move);
       partial_valid <= field_move | (partial_valid & ~partial_move);
-      grp_valid     <= partial_move | (grp_valid & ~grp_ready);
+      grp_valid     <= (partial_move & partial_takes[1]) | (grp_valid & ~grp_ready);
     end
   end
 
   logic               data_clk;
   logic               field_clk;
   logic               partial_clk;
-  logic               out_clk;
+  logic               out_low_clk;
+  logic               out_high_clk;
 
   mfmv_clock_gate u_data_gate (
     .clk          (clk),
@@ -455,17 +484,26 @@ module mfmv_decompressor (
     .gated_clk    (partial_clk)
   );
 
-  mfmv_clock_gate u_out_gate (
+  mfmv_clock_gate u_out_low_gate (
     .clk          (clk),
-    .enable       (partial_move),
+    .enable       (partial_move & partial_takes[0]),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
-    .gated_clk    (out_clk)
+    .gated_clk    (out_low_clk)
+  );
+
+  mfmv_clock_gate u_out_high_gate (
+    .clk          (clk),
+    .enable       (partial_move & partial_takes[1]),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (out_high_clk)
   );
 
   // One-hot word selects and format, since each drives a few hundred unpack bits
   always_ff @(posedge data_clk) begin
     data_banks <= bank_read_data;
+    data_takes <= bank_flight_takes;
     data_half  <= bank_flight_half;
     for (int j = 0; j < 4; j++) begin
       for (int b = 0; b < 4; b++) begin
@@ -477,9 +515,17 @@ module mfmv_decompressor (
 
   // word order and field extraction
   logic [255:0]       group_bits;
+  logic [7:1][28:0]   raw_field;
+  logic               half_group;
+  logic               half_low;
+  logic               half_high;
+  logic               short_format;
+  logic [28:0]        first;
   logic [7:1][25:0]   slot;
   logic [7:1][2:0]    slot_ref;
 
+  // A half group has format 4's layout for its four records. It is placed here, where the
+  // stage is shallow: the odd side's records go to slots 4 to 7 and record 0 becomes zero.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       group_bits[64 * j +: 64] = 64'd0;
@@ -487,29 +533,42 @@ module mfmv_decompressor (
         group_bits[64 * j +: 64] = group_bits[64 * j +: 64] | ({64{data_select[j][b]}} & data_banks[b]);
       end
     end
+    half_group   = data_format[1] & group_bits[127];
+    half_low     = half_group & ~group_bits[126];
+    half_high    = half_group & group_bits[126];
+    short_format = data_format[1] & ~group_bits[127];
+    first        = {29{~half_high}} & group_bits[37:9];
+    for (int i = 1; i < 8; i++) begin
+      raw_field[i] = group_bits[38 + 29 * (i - 1) +: 29];
+    end
     for (int i = 1; i < 8; i++) begin
       logic [11:0] short_field;
       logic [20:0] long_field;
-      logic [28:0] raw_field;
-      short_field = group_bits[38 + 12 * (i - 1) +: 12];
-      long_field  = group_bits[38 + 21 * (i - 1) +: 21];
-      raw_field   = group_bits[38 + 29 * (i - 1) +: 29];
-      slot[i]     = ({26{data_format[1]}} & {{7{short_field[11]}}, short_field[11:6], {7{short_field[5]}}, short_field[5:0]})
-                  | ({26{data_format[2]}} & {{4{long_field[17]}}, long_field[17:9], {4{long_field[8]}}, long_field[8:0]})
-                  | ({26{data_format[3]}} & raw_field[25:0]);
-      slot_ref[i] = ({3{data_format[0] | data_format[1]}} & group_bits[37:35])
-                  | ({3{data_format[2]}} & long_field[20:18])
-                  | ({3{data_format[3]}} & raw_field[28:26]);
+      logic        raw_select;
+      logic [28:0] placed_field;
+      short_field  = group_bits[38 + 12 * (i - 1) +: 12];
+      long_field   = group_bits[38 + 21 * (i - 1) +: 21];
+      raw_select   = data_format[3] | (half_low & (i < 4));
+      placed_field = (i == 4) ? group_bits[37:9] : raw_field[(i > 4) ? i - 4 : 1];
+      slot[i]      = ({26{short_format}} & {{7{short_field[11]}}, short_field[11:6], {7{short_field[5]}}, short_field[5:0]})
+                   | ({26{data_format[2]}} & {{4{long_field[17]}}, long_field[17:9], {4{long_field[8]}}, long_field[8:0]})
+                   | ({26{raw_select}} & raw_field[i][25:0])
+                   | ({26{half_high & (i >= 4)}} & placed_field[25:0]);
+      slot_ref[i]  = ({3{data_format[0] | short_format}} & group_bits[37:35])
+                   | ({3{data_format[2]}} & long_field[20:18])
+                   | ({3{raw_select}} & raw_field[i][28:26])
+                   | ({3{half_high & (i >= 4)}} & placed_field[28:26]);
     end
   end
 
   always_ff @(posedge field_clk) begin
-    field_first <= group_bits[37:9];
+    field_first <= first;
     field_slot  <= slot;
     field_ref   <= slot_ref;
-    field_raw   <= data_format[3];
+    field_raw   <= data_format[3] | half_group;
     field_row   <= group_bits[4:2];
     field_group <= group_bits[8:5];
+    field_takes <= data_takes;
     field_half  <= data_half;
   end
 
@@ -539,6 +598,7 @@ module mfmv_decompressor (
     partial_raw   <= field_raw;
     partial_row   <= field_row;
     partial_group <= field_group;
+    partial_takes <= field_takes;
     partial_half  <= field_half;
   end
 
@@ -565,15 +625,31 @@ module mfmv_decompressor (
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    grp_records <= record;
-    grp_row     <= partial_row;
-    grp_group   <= partial_group;
-    grp_half    <= partial_half;
-    for (int i = 0; i < 8; i++) begin
-      grp_mask[i] <= record[i][28:26] != 3'd0;
+  // The first coding of a split entry fills records 0 to 3, the second records 4 to 7
+  logic [3:0][28:0]   out_low_records;
+  logic [3:0][28:0]   out_high_records;
+  logic [3:0]         out_low_mask;
+  logic [3:0]         out_high_mask;
+
+  always_ff @(posedge out_low_clk) begin
+    out_low_records <= record[3:0];
+    grp_row         <= partial_row;
+    grp_group       <= partial_group;
+    grp_half        <= partial_half;
+    for (int i = 0; i < 4; i++) begin
+      out_low_mask[i] <= record[i][28:26] != 3'd0;
     end
   end
+
+  always_ff @(posedge out_high_clk) begin
+    out_high_records <= record[7:4];
+    for (int i = 0; i < 4; i++) begin
+      out_high_mask[i] <= record[i + 4][28:26] != 3'd0;
+    end
+  end
+
+  assign grp_records = {out_high_records, out_low_records};
+  assign grp_mask    = {out_high_mask, out_low_mask};
 
   // ----------------------------------------------------------------------
   // Groups in flight per half
@@ -581,6 +657,8 @@ module mfmv_decompressor (
 
   logic [1:0]         queue_holds;
 
+  // A first coding waiting in the output register needs no term of its own, because its
+  // entry is still at the index queue head or its second coding is in a stage above.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       queue_holds[h] = ((index_queue_count != 2'd0) & (index_queue[0][20] == h[0]))

@@ -162,6 +162,7 @@ module mfmv_slice #(
     .index_write        (index_write),
     .index_address      (index_address),
     .index_write_data   (index_write_data),
+    .index_read_data    (index_read_data),
     .bank_enable        (bank_enable),
     .bank_write         (bank_write),
     .bank_address       (bank_address),

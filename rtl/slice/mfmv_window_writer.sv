@@ -30,6 +30,9 @@ module mfmv_window_writer (
   output logic              index_write,
   output logic [7:0]        index_address,
   output logic [33:0]       index_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [33:0]       index_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // window bank macros
   output logic [3:0]        bank_enable,
@@ -60,6 +63,14 @@ module mfmv_window_writer (
       default: mask = 8'd0;
     endcase
     return mask;
+  endfunction
+
+  // Mask of a half group from its second word, placed by the side in bit 62.
+  // Record 0's ref sits in the first word and is taken from the format 2 mask.
+  function automatic logic [7:0] half_mask(input logic [63:0] word, input logic first_ref);
+    logic [3:0] mask;
+    mask = {|word[60:58], |word[31:29], |word[2:0], first_ref};
+    return word[62] ? {mask, 4'd0} : {4'd0, mask};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -228,11 +239,17 @@ module mfmv_window_writer (
   logic [7:0]         high_mask;
   logic               high_last;
 
+  // half groups, recognised at their second word
+  logic               low_half_group;
+  logic               high_half_group;
+  logic [7:0]         low_placed;
+  logic [7:0]         high_placed;
+
   // completed groups of the beat
   logic               entry_low_valid;
   logic               entry_high_valid;
-  logic [27:0]        entry_low;
-  logic [27:0]        entry_high;
+  logic [29:0]        entry_low;
+  logic [29:0]        entry_high;
 
   always_comb begin
     low_header = ~in_group;
@@ -271,10 +288,17 @@ module mfmv_window_writer (
     high_mask   = (high_header ? 8'd0 : mid_mask) | word_mask(word_high, high_format, high_index);
     high_last   = high_index == high_format;
 
+    low_half_group  = (low_format == 2'd1) & word_low[63];
+    high_half_group = (high_format == 2'd1) & word_high[63];
+    low_placed      = half_mask(word_low, low_mask[0]);
+    high_placed     = half_mask(word_high, high_mask[0]);
+
     entry_low_valid  = head_words[0] & low_last;
     entry_high_valid = head_words[1] & high_last;
-    entry_low        = {head_half, low_row, low_number, low_mask, low_format, low_start};
-    entry_high       = {head_half, high_row, high_number, high_mask, high_format, high_start};
+    entry_low        = {word_low[62], low_half_group, head_half, low_row, low_number,
+                        low_half_group ? low_placed : low_mask, low_format, low_start};
+    entry_high       = {word_high[62], high_half_group, head_half, high_row, high_number,
+                        high_half_group ? high_placed : high_mask, high_format, high_start};
   end
 
   always_ff @(posedge clk) begin
@@ -315,9 +339,9 @@ module mfmv_window_writer (
   // Parsed groups and index write queue
   // ----------------------------------------------------------------------
 
-  // entry: address [27:20], mask [19:12], words [11:10], start [9:0]
+  // entry: side [29], half group [28], address [27:20], mask [19:12], words [11:10], start [9:0]
   logic [1:0]         parsed_valid;
-  logic [1:0][27:0]   parsed_entry;
+  logic [1:0][29:0]   parsed_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,18 +357,17 @@ module mfmv_window_writer (
     end
   end
 
-  logic [15:0][27:0]  queue;
+  logic [15:0][29:0]  queue;
   logic [3:0]         queue_write;
   logic [3:0]         queue_read;
   logic [4:0]         queue_count;
   logic [1:0]         queue_push_count;
   logic               queue_pop;
-  logic [27:0]        queue_head;
+  logic [29:0]        queue_head;
 
   // Room for two parsed groups and the two of the next beat
   assign queue_room       = queue_count <= 5'd12;
   assign queue_push_count = {1'b0, parsed_valid[0]} + {1'b0, parsed_valid[1]};
-  assign queue_pop        = ~index_read & (queue_count != 5'd0);
   assign queue_head       = queue[queue_read];
 
   always_ff @(posedge clk) begin
@@ -370,19 +393,101 @@ module mfmv_window_writer (
     end
   end
 
+  // ----------------------------------------------------------------------
+  // Index update
+  // ----------------------------------------------------------------------
+
+  // Each entry waits in one stage register for the index port. A full group is written
+  // as it stands. A half group reads the old entry first and merges with it when present.
+  localparam logic [1:0] STEP_READ  = 2'd0;
+  localparam logic [1:0] STEP_WAIT  = 2'd1;
+  localparam logic [1:0] STEP_WRITE = 2'd2;
+
+  logic               stage_valid;
+  logic [1:0]         stage_step;
+  logic [29:0]        stage_entry;
+  logic               stage_read;
+  logic               stage_write;
+
+  logic               stage_side;
+  logic               stage_half_group;
+  logic [7:0]         stage_address;
+  logic [7:0]         stage_mask;
+  logic [11:0]        stage_coding;
+
+  assign {stage_side, stage_half_group, stage_address, stage_mask, stage_coding} = stage_entry;
+
+  assign stage_read  = stage_valid & (stage_step == STEP_READ) & ~index_read;
+  assign stage_write = stage_valid & (stage_step == STEP_WRITE) & ~index_read;
+  assign queue_pop   = (queue_count != 5'd0) & (~stage_valid | stage_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (queue_pop) begin
+      stage_valid <= 1'b1;
+    end else if (stage_write) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      stage_entry <= queue_head;
+      stage_step  <= queue_head[28] ? STEP_READ : STEP_WRITE;
+    end else if (stage_read) begin
+      stage_step <= STEP_WAIT;
+    end else if (stage_step == STEP_WAIT) begin
+      stage_step <= STEP_WRITE;
+    end
+  end
+
+  // Old entry, registered straight from the macro. The present bit is taken in the same
+  // cycle, at least two cycles after the previous index write, so it already shows that write.
+  logic [32:0]        old_entry;
+  logic               old_present;
+
+  logic [11:0]        old_coding;
+  logic [7:0]         old_mask;
+  logic [11:0]        old_second;
+  logic               old_split;
+
+  assign {old_split, old_second, old_mask, old_coding} = old_entry;
+
+  always_ff @(posedge clk) begin
+    if (stage_step == STEP_WAIT) begin
+      old_entry   <= index_read_data[32:0];
+      old_present <= present[stage_address];
+    end
+  end
+
+  // merge
+  logic [32:0]        stage_index;
+
+  always_comb begin
+    stage_index = {13'd0, stage_mask, stage_coding};
+    if (stage_half_group & old_present) begin
+      if (stage_side) begin
+        stage_index = {1'b1, stage_coding, stage_mask[7:4], old_mask[3:0], old_coding};
+      end else begin
+        stage_index = {1'b1, old_split ? old_second : old_coding, old_mask[7:4], stage_mask[3:0], stage_coding};
+      end
+    end
+  end
+
   // index port
-  assign index_enable     = index_read | queue_pop;
-  assign index_write      = queue_pop;
-  assign index_address    = index_read ? index_read_address : queue_head[27:20];
-  assign index_write_data = {14'd0, queue_head[19:12], queue_head[11:10], queue_head[9:0]};
+  assign index_enable     = index_read | stage_read | stage_write;
+  assign index_write      = stage_write;
+  assign index_address    = index_read ? index_read_address : stage_address;
+  assign index_write_data = {1'b0, stage_index};
 
   // ----------------------------------------------------------------------
   // Present bits and loaded halves
   // ----------------------------------------------------------------------
 
   // A half counts as loaded once its end beat is written and the index queue has drained.
-  // The present bit follows the index write by a cycle, which keeps the queue select off
-  // the 256 present flops.
+  // The present bit follows the index write by a cycle, which keeps the port's arbitration
+  // off the 256 present flops.
   logic [1:0]         end_seen;
   logic               index_settled;
   logic               mark_valid;
@@ -392,13 +497,13 @@ module mfmv_window_writer (
     if (!rst_n) begin
       mark_valid <= 1'b0;
     end else begin
-      mark_valid <= queue_pop;
+      mark_valid <= stage_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      mark_address <= queue_head[27:20];
+    if (stage_write) begin
+      mark_address <= stage_address;
     end
   end
 
@@ -437,7 +542,7 @@ module mfmv_window_writer (
     end
   end
 
-  assign index_settled = (queue_count == 5'd0) & (parsed_valid == 2'b00) & ~mark_valid;
+  assign index_settled = (queue_count == 5'd0) & (parsed_valid == 2'b00) & ~stage_valid & ~mark_valid;
   assign loaded        = end_seen & {2{index_settled}};
 
 endmodule
