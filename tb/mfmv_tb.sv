@@ -458,6 +458,47 @@ module mfmv_tb;
   endtask
 
   // ====================================================================
+  // State of the directed tests
+  // ====================================================================
+
+  localparam int STYLE_RAW      = 0;
+  localparam int STYLE_SAME     = 1;
+  localparam int STYLE_SMALL    = 2;
+  localparam int STYLE_MEDIUM   = 3;
+  localparam int DIRECTED_SHOWN = 6;
+
+  string        also_list;
+  string        directed_name;
+  bit           directed_on;
+  bit           context_check;
+  int           directed_budget;
+  int           directed_count;
+  int           directed_total;
+  logic [28:0]  expect_record  [MAX_BANDS][8][512];
+  logic [28:0]  decoded_record [MAX_BANDS][8][512];
+  bit           wrote_group    [MAX_BANDS][8][64];
+  logic [127:0] plan      [4][$];
+  int           plan_band [4][$];
+  int           plan_done [4];
+  int           segment_beats [MAX_BANDS][4];
+  bit           length_seen   [MAX_BANDS];
+  bit           segment_decoded [MAX_BANDS][4];
+  int           write_limit;
+  int           end_limit;
+  int           last_write_desc_edge;
+  int           stray_descs;
+  int           context_edges  [1024][$];
+  logic [75:0]  context_values [1024][$];
+  int           context_pipes  [1024][$];
+  int           context_columns [16];
+  int           context_column [4][$];
+  int           context_accept [4][$];
+  int           context_reads;
+  int           context_late;
+  int           context_late_min;
+  int           context_late_max;
+
+  // ====================================================================
   // Reset history and state of the bench
   // ====================================================================
 
@@ -601,6 +642,11 @@ module mfmv_tb;
     else if (accepted - context_edge[column] >= 16) entry.mode = 1;
     else if (context_old_known[column]) entry.mode = 2;
     else entry.mode = 3;
+    if (context_check) begin
+      entry.mode = 4;
+      context_column[p].push_back(column);
+      context_accept[p].push_back(accepted);
+    end
     entry.record = new_read(column / 256, accepted, p, 1);
     scan_queue[p].push_back(entry);
   endtask
@@ -638,6 +684,7 @@ module mfmv_tb;
       context_known[column]     = 1;
       context_edge[column]      = accepted;
       slice_writes[column / 256].push_back(accepted);
+      if (directed_on) note_context_write(p, column, data[75:0], accepted);
     end else begin
       slice_writes[data[125:119] / 32].push_back(accepted);
     end
@@ -1009,6 +1056,7 @@ module mfmv_tb;
               2: if (srr_data[p] !== scan_queue[p][0].data && srr_data[p] !== scan_queue[p][0].other)
                    fail($sformatf("pipe %0d: scan mismatch, got %h expected %h or %h", p, srr_data[p],
                                   scan_queue[p][0].data, scan_queue[p][0].other));
+              4: check_context_read(p, srr_data[p]);
               default: ;
             endcase
             void'(scan_queue[p].pop_front());
@@ -1233,7 +1281,8 @@ module mfmv_tb;
           if (dma_wr_last != (write_descs[0].done == write_descs[0].count - 1))
             fail($sformatf("write beat last %0d at beat %0d of %0d", dma_wr_last, write_descs[0].done, write_descs[0].count));
           saved_memory[write_descs[0].address + 16 * write_descs[0].done] = dma_wr_data;
-          note_saved_beat(write_descs[0].address + 16 * write_descs[0].done, write_descs[0].tag);
+          if (directed_on) directed_saved_beat(write_descs[0].address + 16 * write_descs[0].done, write_descs[0].tag, dma_wr_data);
+          else note_saved_beat(write_descs[0].address + 16 * write_descs[0].done, write_descs[0].tag);
           write_beats_seen++;
           write_descs[0].done++;
           if (write_descs[0].done == write_descs[0].count) void'(write_descs.pop_front());
@@ -1241,7 +1290,8 @@ module mfmv_tb;
       end
       if (dma_wr_desc_valid && dma_wr_desc_ready) begin
         write_desc_t entry;
-        check_write_desc(dma_wr_desc_data);
+        if (directed_on) directed_write_desc(dma_wr_desc_data);
+        else check_write_desc(dma_wr_desc_data);
         write_descs_seen++;
         entry.address = longint'(dma_wr_desc_data[47:0]);
         entry.count   = int'(dma_wr_desc_data[55:48]) + 1;
@@ -2068,6 +2118,762 @@ module mfmv_tb;
   endtask
 
   // ====================================================================
+  // Directed tests of the save path and context writes
+  // ====================================================================
+
+  // Test names of +also, separated by commas
+  function automatic void split_list(string list, ref string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic int directed_cycles(string name);
+    case (name)
+      "band_end": return 30000;
+      "apart":    return 14000;
+      "overrun":  return 24000;
+      "context":  return 8000;
+      default:    return -1;
+    endcase
+  endfunction
+
+  function automatic void directed_fail(string message, bit shown = 1);
+    errors++;
+    directed_count++;
+    directed_total++;
+    if (shown && directed_count <= DIRECTED_SHOWN)
+      $display("BENCH FAIL: %s at cycle %0d: %s", directed_name, cyc, message);
+  endfunction
+
+  // Totals are always shown
+  function automatic void directed_summary(string message);
+    errors++;
+    directed_total++;
+    $display("BENCH FAIL: %s: %s", directed_name, message);
+  endfunction
+
+  function automatic string vector_text(logic [28:0] record);
+    return $sformatf("ref %0d mv_col %0d mv_row %0d", record[28:26], $signed(record[12:0]), $signed(record[25:13]));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stimulus
+  // ------------------------------------------------------------------
+
+  function automatic int spread(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // Eight records of one group, aimed at one format. Raw records alternate
+  // in sign, so that every delta is too wide for formats 2 and 3. Records
+  // without a reference break the deltas of the medium style.
+  //
+  // The function stays a call, since a copy in every unrolled loop that
+  // makes groups multiplied the bench's compile time.
+  function automatic logic [231:0] make_records(int style);
+    /* verilator no_inline_task */
+    logic [231:0] records;
+    int           mv_col;
+    int           mv_row;
+    int           ref_frame;
+    records   = '0;
+    mv_col    = spread(-3000, 3000);
+    mv_row    = spread(-3000, 3000);
+    ref_frame = spread(1, 7);
+    for (int i = 0; i < 8; i++) begin
+      case (style)
+        STYLE_RAW: begin
+          mv_col    = (i % 2 ? 1 : -1) * spread(300, 4000);
+          mv_row    = spread(-4000, 4000);
+          ref_frame = spread(1, 7);
+        end
+        STYLE_SMALL: begin
+          if (i > 0) begin
+            mv_col += spread(-32, 31);
+            mv_row += spread(-32, 31);
+          end
+        end
+        STYLE_MEDIUM: begin
+          if (i > 0) begin
+            mv_col   += spread(-256, 255);
+            mv_row   += spread(-256, 255);
+            ref_frame = chance(15) ? 0 : spread(1, 7);
+          end
+        end
+        default: ;
+      endcase
+      if (ref_frame == 0) records[29*i +: 29] = '0;
+      else records[29*i +: 29] = {3'(ref_frame), 13'(mv_row), 13'(mv_col)};
+    end
+    return records;
+  endfunction
+
+  // Group g of the frame (0 to 63) at one row of a band, as its two halves
+  task automatic make_group(int band, int row, int g, int style, output logic [127:0] even, output logic [127:0] odd);
+    logic [231:0] records;
+    records = make_records(style);
+    for (int i = 0; i < 8; i++) expect_record[band][row][8*g + i] = records[29*i +: 29];
+    wrote_group[band][row][g] = 1;
+    even            = '0;
+    even[115:0]     = records[115:0];
+    even[118:116]   = 3'(row);
+    even[125:119]   = 7'(2 * g);
+    odd             = '0;
+    odd[115:0]      = records[231:116];
+    odd[118:116]    = 3'(row);
+    odd[125:119]    = 7'(2 * g + 1);
+  endtask
+
+  function automatic logic [127:0] context_write(int column, int index);
+    logic [127:0] data;
+    data          = '0;
+    data[127]     = 1'b1;
+    data[85:76]   = 10'(column);
+    data[75:0]    = {12'(index), $urandom, $urandom};
+    return data;
+  endfunction
+
+  function automatic void plan_push(int p, int band, logic [127:0] data);
+    plan[p].push_back(data);
+    plan_band[p].push_back(band);
+  endfunction
+
+  // The band mark goes on each pipe's last write of a band
+  function automatic void plan_marks();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < plan[p].size(); i++)
+        plan[p][i][126] = (i == plan[p].size() - 1) || (plan_band[p][i + 1] != plan_band[p][i]);
+    end
+  endfunction
+
+  task automatic plan_run(int p);
+    drivers_alive++;
+    for (int i = 0; i < plan[p].size() && !core_abort; i++) begin
+      motion_write(p, plan_band[p][i], plan[p][i]);
+      if (!core_abort) plan_done[p] = i + 1;
+    end
+    motion_stop(p);
+    drivers_alive--;
+  endtask
+
+  task automatic context_reader(int p);
+    drivers_alive++;
+    for (int i = 0; i < 150 && !core_abort; i++) scan_read(p, context_columns[(i + 4 * p) % 16]);
+    scan_stop(p);
+    wait_responses(p);
+    drivers_alive--;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Frame control
+  // ------------------------------------------------------------------
+
+  task automatic directed_begin(string name);
+    directed_name  = name;
+    directed_total = 0;
+    phase          = name;
+    stalls         = 0;
+    dma_stall_percent = 0;
+    $display("directed test %s at cycle %0d", name, cyc);
+  endtask
+
+  task automatic directed_frame(int frame_cols, int frame_rows, logic [3:0] active, bit save, int pipe_limit, int done_limit);
+    directed_count = 0;
+    write_limit    = pipe_limit;
+    end_limit      = done_limit;
+    for (int b = 0; b < MAX_BANDS; b++) begin
+      length_seen[b] = 0;
+      for (int s = 0; s < 4; s++) begin
+        segment_beats[b][s]   = 0;
+        segment_decoded[b][s] = 0;
+      end
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 512; c++) begin
+          expect_record[b][r][c]  = '0;
+          decoded_record[b][r][c] = '0;
+        end
+        for (int g = 0; g < 64; g++) wrote_group[b][r][g] = 0;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      plan[p].delete();
+      plan_band[p].delete();
+      plan_done[p] = 0;
+      field_queue[p].delete();
+      scan_queue[p].delete();
+      context_column[p].delete();
+      context_accept[p].delete();
+    end
+    for (int c = 0; c < 1024; c++) begin
+      context_edges[c].delete();
+      context_values[c].delete();
+      context_pipes[c].delete();
+      context_known[c]     = 0;
+      context_old_known[c] = 0;
+    end
+    clear_frame_state();
+    saved_memory.delete();
+    reset_dma_counts();
+    last_write_desc_edge = 0;
+    stray_descs          = 0;
+    cols      = frame_cols;
+    rows      = frame_rows;
+    bands     = (frame_rows + 7) / 8;
+    pipes     = active;
+    save_on   = save;
+    save_base = 64'h0000_0420_0000;
+    for (int k = 0; k < 3; k++) source_on[k] = 0;
+    directed_on = 1;
+  endtask
+
+  task automatic directed_start();
+    axil_write(REG_FRAME, {7'd0, 9'(rows), 6'd0, 10'(cols)});
+    axil_write(REG_ORDER, {12'd0, pipes, 4'd0, 4'd8, 8'd16});
+    axil_write(REG_SAVE_LO, save_base[31:0]);
+    axil_write(REG_SAVE_HI, {16'd0, save_base[47:32]});
+    axil_write(REG_CTRL, {29'd0, save_on, 1'b0, 1'b1});
+    cycles(10);
+  endtask
+
+  task automatic start_plans();
+    for (int p = 0; p < 4; p++) begin
+      if (plan[p].size() != 0) begin
+        fork
+          automatic int q = p;
+          plan_run(q);
+        join_none
+      end
+    end
+    #0;
+  endtask
+
+  // Pipes stuck at a port are released, so that the next frame can start
+  task automatic directed_abort();
+    core_abort = 1;
+    while (drivers_alive != 0) drive_point();
+    for (int p = 0; p < 4; p++) begin
+      mw_valid[p] = 1'b0;
+      sr_valid[p] = 1'b0;
+      fr_valid[p] = 1'b0;
+    end
+    core_abort = 0;
+  endtask
+
+  function automatic string lengths_written();
+    string written;
+    written = "";
+    for (int b = 0; b < bands; b++) begin
+      if (length_seen[b]) written = {written, $sformatf(" %0d", b)};
+    end
+    if (written == "") written = " none";
+    return $sformatf("length beats written for bands%s of %0d, last write descriptor at edge %0d", written, bands,
+                     last_write_desc_edge);
+  endfunction
+
+  task automatic wait_pipes(int limit, output bit finished);
+    int deadline;
+    deadline = cyc + limit;
+    while (drivers_alive != 0 && cyc < deadline) drive_point();
+    finished = drivers_alive == 0;
+    if (finished) return;
+    for (int p = 0; p < 4; p++) begin
+      if (plan_done[p] < plan[p].size())
+        directed_fail($sformatf("pipe %0d's motion write %0d of %0d (band %0d) not accepted %0d cycles into the frame; %s",
+                                p, plan_done[p] + 1, plan[p].size(), plan_band[p][plan_done[p]], limit, lengths_written()));
+    end
+    directed_abort();
+  endtask
+
+  task automatic wait_done(int limit, output bit done);
+    logic [31:0] status;
+    int          deadline;
+    deadline = cyc + limit;
+    status   = '0;
+    while (!status[1] && cyc < deadline) axil_read(REG_STATUS, status);
+    done = status[1];
+    if (done) begin
+      axil_read(REG_STATUS, status);
+      if (status[1:0] != 2'b10) directed_fail($sformatf("STATUS %h at the frame end, expected done and not busy", status));
+      if (write_descs.size() != 0) directed_fail("write beats outstanding when done was set");
+      return;
+    end
+    directed_fail($sformatf("STATUS.busy %0d and done 0 %0d cycles after every pipe's last write; %s", status[0], limit,
+                            lengths_written()));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Write descriptors and beats against the buffer layout
+  // ------------------------------------------------------------------
+
+  function automatic string buffer_place(longint offset);
+    longint segment;
+    if (offset < 0) return "below the buffer";
+    if (offset < 16 * bands) return $sformatf("over band %0d's length beat", offset / 16);
+    if (offset < 'sh400) return "in the length table's free space";
+    if (offset >= 'sh400 + 'sh4000 * bands) return "past the buffer's last segment";
+    segment = (offset - 'sh400) >> 12;
+    return $sformatf("in band %0d slice %0d's segment", segment / 4, segment % 4);
+  endfunction
+
+  function automatic void directed_write_desc(logic [63:0] desc);
+    longint offset;
+    longint segment;
+    int     count;
+    int     tag;
+    offset = longint'(desc[47:0]) - save_base;
+    count  = int'(desc[55:48]) + 1;
+    tag    = desc[59:56];
+    last_write_desc_edge = cyc + 1;
+    if (desc[63:60] != 0 || desc[3:0] != 0) directed_fail($sformatf("write descriptor %h malformed", desc));
+    if (!save_on) directed_fail($sformatf("write descriptor %h while saving is off", desc));
+    if (tag == 4) begin
+      if (count != 1 || offset < 0 || offset >= 16 * bands)
+        directed_fail($sformatf("length descriptor %h (%0d beats) lands %s", desc, count, buffer_place(offset)));
+      return;
+    end
+    if (tag > 4) begin
+      directed_fail($sformatf("write descriptor %h has tag %0d", desc, tag));
+      return;
+    end
+    segment = (offset - 'sh400) >> 12;
+    if (offset < 'sh400 || offset >= 'sh400 + 'sh4000 * bands || segment % 4 != tag) begin
+      stray_descs++;
+      directed_fail($sformatf("write descriptor %h with tag %0d lands %s, outside slice %0d's segments", desc, tag,
+                              buffer_place(offset), tag), stray_descs <= 4);
+    end else if (((offset - 'sh400) % 4096) + 16 * count > 4096) begin
+      stray_descs++;
+      directed_fail($sformatf("write descriptor %h with tag %0d crosses the end of band %0d slice %0d's segment", desc, tag,
+                              segment / 4, tag), stray_descs <= 4);
+    end else if (count > 8) begin
+      directed_fail($sformatf("write descriptor %h with tag %0d has %0d beats", desc, tag, count));
+    end
+  endfunction
+
+  // A band's length beat follows every beat of its four segments
+  function automatic void directed_saved_beat(longint address, int tag, logic [127:0] data);
+    longint offset;
+    longint segment;
+    int     band;
+    offset = address - save_base;
+    if (tag == 4 && offset >= 0 && offset < 16 * bands) begin
+      band = int'(offset / 16);
+      length_seen[band] = 1;
+      for (int s = 0; s < 4; s++) begin
+        if (segment_beats[band][s] != (int'(data[16*s +: 16]) + 1) / 2)
+          directed_fail($sformatf("length beat of band %0d gives slice %0d %0d words, written after %0d beats of its segment",
+                                  band, s, data[16*s +: 16], segment_beats[band][s]));
+      end
+    end else if (tag < 4 && offset >= 'sh400 && offset < 'sh400 + 'sh4000 * bands) begin
+      segment = (offset - 'sh400) >> 12;
+      if (segment % 4 == tag) segment_beats[segment / 4][tag]++;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Decoding of the saved buffer, as the unit decodes a source
+  // ------------------------------------------------------------------
+
+  function automatic logic [12:0] add_delta(logic [12:0] value, int delta);
+    return 13'(int'($signed(value)) + delta);
+  endfunction
+
+  // Records that one coding supplies. A half group supplies its own four
+  // and zero for the other four. Kept as a call, as make_records is.
+  function automatic logic [231:0] decode_coding(logic [255:0] bits, int count, output bit half, output bit side,
+                                                 output int used);
+    /* verilator no_inline_task */
+    logic [231:0] records;
+    logic [28:0]  record;
+    logic [20:0]  field;
+    records = '0;
+    half    = 0;
+    side    = 0;
+    record  = bits[37:9];
+    records[28:0] = record;
+    case (count)
+      1: begin
+        used = 38;
+        for (int i = 1; i < 8; i++) records[29*i +: 29] = record;
+      end
+      2: begin
+        if (bits[127]) begin
+          half = 1;
+          side = bits[126];
+          used = 128;
+          records = '0;
+          records[29*4*side +: 29] = record;
+          for (int i = 1; i < 4; i++) records[29*(4*side + i) +: 29] = bits[38 + 29*(i - 1) +: 29];
+        end else begin
+          used = 122;
+          for (int i = 1; i < 8; i++) begin
+            field = 21'(bits[38 + 12*(i - 1) +: 12]);
+            record[12:0]  = add_delta(record[12:0], int'($signed(field[5:0])));
+            record[25:13] = add_delta(record[25:13], int'($signed(field[11:6])));
+            records[29*i +: 29] = record;
+          end
+        end
+      end
+      3: begin
+        used = 185;
+        for (int i = 1; i < 8; i++) begin
+          field = bits[38 + 21*(i - 1) +: 21];
+          record[12:0]  = add_delta(record[12:0], int'($signed(field[8:0])));
+          record[25:13] = add_delta(record[25:13], int'($signed(field[17:9])));
+          record[28:26] = field[20:18];
+          records[29*i +: 29] = record;
+        end
+      end
+      default: begin
+        used = 241;
+        for (int i = 1; i < 8; i++) records[29*i +: 29] = bits[38 + 29*(i - 1) +: 29];
+      end
+    endcase
+    return records;
+  endfunction
+
+  // Walks one segment and keeps the group index as the window writer does:
+  // a full group replaces the entry, a half group of side 0 takes records
+  // 0 to 3 and moves the older coding to records 4 to 7, one of side 1
+  // takes records 4 to 7. Entries are numbered 16 row + group, as in the
+  // index memory.
+  task automatic decode_segment(int band, int slice, int length);
+    logic [231:0] first   [128];
+    logic [231:0] second  [128];
+    bit           present [128];
+    bit           split   [128];
+    longint       segment;
+    int           k;
+    segment = save_base + 'sh400 + 'sh1000 * (4 * band + slice);
+    for (int e = 0; e < 128; e++) begin
+      present[e] = 0;
+      split[e]   = 0;
+    end
+
+    k = 0;
+    while (k < length) begin
+      logic [255:0] bits;
+      logic [231:0] records;
+      bit           present_word;
+      bit           half;
+      bit           side;
+      int           used;
+      int           count;
+      int           row;
+      int           group;
+      int           e;
+      bits[63:0] = saved_word(segment, k, present_word);
+      if (!present_word) begin
+        directed_fail($sformatf("band %0d slice %0d: word %0d of %0d never written", band, slice, k, length));
+        break;
+      end
+      count = bits[1:0] + 1;
+      row   = bits[4:2];
+      group = bits[8:5];
+      e     = 16 * row + group;
+      if (k + count > length) begin
+        directed_fail($sformatf("band %0d slice %0d: group at word %0d runs past the length %0d", band, slice, k, length));
+        break;
+      end
+      for (int w = 1; w < 4; w++) bits[64*w +: 64] = w < count ? saved_word(segment, k + w, present_word) : '0;
+      records = decode_coding(bits, count, half, side, used);
+      if ((used < 256 && (bits >> used) != 0) || (half && bits[125]))
+        directed_fail($sformatf("band %0d slice %0d: group at word %0d has unused bits set", band, slice, k));
+      if (!wrote_group[band][row][16*slice + group]) begin
+        string elsewhere;
+        elsewhere = "";
+        for (int b = 0; b < bands; b++) begin
+          if (wrote_group[b][row][16*slice + group]) elsewhere = {elsewhere, $sformatf(" %0d", b)};
+        end
+        directed_fail($sformatf("band %0d slice %0d: word %0d holds %s of row %0d group %0d, which the pipes wrote %s", band,
+                                slice, k, half ? "a half group" : "a group", row, group,
+                                elsewhere == "" ? "in no band" : {"in band", elsewhere}));
+      end
+
+      if (!half || !present[e]) begin
+        first[e] = records;
+        split[e] = 0;
+      end else if (!side) begin
+        second[e] = split[e] ? second[e] : first[e];
+        first[e]  = records;
+        split[e]  = 1;
+      end else begin
+        second[e] = records;
+        split[e]  = 1;
+      end
+      present[e] = 1;
+      k += count;
+    end
+    if (k == length && length % 2 == 1) begin
+      bit present_word;
+      if (saved_word(segment, length, present_word) != 0 || !present_word)
+        directed_fail($sformatf("band %0d slice %0d: padding word missing or nonzero", band, slice));
+    end
+
+    for (int e = 0; e < 128; e++) begin
+      logic [231:0] records;
+      if (!present[e]) continue;
+      records = split[e] ? {second[e][231:116], first[e][115:0]} : first[e];
+      for (int i = 0; i < 8; i++) decoded_record[band][e / 16][128*slice + 8*(e % 16) + i] = records[29*i +: 29];
+    end
+  endtask
+
+  // Lengths against the words written, then every record of every band
+  // with a length beat against what the pipes wrote
+  task automatic check_directed_save();
+    int differ;
+    int compared;
+    for (int b = 0; b < bands; b++) begin
+      logic [127:0] lengths;
+      longint       entry;
+      entry = save_base + 16 * b;
+      if (!saved_memory.exists(entry)) begin
+        directed_fail($sformatf("band %0d's length beat never written", b));
+        continue;
+      end
+      lengths = saved_memory[entry];
+      $display("%s: band %0d segment lengths %0d %0d %0d %0d", directed_name, b, lengths[15:0], lengths[31:16], lengths[47:32],
+               lengths[63:48]);
+      if (lengths[127:64] != 0) directed_fail($sformatf("length beat of band %0d has %h in bits 127:64", b, lengths[127:64]));
+      for (int s = 0; s < 4; s++) begin
+        int length;
+        length = lengths[16*s +: 16];
+        if (length > 512) begin
+          directed_summary($sformatf("band %0d slice %0d: segment length %0d words, over the 512 that a segment holds", b, s,
+                                     length));
+          continue;
+        end
+        if (segment_beats[b][s] != (length + 1) / 2)
+          directed_summary($sformatf("band %0d slice %0d: segment length %0d words, %0d beats written to the segment", b, s,
+                                     length, segment_beats[b][s]));
+        decode_segment(b, s, length);
+        segment_decoded[b][s] = 1;
+      end
+    end
+
+    differ   = 0;
+    compared = 0;
+    for (int b = 0; b < bands; b++) begin
+      if (!length_seen[b]) continue;
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 512; c++) begin
+          logic [28:0] got;
+          logic [28:0] wanted;
+          if (!segment_decoded[b][c / 128]) continue;
+          got    = decoded_record[b][r][c];
+          wanted = expect_record[b][r][c];
+          compared++;
+          if (got === wanted || (got[28:26] == 0 && wanted[28:26] == 0)) continue;
+          differ++;
+          if (differ <= 2)
+            directed_fail($sformatf("band %0d row %0d column %0d decodes %s, the pipe wrote %s", b, r, c, vector_text(got),
+                                    vector_text(wanted)));
+        end
+      end
+    end
+    if (differ != 0) directed_summary($sformatf("%0d of %0d decoded records differ from the written motion", differ, compared));
+    if (stray_descs != 0)
+      directed_summary($sformatf("%0d of %0d write descriptors lie outside their slice's segments", stray_descs, write_descs_seen));
+    $display("%s: %0d records decoded, %0d differ, %0d write descriptors, %0d beats", directed_name, compared, differ,
+             write_descs_seen, write_beats_seen);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Context reads
+  // ------------------------------------------------------------------
+
+  function automatic void note_context_write(int p, int column, logic [75:0] entry, int accepted);
+    context_edges[column].push_back(accepted);
+    context_values[column].push_back(entry);
+    context_pipes[column].push_back(p);
+  endfunction
+
+  // The entry of the newest write accepted 16 or more cycles before the
+  // read, or of any later write, is correct
+  function automatic void check_context_read(int p, logic [75:0] data);
+    int column;
+    int accepted;
+    int settled;
+    bit good;
+    column   = context_column[p].pop_front();
+    accepted = context_accept[p].pop_front();
+    settled  = -1;
+    for (int i = 0; i < context_edges[column].size(); i++) begin
+      if (accepted - context_edges[column][i] >= 16) settled = i;
+    end
+    if (settled < 0) return;
+    context_reads++;
+    good = 0;
+    for (int i = settled; i < context_edges[column].size(); i++) begin
+      if (data === context_values[column][i]) good = 1;
+    end
+    if (good) return;
+    context_late++;
+    if (accepted - context_edges[column][settled] < context_late_min) context_late_min = accepted - context_edges[column][settled];
+    if (accepted - context_edges[column][settled] > context_late_max) context_late_max = accepted - context_edges[column][settled];
+    if (settled > 0 && data !== context_values[column][settled - 1])
+      directed_fail($sformatf("pipe %0d scan read of column %0d, accepted at edge %0d, returned %h, older than pipe %0d's write accepted at edge %0d, %0d cycles earlier",
+                              p, column, accepted, data, context_pipes[column][settled], context_edges[column][settled],
+                              accepted - context_edges[column][settled]));
+    else
+      directed_fail($sformatf("pipe %0d scan read of column %0d, accepted at edge %0d, returned the entry that preceded pipe %0d's write of column %0d, accepted at edge %0d, %0d cycles earlier",
+                              p, column, accepted, context_pipes[column][settled], column, context_edges[column][settled],
+                              accepted - context_edges[column][settled]));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  // Band 0 fills 93 raw groups of each slice, so that its write-back is
+  // still running when the marks of the empty bands after it arrive. With
+  // four bands the pipes write band 3 as soon as band 2's save has ended.
+  task automatic plan_band_end(int frame_bands);
+    logic [127:0] even;
+    logic [127:0] odd;
+    directed_frame(512, 8 * frame_bands, 4'hF, 1, 6000, 4000);
+    for (int p = 0; p < 4; p++) begin
+      for (int row = 0; row < 6; row++) begin
+        for (int g = 0; g < (row < 5 ? 16 : 13); g++) begin
+          make_group(0, row, 16 * p + g, STYLE_RAW, even, odd);
+          plan_push(p, 0, even);
+          plan_push(p, 0, odd);
+        end
+      end
+      plan_push(p, 1, context_write(256 * p + 5, 1));
+      plan_push(p, 2, context_write(256 * p + 6, 2));
+      if (frame_bands == 4) begin
+        for (int g = 0; g < 8; g++) begin
+          make_group(3, 7, 16 * p + g, STYLE_RAW, even, odd);
+          plan_push(p, 3, even);
+          plan_push(p, 3, odd);
+        end
+      end
+    end
+  endtask
+
+  // One pipe writes groups 0 to 3 of each slice a 32x32 block at a time,
+  // so that each of their halves reaches the slice apart from its partner.
+  // The groups written in pairs compress to one or two words, which keeps
+  // a segment within 512 words even where each lone half takes four.
+  task automatic plan_apart();
+    logic [127:0] even [8][16];
+    logic [127:0] odd  [8][16];
+    directed_frame(512, 8, 4'h1, 1, 12000, 4000);
+    for (int s = 0; s < 4; s++) begin
+      for (int row = 0; row < 8; row++) begin
+        for (int g = 0; g < 16; g++)
+          make_group(0, row, 16 * s + g, g < 4 ? int'($urandom % 4) : spread(STYLE_SAME, STYLE_SMALL), even[row][g], odd[row][g]);
+      end
+      for (int g = 0; g < 4; g++) begin
+        for (int top = 0; top < 8; top += 4) begin
+          for (int row = top; row < top + 4; row++) plan_push(0, 0, even[row][g]);
+          for (int row = top; row < top + 4; row++) plan_push(0, 0, odd[row][g]);
+        end
+      end
+      for (int row = 0; row < 8; row++) begin
+        for (int g = 4; g < 16; g++) begin
+          plan_push(0, 0, even[row][g]);
+          plan_push(0, 0, odd[row][g]);
+        end
+      end
+    end
+  endtask
+
+  // Each pipe writes every even half of its tile's band, then every odd
+  // half, all raw
+  task automatic plan_overrun();
+    logic [127:0] even [8][16];
+    logic [127:0] odd  [8][16];
+    directed_frame(512, 16, 4'hF, 1, 12000, 10000);
+    for (int p = 0; p < 4; p++) begin
+      for (int band = 0; band < 2; band++) begin
+        for (int row = 0; row < 8; row++) begin
+          for (int g = 0; g < 16; g++) make_group(band, row, 16 * p + g, STYLE_RAW, even[row][g], odd[row][g]);
+        end
+        for (int row = 0; row < 8; row++) begin
+          for (int g = 0; g < 16; g++) plan_push(p, band, even[row][g]);
+        end
+        for (int row = 0; row < 8; row++) begin
+          for (int g = 0; g < 16; g++) plan_push(p, band, odd[row][g]);
+        end
+      end
+    end
+  endtask
+
+  // Four pipes write four context columns each in slice 0 and read all
+  // sixteen back, every response taken at once
+  task automatic plan_context();
+    directed_frame(512, 8, 4'hF, 0, 6000, 2000);
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++) context_columns[4*p + k] = 64 * p + 16 * k + 6;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 150; i++) plan_push(p, 0, context_write(context_columns[4*p + i % 4], i));
+    end
+    context_reads    = 0;
+    context_late     = 0;
+    context_late_min = 1 << 30;
+    context_late_max = 0;
+    context_check    = 1;
+  endtask
+
+  task automatic run_plan();
+    bit finished;
+    bit done;
+    plan_marks();
+    directed_start();
+    start_plans();
+    if (context_check) begin
+      for (int p = 0; p < 4; p++) begin
+        fork
+          automatic int q = p;
+          context_reader(q);
+        join_none
+      end
+      #0;
+    end
+    wait_pipes(write_limit, finished);
+    if (finished) wait_done(end_limit, done);
+    if (save_on) check_directed_save();
+    if (context_check) begin
+      context_check = 0;
+      if (context_late != 0)
+        directed_summary($sformatf("%0d of %0d checked scan reads returned an old entry, %0d to %0d cycles after the write",
+                                   context_late, context_reads, context_late_min, context_late_max));
+      $display("%s: %0d scan reads checked, %0d returned an old entry", directed_name, context_reads, context_late);
+    end
+  endtask
+
+  task automatic run_directed();
+    string names [$];
+    split_list(also_list, names);
+    foreach (names[i]) begin
+      directed_begin(names[i]);
+      for (int part = 0; part < (names[i] == "band_end" ? 2 : 1); part++) begin
+        reset_both();
+        case (names[i])
+          "band_end": plan_band_end(3 + part);
+          "apart":    plan_apart();
+          "overrun":  plan_overrun();
+          default:    plan_context();
+        endcase
+        phase = $sformatf("%s, %0d bands", names[i], bands);
+        run_plan();
+      end
+      directed_on = 0;
+      if (directed_total != 0) $display("BENCH FAIL: %s: %0d failures in all", names[i], directed_total);
+      else $display("directed test %s passed", names[i]);
+    end
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
@@ -2161,6 +2967,21 @@ module mfmv_tb;
     endcase
     void'($value$plusargs("case=%s", case_name));
     if (!$value$plusargs("then=%s", then_case)) then_case = "";
+    if (!$value$plusargs("also=%s", also_list)) also_list = "";
+    directed_on     = 0;
+    context_check   = 0;
+    directed_budget = 0;
+    begin
+      string names [$];
+      split_list(also_list, names);
+      foreach (names[i]) begin
+        if (directed_cycles(names[i]) < 0) begin
+          $display("BENCH FAIL: unknown directed test %s", names[i]);
+          $finish;
+        end
+        directed_budget += directed_cycles(names[i]);
+      end
+    end
     stalls            = test_name == "stalls";
     axil_mixed        = stalls || test_name == "rst_axil";
     stale_beats       = test_name == "d4";
@@ -2179,7 +3000,8 @@ module mfmv_tb;
 
     phase = "case load";
     load_case();
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 30000 + 10000 * bands * (then_case != "" ? 3 : 1);
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 30000 + 10000 * bands * (then_case != "" ? 3 : 1) + directed_budget;
 
     phase = "reset";
     reset_both();
@@ -2190,6 +3012,7 @@ module mfmv_tb;
       "d4":       test_stale_beats();
       default:    test_frame();
     endcase
+    run_directed();
 
     if (missing_beats != 0) $display("note: %0d read beats fell outside the case's memory and returned zero", missing_beats);
     if (!stalls) report_latency();
