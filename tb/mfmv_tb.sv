@@ -549,6 +549,8 @@ module mfmv_tb;
   int latency_pipe   [$];
   bit latency_scan   [$];
   int latency_slice  [$];
+  bit latency_held   [$];
+  int held_record    [4];
   int slice_reads    [4][$];
   int slice_writes   [4][$];
 
@@ -572,6 +574,7 @@ module mfmv_tb;
     latency_pipe.push_back(pipe);
     latency_scan.push_back(scan);
     latency_slice.push_back(slice);
+    latency_held.push_back(0);
     slice_reads[slice].push_back(latency_accept.size() - 1);
     return latency_accept.size() - 1;
   endfunction
@@ -648,6 +651,9 @@ module mfmv_tb;
       context_accept[p].push_back(accepted);
     end
     entry.record = new_read(column / 256, accepted, p, 1);
+    if (context_edge[column] != 0 && accepted - context_edge[column] <= HELD_WINDOW) latency_held[entry.record] = 1;
+    if (held_record[p] >= 0 && latency_valid[held_record[p]] == 0) latency_held[entry.record] = 1;
+    if (latency_held[entry.record]) held_record[p] = entry.record;
     scan_queue[p].push_back(entry);
   endtask
 
@@ -979,8 +985,13 @@ module mfmv_tb;
   // Round robin lets each other pipe with a read of the same kind at the
   // same slice go ahead of a read at most once, so with responses always
   // taken a read returns within the idle bound plus one cycle for each
-  // such pipe
+  // such pipe. A scan read waits behind an earlier context write of its
+  // column, and the pipe's later scan reads wait behind it, so a scan read
+  // within HELD_WINDOW cycles of a context write of its column, and the
+  // pipe's scan reads queued behind it, have no bound.
+  localparam int HELD_WINDOW = 32;
   int worst_latency;
+  int held_reads;
 
   function automatic void check_shared_latency(int p, string kind, int record);
     int latency;
@@ -1001,6 +1012,10 @@ module mfmv_tb;
     end
     rivals = 0;
     foreach (rival[q]) rivals += rival[q];
+    if (latency_held[record]) begin
+      held_reads++;
+      return;
+    end
     if (!stalls && latency > 8 + rivals)
       fail($sformatf("pipe %0d: %s read accepted at edge %0d answered at edge %0d, over %0d cycles with %0d other pipes at its slice",
                      p, kind, latency_accept[record], answered, 8 + rivals, rivals));
@@ -2945,6 +2960,7 @@ module mfmv_tb;
       context_old_known[c] = 0;
       context_edge[c]      = 0;
     end
+    foreach (held_record[q]) held_record[q] = -1;
 
     // settings
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3017,6 +3033,7 @@ module mfmv_tb;
     if (missing_beats != 0) $display("note: %0d read beats fell outside the case's memory and returned zero", missing_beats);
     if (!stalls) report_latency();
     $display("longest read latency %0d cycles", worst_latency);
+    if (held_reads != 0) $display("%0d scan reads followed a context write of their column within %0d cycles, or queued behind one that did, and were not held to the shared read bound", held_reads, HELD_WINDOW);
     $display("FIGURE lanes %0d", lanes);
     $display("checked %0d field responses (%0d with a valid position) and %0d scan responses",
              field_checked, field_valid_seen, scan_checked);
