@@ -148,28 +148,28 @@ select bytes. An address that maps no register reads zero and ignores writes.
 The register block holds the next frame's parameters. Every register resets
 to zero.
 
-==========  ===============  ====  =========================================================
-Address     Register         Type  Fields
-==========  ===============  ====  =========================================================
-0x000       ``CTRL``         RW    [0] ``start`` (write 1 to start a frame, reads 0),
-                                   [1] ``irq_en``, [2] ``save`` (write the saved motion)
-0x004       ``STATUS``       RO    [0] ``busy``, [1] ``done`` (write 1 to clear),
-                                   [13:8] ``band``, the band now projected or open
-0x008       ``FRAME``        RW    [9:0] ``cols``, frame width in 8x8 positions (1 to 512),
-                                   [24:16] ``rows``, height in 8x8 positions (1 to 272)
-0x00C       ``ORDER``        RW    [7:0] ``cur_hint``, order hint of the current frame,
-                                   [11:8] ``hint_bits`` (1 to 8), [19:16] ``pipes``,
-                                   the active pipes
-0x010       ``SAVE_LO``      RW    [31:12] save buffer base, bits [31:12]
-0x014       ``SAVE_HI``      RW    [15:0] save buffer base, bits [47:32]
-0x020+32k   ``SRCk_CTRL``    RW    [0] ``enable``, [1] ``backward``, [15:8] ``src_hint``
-0x024+32k   ``SRCk_HINTS0``  RW    saved order hints of references 1 to 4, 8 bits each,
-                                   reference 1 in [7:0]
-0x028+32k   ``SRCk_HINTS1``  RW    saved order hints of references 5 to 7, reference 5 in
-                                   [7:0]
-0x02C+32k   ``SRCk_BASE_LO`` RW    [31:12] source buffer base, bits [31:12]
-0x030+32k   ``SRCk_BASE_HI`` RW    [15:0] source buffer base, bits [47:32]
-==========  ===============  ====  =========================================================
+==========  ================  ====  =========================================================
+Address     Register          Type  Fields
+==========  ================  ====  =========================================================
+0x000       ``CTRL``          RW    [0] ``start`` (write 1 to start a frame, reads 0),
+                                    [1] ``irq_en``, [2] ``save`` (write the saved motion)
+0x004       ``STATUS``        RO    [0] ``busy``, [1] ``done`` (write 1 to clear),
+                                    [13:8] ``band``, the band now projected or open
+0x008       ``FRAME``         RW    [9:0] ``cols``, frame width in 8x8 positions (1 to 512),
+                                    [24:16] ``rows``, height in 8x8 positions (1 to 272)
+0x00C       ``ORDER``         RW    [7:0] ``cur_hint``, order hint of the current frame,
+                                    [11:8] ``hint_bits`` (1 to 8), [19:16] ``pipes``,
+                                    the active pipes
+0x010       ``SAVE_LO``       RW    [31:12] save buffer base, bits [31:12]
+0x014       ``SAVE_HI``       RW    [15:0] save buffer base, bits [47:32]
+0x020+32k   ``SRCk_CTRL``     RW    [0] ``enable``, [1] ``backward``, [15:8] ``src_hint``
+0x024+32k   ``SRCk_HINTS0``   RW    saved order hints of references 1 to 4, 8 bits each,
+                                    reference 1 in [7:0]
+0x028+32k   ``SRCk_HINTS1``   RW    saved order hints of references 5 to 7, reference 5 in
+                                    [7:0]
+0x02C+32k   ``SRCk_BASE_LO``  RW    [31:12] source buffer base, bits [31:12]
+0x030+32k   ``SRCk_BASE_HI``  RW    [15:0] source buffer base, bits [47:32]
+==========  ================  ====  =========================================================
 
 ``k`` is the source slot, 0 to 2, and slots are projected in that order. Bits
 not listed read zero. ``STATUS`` reads the ``clk`` domain's state as it stood
@@ -201,7 +201,9 @@ A read is routed to the slice that owns its column: scan reads by
 ``sr_col / 256``, field reads by ``fr_pair / 64``. Without contention its
 response is presented at most 8 cycles after the request was accepted, counted
 in clock edges from the edge that accepts the request to the edge at which the
-response is valid, with the response's ready high.
+response is valid, with the response's ready high. A scan read of a column
+waits in the crossbar while a context write of that column, accepted before
+it, has not reached the slice's context port.
 
 A field read of band ``B`` is handled according to the band ``P`` that the
 unit is projecting or has open:
@@ -237,15 +239,19 @@ Two pipes' reads of one slice in one cycle      served one a cycle, round robin 
 One pipe's reads of one kind                    responses in request order
 Two pipes write one slice in one cycle          accepted one at a time, round robin; the order
                                                 of their groups in the segment is free
-Two pipes write halves of one group             each pipe's half is coded as its own group
-                                                with the other half zero; the one later in
-                                                the segment is the one that a projection
-                                                uses (tiles are 64-pixel aligned, so a valid
-                                                stream never does this)
-A half group not followed by its partner        coded with the missing records zero (ref 0)
-Scan read and context write of one column       a read accepted 16 or more cycles after the
-                                                write was accepted returns the new entry; one
-                                                accepted earlier returns the old or new entry
+Two pipes write the two halves of one group     each half is coded alone as a half group,
+                                                and a projection uses both
+A half not followed by its partner              coded alone as a half group; the pipe may
+                                                send the partner later in the band, and a
+                                                projection uses both halves
+A pipe writes one position twice in a band      the later write is kept; a group or half
+                                                group that would take the segment past 512
+                                                words is dropped
+Scan read and context write of one column       a read accepted in the cycle that the write
+                                                was accepted, or later, returns the new
+                                                entry; one accepted earlier returns the old
+                                                or new entry
+Two pipes' context writes of one column         either entry is kept
 Field read of a band not yet open               waits at its port (3.2)
 Field read of an older band                     returns zero
 Register write during a frame                   changes only the next frame's parameters;

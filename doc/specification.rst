@@ -119,21 +119,58 @@ to fit in 6 bits. Format 3 requires every delta to fit in 9 bits. Format 4, the
 raw fallback, holds any group, so decoding is always exact. The compressor
 chooses the format with the fewest words that holds the group.
 
+A half group holds one half of a group (records 0 to 3 or 4 to 7) that the
+compressor codes alone (4.7). It takes two words, laid out as follows. Format
+2 leaves bit 127 clear, which tells the two apart.
+
+=========  ===========  ===================================================
+Bits       Field        Description
+=========  ===========  ===================================================
+[37:0]                  the common bits, with ``words`` 1 and the half's
+                        first record as record 0
+[124:38]                the half's other three records in full, as in
+                        format 4
+[125]                   zero
+[126]      ``side``     0 for records 0 to 3, 1 for records 4 to 7
+[127]                   1
+=========  ===========  ===================================================
+
+A group in formats 1 to 4 gives all eight records. A half group gives the four
+records of its side, and zero for the other four.
+
 2.3 Group index word
 --------------------
 
 The window writer keeps one index word per group of each window half, in the
 256x34 index memory at address ``128h + 16row + group``, where ``h`` is the
-window half.
+window half. A group's records come from one coding, or from two when its
+halves were coded apart.
 
-=========  ============  ===================================================
-Bits       Field         Description
-=========  ============  ===================================================
-[9:0]      ``start``     window address of the group's first word
-[11:10]    ``words``     word count minus 1
-[19:12]    ``mask``      bit ``i`` set when record ``i`` has a nonzero ``ref``
-[33:20]                  zero
-=========  ============  ===================================================
+=========  ================  ===================================================
+Bits       Field             Description
+=========  ================  ===================================================
+[9:0]      ``start``         window address of the coding that gives records
+                             0 to 3
+[11:10]    ``words``         its word count minus 1
+[19:12]    ``mask``          bit ``i`` set when record ``i`` has a nonzero ``ref``
+[29:20]    ``second_start``  window address of the coding that gives records
+                             4 to 7 when ``split`` is set
+[31:30]    ``second_words``  its word count minus 1
+[32]       ``split``         records 4 to 7 come from the second coding
+[33]                         zero
+=========  ================  ===================================================
+
+The window writer updates the entry as it parses each coding, in segment
+order. A group in formats 1 to 4, or a half group of a group without an entry,
+becomes the entry's only coding, with ``split`` clear. A half group of a group
+that has an entry replaces only its own side's source: with side 0 it becomes
+the start, and the old start moves to the second coding unless ``split`` was
+already set; with side 1 it becomes the second coding. ``split`` is then set,
+and the mask takes the new coding's four bits on its side. Of two codings of
+one half, the later one is therefore used. Without ``split`` a group's records
+are those that the coding at ``start`` gives. With ``split``, records 0 to 3
+come from the coding at ``start`` and records 4 to 7 from the coding at
+``second_start``.
 
 A present bit for each of the 256 index entries is held in flip-flops and is
 cleared when a window half is loaded afresh. A group that is absent, or whose
@@ -186,9 +223,13 @@ Offset from the base (bytes)        Size       Contents
 ==================================  =========  ==========================================
 
 A segment holds the compressed groups of one band and slice, each group's words
-in order and the groups one after the other, at most 128 groups of up to four
-words, so 512 words. Each group carries its own row and group number, and the
-order of groups in a segment is the order in which the compressor coded them.
+in order and the groups one after the other, at most 512 words. A band whose
+positions are each written once gives at most 128 groups of up to four words,
+since a group whose halves were coded apart takes two half groups of two
+words. The compressor drops a group or half group that would take the segment
+past 512 words, which happens only when a position is written more than once.
+Each group carries its own row and group number, and the order of groups in a
+segment is the order in which the compressor coded them.
 A segment of odd length is padded to a whole 16-byte beat with a zero word. A
 band whose slice holds no column of the frame has a segment of length zero.
 A frame of ``B`` bands therefore needs ``0x400 + 0x4000 B`` bytes, 558 KiB at
@@ -329,8 +370,18 @@ Each motion write of kind 0 carries half a group: four records at row ``r``
 and columns ``4h`` to ``4h+3`` of the frame. The slice that owns the columns
 keeps one staged half per pipe. A group is coded when its second half arrives
 from the same pipe. A staged half that is not completed, because the pipe sent
-a half of another group or the band's save ended, is coded with the missing
-four records zero. The coded words go to the write-back path in order.
+a half of another group or the band's save ended, is coded alone as a half
+group (2.2), and so is its partner when it arrives. When the segment is loaded
+as a source, the window writer joins the two (2.3), so a pipe may send a
+group's halves in any order within the band. The coded words go to the
+write-back path in order.
+
+Each save end closes exactly its own band's segment. The sequencer sends it
+once every write of the band has left the pipe ports and the crossbar, and
+the ports take the next band's writes only after it, so a write that waits at
+the compressor when the end arrives belongs to that band. The compressor
+counts the ends that wait behind an earlier band's flush, up to one for each
+band of a frame, and takes no write of a later band while an end is pending.
 
 The write-back path writes each slice's words of band ``b`` to its segment in
 bursts of up to eight beats, with one descriptor each, and, when all four
@@ -359,8 +410,9 @@ Unit                   Function
 =====================  ==============================================================
 window writer          takes DMA beats, writes the window banks, parses each group's
                        first word and writes the group index
-decompressor           reads a group's words from the four banks in one cycle and
-                       unpacks eight records
+decompressor           reads a group's words from the four banks in one cycle (two
+                       for a group whose halves were coded apart) and unpacks
+                       eight records
 projection lanes       per record: table look-up, two 13 x 20 bit products, rounding,
                        clipping, target and range check
 collision resolver     merges the lanes' targets, ranks edge positions, queues one
@@ -390,7 +442,9 @@ above-row context  ``fakeram_256x128``  1      16.72 x 84    context entries (2.
 
 Window address ``a`` is 10 bits: the half in bit 9 and the word within the
 half below. A group's up to four words are consecutive, so they lie in four
-different banks and are read in one cycle. Every macro is reached through one
+different banks and are read in one cycle. A group whose halves were coded
+apart is read in two cycles, one for each coding, and its output holds records
+0 to 3 of the first and 4 to 7 of the second. Every macro is reached through one
 wrapper module, which also holds its enable and write enable low during scan
 shift (``scan_en`` high).
 
@@ -398,8 +452,14 @@ The window banks and the index are single-port. Decompressor reads have
 priority. The window writer holds up to two DMA beats and writes a beat's two
 words in a cycle in which the decompressor leaves their banks free. Index
 writes wait in a queue of 16 entries behind the decompressor's index reads.
+A half group's index write first reads the entry, registers it and then writes
+the merged word (2.3), so it takes three cycles of the index port.
 The context memory is shared by scan reads, which have priority, and context
-writes.
+writes. A scan read that finds a context write of its column waiting at the
+port returns that write's entry. The crossbar holds a scan read back while a
+context write of the same column, accepted at a pipe port before the read, has
+not reached the slice's context port, so a read returns every context write of
+its column accepted before it.
 
 5.3 Projection pipeline
 -----------------------
@@ -428,9 +488,10 @@ R2             field bank write
 
 The macros' read data arrives late in the cycle (about 220 ps typical, some
 300 ps at the slow corner with the derate), so every macro output is
-registered before any logic, except the field read port's AND-OR select of a
-position by its valid bit, which sits between the field bank and the response
-register.
+registered before any logic, except two selects in front of response
+registers: the field read port's AND-OR select of a position by its valid bit,
+and the scan read port's choice between the context memory's entry and that of
+a context write waiting at the port.
 
 The lanes advance together on a gated clock, whose enable is a register
 computed a cycle ahead from the fill of the bank and exchange queues, so the
@@ -715,7 +776,10 @@ lanes are measured on data compressed at 4:1.
 
 The following table gives the band time with three sources and every record
 projected. The scaled goal is met at ``LANES`` = 1 only. Three lanes have not
-been measured.
+been measured. The figures come from testbench runs with ``LANES`` set in the
+configuration package and cases in which every record carries motion, which
+are not among the committed bench runs (the committed workload gives 2,887
+cycles at one lane, with about 8% of its groups empty and skipped).
 
 =========  ===========  ===============  ===================
 ``LANES``  Compression  Cycles a band    Scaled to two lanes
