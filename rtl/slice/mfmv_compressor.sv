@@ -56,9 +56,14 @@ module mfmv_compressor (
   logic [3:0]         staged_side;
   logic [3:0][115:0]  staged_records;
 
-  // save flush
-  logic               flush_pending;
-  logic               flush_started;
+  // band save ends
+  logic               end_seen;
+  logic [5:0]         ends_ahead;
+  logic [5:0]         ends_behind;
+  logic [5:0]         ends_ahead_next;
+  logic               end_behind;
+  logic               end_ahead;
+  logic               flushing;
   logic [2:0]         flush_pipe;
   logic               flush_step;
   logic               flush_job;
@@ -70,6 +75,8 @@ module mfmv_compressor (
   logic [231:0]       job_records;
   logic [2:0]         job_row;
   logic [3:0]         job_group;
+  logic               job_half;
+  logic               job_side;
   logic               job_end;
   logic               job_room;
 
@@ -80,11 +87,13 @@ module mfmv_compressor (
   logic               partner;
   logic               write_accept;
   logic               write_job;
-  logic [115:0]       other_half;
+  logic               pair_job;
+  logic               odd_first;
+  logic [115:0]       upper;
 
   assign job_room = ~job_valid | job_ready;
 
-  assign pipe         = flush_started ? flush_pipe[1:0] : write_pipe;
+  assign pipe         = flushing ? flush_pipe[1:0] : write_pipe;
   assign pipe_valid   = staged_valid[pipe];
   assign pipe_records = staged_records[pipe];
   assign partner      = pipe_valid
@@ -92,23 +101,19 @@ module mfmv_compressor (
                       & (staged_group[pipe] == write_group)
                       & (staged_side[pipe] != write_side);
 
-  assign write_ready  = ~flush_started & (~pipe_valid | job_room);
+  assign write_ready  = ~flushing & (~pipe_valid | job_room);
   assign write_accept = write_valid & write_ready;
   assign write_job    = write_accept & pipe_valid;
+  assign pair_job     = write_job & partner;
 
-  // The flush waits for a write already in the slice, which precedes the save end
-  assign flush_step = flush_started & (flush_pipe != 3'd4) & (~pipe_valid | job_room);
+  assign flush_step = flushing & (flush_pipe != 3'd4) & (~pipe_valid | job_room);
   assign flush_job  = flush_step & pipe_valid;
-  assign flush_done = flush_started & (flush_pipe == 3'd4) & job_room;
-
-  assign other_half = (write_job & partner) ? write_records : 116'd0;
+  assign flush_done = flushing & (flush_pipe == 3'd4) & job_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staged_valid  <= 4'd0;
-      flush_pending <= 1'b0;
-      flush_started <= 1'b0;
-      flush_pipe    <= 3'd0;
+      staged_valid <= 4'd0;
+      flush_pipe   <= 3'd0;
     end else begin
       if (write_accept) begin
         staged_valid[pipe] <= ~partner;
@@ -117,20 +122,52 @@ module mfmv_compressor (
         staged_valid[pipe] <= 1'b0;
       end
 
-      if (save_end) begin
-        flush_pending <= 1'b1;
-      end else if (flush_done) begin
-        flush_pending <= 1'b0;
-      end
-      if (flush_pending & ~flush_started & ~write_valid) begin
-        flush_started <= 1'b1;
-      end else if (flush_done) begin
-        flush_started <= 1'b0;
-      end
       if (flush_step) begin
         flush_pipe <= flush_pipe + 3'd1;
       end else if (flush_done) begin
         flush_pipe <= 3'd0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Band save ends
+  // ----------------------------------------------------------------------
+
+  // The sequencer sends save_end only after every active pipe has marked the
+  // band, so the ports hold the pipes' later writes, and after the ports and
+  // the crossbar have held no motion write for eight cycles. Every write of
+  // the band is then in the slice's motion register or past it. The ports
+  // take the next band's writes only after the mark clear sent with
+  // save_end, and those reach this input at least five cycles after the end
+  // does. So a write waiting here when an end arrives belongs to that band
+  // or an earlier one, and a write that appears later belongs to a later
+  // band.
+  //
+  // Pending ends are counted in two parts: those ahead of the waiting write,
+  // which are flushed before it is taken, and those behind it, which move
+  // ahead when it is taken. No end is merged with another, and no later
+  // band's write enters a segment whose end is pending.
+  assign end_behind      = end_seen & write_valid & ~write_accept;
+  assign end_ahead       = end_seen & ~end_behind;
+  assign ends_ahead_next = (write_accept ? ends_behind : ends_ahead)
+                         + 6'(end_ahead)
+                         - 6'(flush_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_seen    <= 1'b0;
+      ends_ahead  <= 6'd0;
+      ends_behind <= 6'd0;
+      flushing    <= 1'b0;
+    end else begin
+      end_seen    <= save_end;
+      ends_ahead  <= ends_ahead_next;
+      flushing    <= ends_ahead_next != 6'd0;
+      if (write_accept) begin
+        ends_behind <= 6'd0;
+      end else if (end_behind) begin
+        ends_behind <= ends_behind + 6'd1;
       end
     end
   end
@@ -188,16 +225,21 @@ module mfmv_compressor (
     .gated_clk    (job_clk)
   );
 
+  // A lone half goes to records 0 to 3 whatever its side. Only the lower
+  // half's select and the upper half's zero wait for the partner match
+  assign odd_first = pair_job & staged_side[pipe];
+  assign upper     = staged_side[pipe] ? pipe_records : write_records;
+
   always_ff @(posedge job_clk) begin
     job_row   <= staged_row[pipe];
     job_group <= staged_group[pipe];
+    job_half  <= ~pair_job;
+    job_side  <= staged_side[pipe];
     job_end   <= flush_done;
     if (flush_done) begin
       job_records <= 232'd0;
-    end else if (staged_side[pipe]) begin
-      job_records <= {pipe_records, other_half};
     end else begin
-      job_records <= {other_half, pipe_records};
+      job_records <= {pair_job ? upper : 116'd0, odd_first ? write_records : pipe_records};
     end
   end
 
@@ -214,6 +256,8 @@ module mfmv_compressor (
     .job_records (job_records),
     .job_row     (job_row),
     .job_group   (job_group),
+    .job_half    (job_half),
+    .job_side    (job_side),
     .job_end     (job_end),
     .cw_valid    (cw_valid),
     .cw_ready    (cw_ready),

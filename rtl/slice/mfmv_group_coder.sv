@@ -13,6 +13,8 @@ module mfmv_group_coder (
   input  logic [231:0]      job_records,
   input  logic [2:0]        job_row,
   input  logic [3:0]        job_group,
+  input  logic              job_half,
+  input  logic              job_side,
   input  logic              job_end,
 
   // coded words
@@ -68,11 +70,15 @@ module mfmv_group_coder (
   logic [7:1]         fit_same_record;
   logic [2:0]         fit_band_row;
   logic [3:0]         fit_group;
+  logic               fit_half;
+  logic               fit_side;
   logic               fit_end;
 
   logic [1:0]         word_index;
+  logic               word_slot;
   logic               word_load;
   logic               word_last;
+  logic               drop;
 
   // The fit register holds a group until its last word has moved to the
   // output register, which the packing reads one word at a time
@@ -82,7 +88,7 @@ module mfmv_group_coder (
     if (!rst_n) begin
       fit_valid <= 1'b0;
     end else begin
-      fit_valid <= (job_valid & job_ready) | (fit_valid & ~(word_load & word_last));
+      fit_valid <= (job_valid & job_ready) | (fit_valid & ~(word_load & word_last) & ~drop);
     end
   end
 
@@ -107,6 +113,8 @@ module mfmv_group_coder (
     fit_same_record <= same_record;
     fit_band_row    <= job_row;
     fit_group       <= job_group;
+    fit_half        <= job_half;
+    fit_side        <= job_side;
     fit_end         <= job_end;
   end
 
@@ -114,22 +122,26 @@ module mfmv_group_coder (
   // Format choice and packing
   // ----------------------------------------------------------------------
 
+  // A half group comes with its records in 0 to 3 and zero in 4 to 7, and is
+  // packed as the first two words of format 4 with its flag and side added
   logic [1:0]         format;
+  logic [1:0]         words;
   logic [255:0]       packed_bits;
 
   always_comb begin
-    if (&fit_same_record) begin
+    if ((&fit_same_record) & ~fit_half) begin
       format = 2'd0;
-    end else if ((&fit_same_ref) & (&fit_narrow_all)) begin
+    end else if ((&fit_same_ref) & (&fit_narrow_all) & ~fit_half) begin
       format = 2'd1;
-    end else if (&fit_medium_all) begin
+    end else if ((&fit_medium_all) & ~fit_half) begin
       format = 2'd2;
     end else begin
       format = 2'd3;
     end
+    words = {format[1] & ~fit_half, format[0]};
 
     packed_bits        = 256'd0;
-    packed_bits[1:0]   = format;
+    packed_bits[1:0]   = words;
     packed_bits[4:2]   = fit_band_row;
     packed_bits[8:5]   = fit_group;
     packed_bits[37:9]  = fit_records[28:0];
@@ -141,15 +153,56 @@ module mfmv_group_coder (
         default: ;
       endcase
     end
+    packed_bits[127]   = packed_bits[127] | fit_half;
+    packed_bits[126]   = packed_bits[126] | (fit_half & fit_side);
+  end
+
+  // ----------------------------------------------------------------------
+  // Segment bound
+  // ----------------------------------------------------------------------
+
+  // A group that would take the segment past 512 words is dropped whole in
+  // its first cycle in the fit register. Only a pipe that writes a position
+  // twice in a band can fill a segment. The count is kept as groups enter,
+  // not as words leave, so cw_ready does not reach it
+  logic [9:0]         segment_words;
+  logic               group_fits;
+  logic               fit_first;
+
+  always_comb begin
+    case (words)
+      2'd0:    group_fits = segment_words <= 10'd511;
+      2'd1:    group_fits = segment_words <= 10'd510;
+      2'd2:    group_fits = segment_words <= 10'd509;
+      default: group_fits = segment_words <= 10'd508;
+    endcase
+  end
+
+  assign drop = fit_first & ~fit_end & ~group_fits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_first     <= 1'b0;
+      segment_words <= 10'd0;
+    end else begin
+      fit_first <= job_valid & job_ready;
+      if (fit_first && fit_end) begin
+        segment_words <= 10'd0;
+      end else if (fit_first && group_fits) begin
+        segment_words <= segment_words + 10'(words) + 10'd1;
+      end
+    end
   end
 
   // ----------------------------------------------------------------------
   // Word output
   // ----------------------------------------------------------------------
 
-  // The end marker is one zero word
-  assign word_load = fit_valid & (~cw_valid | cw_ready);
-  assign word_last = fit_end | (word_index == format);
+  // The end marker is one zero word. The output register loads in every free
+  // slot, so a drop only withholds the valid flag
+  assign word_slot = fit_valid & (~cw_valid | cw_ready);
+  assign word_load = word_slot & ~drop;
+  assign word_last = fit_end | (word_index == words);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +221,7 @@ module mfmv_group_coder (
   end
 
   always_ff @(posedge clk) begin
-    if (word_load) begin
+    if (word_slot) begin
       cw_data <= fit_end ? 64'd0 : packed_bits[64 * word_index +: 64];
       cw_end  <= fit_end;
     end

@@ -62,7 +62,7 @@ module mfmv_write_back (
   logic [3:0][7:0] read_pointer;
   logic [3:0][7:0] count;
   logic [3:0][9:0] length;
-  logic [3:0][9:0] issued_words;
+  logic [3:0][8:0] issued_words;
   logic [3:0]      ended;
   logic [3:0]      wants_write;
   logic [3:0]      write_grant;
@@ -209,6 +209,7 @@ module mfmv_write_back (
   logic         beat_done;
   logic [5:0]   band;
   logic [4:0]   picked_words;
+  logic [16:0]  segment_word;
   logic [12:0]  segment_offset;
   logic [35:0]  segment_page;
   logic         all_ended;
@@ -327,13 +328,14 @@ module mfmv_write_back (
     end
   end
 
+  // The 9-bit count wraps only at the end of a full segment's last burst
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_words <= '0;
     end else if (band_complete) begin
       issued_words <= '0;
     end else if (slot_issue && slot_last) begin
-      issued_words[burst_slice] <= issued_words[burst_slice] + 10'(burst_words);
+      issued_words[burst_slice] <= issued_words[burst_slice] + 9'(burst_words);
     end
   end
 
@@ -341,9 +343,11 @@ module mfmv_write_back (
   // Descriptors
   // ----------------------------------------------------------------------
 
-  // Segment of band b, slice s at 0x400 + 0x1000 (4b + s); the offset can carry into the page
-  assign segment_offset = 13'h400 + {issued_words[burst_slice], 3'd0};
-  assign segment_page   = save_base + {28'd0, band, burst_slice} + {35'd0, segment_offset[12]};
+  // Word k of band b, slice s lies at 0x400 + 8 {b, s, k} with k of 9 bits,
+  // so a burst never leaves its segment. Only the 0x400 carries into the page
+  assign segment_word   = {band, burst_slice, issued_words[burst_slice]};
+  assign segment_offset = 13'h400 + {1'b0, segment_word[8:0], 3'd0};
+  assign segment_page   = save_base + {28'd0, segment_word[16:9]} + {35'd0, segment_offset[12]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
