@@ -88,7 +88,8 @@ module mfmv_compressor (
   logic               write_accept;
   logic               write_job;
   logic               pair_job;
-  logic [115:0]       other_half;
+  logic               odd_first;
+  logic [115:0]       upper;
 
   assign job_room = ~job_valid | job_ready;
 
@@ -104,7 +105,6 @@ module mfmv_compressor (
   assign write_accept = write_valid & write_ready;
   assign write_job    = write_accept & pipe_valid;
   assign pair_job     = write_job & partner;
-  assign other_half   = pair_job ? write_records : 116'd0;
 
   assign flush_step = flushing & (flush_pipe != 3'd4) & (~pipe_valid | job_room);
   assign flush_job  = flush_step & pipe_valid;
@@ -225,6 +225,11 @@ module mfmv_compressor (
     .gated_clk    (job_clk)
   );
 
+  // A lone half goes to records 0 to 3 whatever its side. Only the lower
+  // half's select and the upper half's zero wait for the partner match
+  assign odd_first = pair_job & staged_side[pipe];
+  assign upper     = staged_side[pipe] ? pipe_records : write_records;
+
   always_ff @(posedge job_clk) begin
     job_row   <= staged_row[pipe];
     job_group <= staged_group[pipe];
@@ -233,10 +238,8 @@ module mfmv_compressor (
     job_end   <= flush_done;
     if (flush_done) begin
       job_records <= 232'd0;
-    end else if (staged_side[pipe]) begin
-      job_records <= {pipe_records, other_half};
     end else begin
-      job_records <= {other_half, pipe_records};
+      job_records <= {pair_job ? upper : 116'd0, odd_first ? write_records : pipe_records};
     end
   end
 

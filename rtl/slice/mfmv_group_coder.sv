@@ -92,8 +92,7 @@ module mfmv_group_coder (
     end
   end
 
-  // The fit register runs on a gated clock in place of a load enable. A
-  // lone half of side 1 moves down to records 0 to 3
+  // The fit register runs on a gated clock in place of a load enable
   logic               fit_clk;
 
   mfmv_clock_gate u_fit_gate (
@@ -105,7 +104,7 @@ module mfmv_group_coder (
   );
 
   always_ff @(posedge fit_clk) begin
-    fit_records     <= (job_half & job_side) ? {116'd0, job_records[231:116]} : job_records;
+    fit_records     <= job_records;
     fit_col         <= delta_col;
     fit_row         <= delta_row;
     fit_narrow_all  <= fit_narrow;
@@ -123,8 +122,8 @@ module mfmv_group_coder (
   // Format choice and packing
   // ----------------------------------------------------------------------
 
-  // A half group is packed as format 4 with records 4 to 7 zero, and is
-  // told apart by its two words and bit 127
+  // A half group comes with its records in 0 to 3 and zero in 4 to 7, and is
+  // packed as the first two words of format 4 with its flag and side added
   logic [1:0]         format;
   logic [1:0]         words;
   logic [255:0]       packed_bits;
@@ -154,19 +153,21 @@ module mfmv_group_coder (
         default: ;
       endcase
     end
-    packed_bits[127]     = packed_bits[127] | fit_half;
-    packed_bits[126]     = packed_bits[126] | (fit_half & fit_side);
+    packed_bits[127]   = packed_bits[127] | fit_half;
+    packed_bits[126]   = packed_bits[126] | (fit_half & fit_side);
   end
 
   // ----------------------------------------------------------------------
   // Segment bound
   // ----------------------------------------------------------------------
 
-  // A group that would take the segment past 512 words is dropped whole at
-  // its first word. Only a pipe that writes a position twice in a band can
-  // fill a segment
+  // A group that would take the segment past 512 words is dropped whole in
+  // its first cycle in the fit register. Only a pipe that writes a position
+  // twice in a band can fill a segment. The count is kept as groups enter,
+  // not as words leave, so cw_ready does not reach it
   logic [9:0]         segment_words;
   logic               group_fits;
+  logic               fit_first;
 
   always_comb begin
     case (words)
@@ -177,13 +178,19 @@ module mfmv_group_coder (
     endcase
   end
 
-  assign drop = fit_valid & ~fit_end & (word_index == 2'd0) & ~group_fits;
+  assign drop = fit_first & ~fit_end & ~group_fits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fit_first     <= 1'b0;
       segment_words <= 10'd0;
-    end else if (word_load) begin
-      segment_words <= fit_end ? 10'd0 : segment_words + 10'd1;
+    end else begin
+      fit_first <= job_valid & job_ready;
+      if (fit_first && fit_end) begin
+        segment_words <= 10'd0;
+      end else if (fit_first && group_fits) begin
+        segment_words <= segment_words + 10'(words) + 10'd1;
+      end
     end
   end
 
