@@ -24,6 +24,11 @@
 # late      4,096 x 128     slice 2 dense and slow, its neighbours sparse
 # late0     4,096 x 128     the same with slice 0 slow, groups in random order,
 #                           and no delay of its bursts
+#
+# The sources of narrow and tiles960 are saved by the model's save path from
+# pipe writes in several superblock orders, so their segments hold half
+# groups joined across other groups, halves written twice and full groups
+# before and after half groups of the same group.
 
 import os
 import random
@@ -127,12 +132,12 @@ CASES = [
      "hint_bits": 7, "cur_hint": 40, "shift": 60, "slots": STANDARD_SLOTS,
      "order": "random", "placement": None},
     {"name": "narrow", "cols": 125, "rows": 20, "pipes": 0x3,
-     "starts": (0, 64, 0, 0), "save": 1, "seed": 104,
+     "starts": (0, 64, 0, 0), "save": 1, "seed": 104, "source": "saved",
      "mix": WORKLOAD_MIX, "active": 0.92, "motion": 160,
      "hint_bits": 7, "cur_hint": 40, "shift": 100, "slots": STANDARD_SLOTS,
      "disabled": 1, "order": "pipes", "placement": None},
     {"name": "tiles960", "cols": 480, "rows": 8, "pipes": 0xF,
-     "starts": (240, 0, 360, 120), "save": 1, "seed": 105,
+     "starts": (240, 0, 360, 120), "save": 1, "seed": 105, "source": "saved",
      "mix": WORKLOAD_MIX, "active": 0.92, "motion": 160,
      "hint_bits": 8, "cur_hint": 40, "shift": 230, "slots": STANDARD_SLOTS,
      "order": "pipes", "placement": None},
@@ -637,6 +642,153 @@ def code_frame(rng, case, grid):
 
 
 # ----------------------------------------------------------------------
+# Sources saved from pipe writes
+# ----------------------------------------------------------------------
+
+# How a pipe writes one superblock (one group wide, the band's rows)
+WRITE_STYLES = ("rows", "blocks", "apart", "rewrite", "full_after",
+                "halves_after")
+
+
+def superblock_writes(rng, style, rows, halves, final, stray):
+    """(now, later) lists of (row, half, records) for one superblock.
+
+    The later list is sent after the next superblock, so a half in it is
+    coded apart from its partner.
+    """
+    now = []
+    later = []
+    quadrants = [rows[:4], rows[4:]]
+
+    if style == "rows" or len(halves) == 1:
+        now = [(row, half, final(row, half)) for row in rows
+               for half in halves]
+
+    elif style == "blocks":
+        now = [(row, half, final(row, half)) for part in quadrants
+               for half in halves for row in part]
+
+    elif style == "apart":
+        first, second = halves if rng.random() < 0.5 else halves[::-1]
+        now = [(row, first, final(row, first)) for row in rows]
+        later = [(row, second, final(row, second)) for row in rows]
+
+    elif style == "rewrite":
+        # One half rewritten at once, another after the next superblock
+        again, late = rng.sample([(row, half) for row in rows
+                                  for half in halves], 2)
+        for part in quadrants:
+            for half in halves:
+                for row in part:
+                    if (row, half) in (again, late):
+                        now.append((row, half, stray()))
+                    if (row, half) != late:
+                        now.append((row, half, final(row, half)))
+        later = [(late[0], late[1], final(*late))]
+
+    elif style == "full_after":
+        now = [(row, half, stray()) for part in quadrants
+               for half in halves for row in part]
+        later = [(row, half, final(row, half)) for row in rows
+                 for half in halves]
+
+    else:
+        # Whole rows first, then for each row none, one or both halves
+        # rewritten alone, the odd halves before the even ones
+        kinds = [rng.randrange(4) for _ in rows]
+        odd_later = []
+        even_later = []
+        for row, kind in zip(rows, kinds):
+            for side, half in enumerate(halves):
+                if (kind >> side) & 1:
+                    now.append((row, half, stray()))
+                    target = odd_later if side else even_later
+                    target.append((row, half, final(row, half)))
+                else:
+                    now.append((row, half, final(row, half)))
+        later = odd_later + even_later
+
+    return now, later
+
+
+def source_writes(rng, case, grid, refs):
+    """(pipe, word) of a source frame as its pipes sent them.
+
+    Each pipe walks its tile a superblock at a time in a style drawn from
+    WRITE_STYLES, so the saved segments hold full groups, half groups
+    joined across other groups and halves written twice. The pipes'
+    writes of a band are interleaved at random.
+    """
+    limit = case["motion"]
+    cols = case["cols"]
+    writes = []
+
+    def stray():
+        return [Record(rng.choice(refs),
+                       rng.randint(-limit // 3, limit // 3),
+                       rng.randint(-limit, limit)) for _ in range(4)]
+
+    for band in range(band_count(case)):
+        rows = list(range(min(BAND_ROWS, case["rows"] - band * BAND_ROWS)))
+
+        def final(row, half):
+            records = grid[band * BAND_ROWS + row][4 * half:4 * half + 4]
+            # A record without a reference may carry a stale vector
+            return [Record(0, rng.randint(-4095, 4095),
+                           rng.randint(-4095, 4095))
+                    if record.ref == 0 and rng.random() < 0.05 else record
+                    for record in records]
+
+        streams = []
+        for pipe, start, end in tiles(case):
+            end = min(end, cols)
+            # Every other superblock in whole rows, to keep each segment
+            # within 512 words
+            styles = list(WRITE_STYLES[1:])
+            rng.shuffle(styles)
+            items = []
+            held = []
+            for index, base in enumerate(range(start - start % 8, end, 8)):
+                halves = [half for half in (base // 4, base // 4 + 1)
+                          if start <= 4 * half < end]
+                style = "rows"
+                if index % 2:
+                    style = styles[index // 2 % len(styles)]
+                now, later = superblock_writes(rng, style, rows, halves,
+                                               final, stray)
+                items.extend(now)
+                items.extend(held)
+                held = later
+            items.extend(held)
+            streams.append([(pipe, model.records_write(
+                row, half, records, index == len(items) - 1))
+                for index, (row, half, records) in enumerate(items)])
+
+        while any(streams):
+            stream = rng.choice([s for s in streams if s])
+            writes.append(stream.pop(0))
+    return writes
+
+
+def save_source(rng, case, grid, refs):
+    """Segments of a source frame that the unit itself saved."""
+    bands = band_count(case)
+    writes = source_writes(rng, case, grid, refs)
+    segments = model.save_frame(writes, case["pipes"], bands)
+
+    # The saved frame must decode to what the pipes wrote last
+    beats = model.memory_beats(0, segments, bands)
+    expected = [[model.saved_record(r) for r in row] for row in grid]
+    if model.load_saved_frame(beats, 0, bands) != expected:
+        raise ValueError("%s: saved source does not decode" % case["name"])
+
+    groups = sum(len(model.index_segment(words))
+                 for words in segments.values())
+    words = sum(len(words) for words in segments.values())
+    return segments, groups, words
+
+
+# ----------------------------------------------------------------------
 # Motion writes of the current frame
 # ----------------------------------------------------------------------
 
@@ -728,7 +880,14 @@ def build_case(case):
     source_groups = 0
     source_words = 0
     for index, s in enumerate(slots):
-        segments, groups, words = code_frame(rng, case, grids[index])
+        if case.get("source") == "saved":
+            # A generator of its own, so that the current frame does not
+            # depend on the sources' writes
+            segments, groups, words = save_source(
+                random.Random(1000 * case["seed"] + index), case,
+                grids[index], table_refs(tables[index]))
+        else:
+            segments, groups, words = code_frame(rng, case, grids[index])
         memory.update(model.memory_beats(SOURCE_BASES[index], segments, bands))
         if s["enable"]:
             source_groups += groups

@@ -811,6 +811,55 @@ class NewCaseTest(unittest.TestCase):
         reached = [t for t in built["fields"][0] if 256 <= t[1] < 260]
         self.assertTrue(reached)
 
+    def saved_source_events(self, name):
+        case, built = self.build(name)
+        events = set()
+        segments = [(base, band, slice_index)
+                    for base in make_cases.SOURCE_BASES
+                    for band in range(built["bands"])
+                    for slice_index in range(model.SLICES)]
+        for base, band, slice_index in segments:
+            lengths = model.segment_lengths(built["memory"], base, band)
+            words = model.segment_words(built["memory"], base, band,
+                                        slice_index, lengths[slice_index])
+            self.assertLessEqual(len(words), model.SEGMENT_WORDS)
+            sides = {}
+            previous = None
+            for coding in model.split_groups(words):
+                row, group, _ = model.decode_group(coding)
+                side = model.half_group_side(coding)
+                old = sides.setdefault((row, group), [])
+                if side is None and any(s is not None for s in old):
+                    events.add("full after halves")
+                if side is not None and None in old:
+                    events.add("half %d after full" % side)
+                if side is not None and side in old:
+                    events.add("half %d again" % side)
+                if side == 0 and 1 in old and None not in old:
+                    events.add("even after odd")
+                if side is not None and previous == (row, group):
+                    events.add("half after its own group")
+                old.append(side)
+                previous = (row, group)
+            for entry in model.index_segment(words).values():
+                if not entry.split:
+                    continue
+                first = words[entry.start:entry.start + entry.words]
+                second = words[entry.second_start:
+                               entry.second_start + entry.second_words]
+                events.add("split %s %s" % (
+                    model.half_group_side(first),
+                    model.half_group_side(second)))
+        return events
+
+    def test_saved_sources_join_halves(self):
+        every = {"full after halves", "half 0 after full", "half 1 after full",
+                 "half 0 again", "half 1 again", "even after odd",
+                 "half after its own group", "split 0 1", "split 0 None",
+                 "split None 1"}
+        for name in ("tiles960", "narrow"):
+            self.assertEqual(self.saved_source_events(name), every, name)
+
     def test_late_edges_come_from_slice_2(self):
         case, built = self.build("late")
         slots = make_cases.shifted_slots(case["slots"], case["shift"], 7)
