@@ -80,7 +80,7 @@
       "+test=rst_core +also=band_end",
       "+test=rst_axil +also=apart",
       "+test=d2 +also=overrun",
-      "+test=d4",
+      "+test=d4 +also=bound",
       "+test=late +then=late0",
       "+test=contend"
     ]

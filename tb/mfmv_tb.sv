@@ -497,6 +497,23 @@ module mfmv_tb;
   int           context_late;
   int           context_late_min;
   int           context_late_max;
+  bit           bound_check;
+  int           bound_length [MAX_BANDS][4];
+
+  // Codings sent after the segment nears its bound
+  typedef struct {
+    int           band;
+    int           row;
+    int           group;
+    logic [231:0] records;
+    bit           lone;
+    bit           kept;
+    int           start;
+    int           words;
+    string        kind;
+  } bound_probe_t;
+
+  bound_probe_t bound_probes [$];
 
   // ====================================================================
   // Reset history and state of the bench
@@ -2155,6 +2172,7 @@ module mfmv_tb;
       "apart":    return 14000;
       "overrun":  return 24000;
       "context":  return 8000;
+      "bound":    return 9000;
       default:    return -1;
     endcase
   endfunction
@@ -2231,11 +2249,8 @@ module mfmv_tb;
   endfunction
 
   // Group g of the frame (0 to 63) at one row of a band, as its two halves
-  task automatic make_group(int band, int row, int g, int style, output logic [127:0] even, output logic [127:0] odd);
-    logic [231:0] records;
-    records = make_records(style);
-    for (int i = 0; i < 8; i++) expect_record[band][row][8*g + i] = records[29*i +: 29];
-    wrote_group[band][row][g] = 1;
+  function automatic void group_halves(int row, int g, logic [231:0] records, output logic [127:0] even,
+                                       output logic [127:0] odd);
     even            = '0;
     even[115:0]     = records[115:0];
     even[118:116]   = 3'(row);
@@ -2244,6 +2259,14 @@ module mfmv_tb;
     odd[115:0]      = records[231:116];
     odd[118:116]    = 3'(row);
     odd[125:119]    = 7'(2 * g + 1);
+  endfunction
+
+  task automatic make_group(int band, int row, int g, int style, output logic [127:0] even, output logic [127:0] odd);
+    logic [231:0] records;
+    records = make_records(style);
+    for (int i = 0; i < 8; i++) expect_record[band][row][8*g + i] = records[29*i +: 29];
+    wrote_group[band][row][g] = 1;
+    group_halves(row, g, records, even, odd);
   endtask
 
   function automatic logic [127:0] context_write(int column, int index);
@@ -2839,6 +2862,124 @@ module mfmv_tb;
     context_check    = 1;
   endtask
 
+  // ------------------------------------------------------------------
+  // Segment bound
+  // ------------------------------------------------------------------
+
+  function automatic logic [231:0] same_records();
+    logic [28:0] record;
+    record = {3'(spread(1, 7)), 13'(spread(-4000, 4000)), 13'(spread(-4000, 4000))};
+    return {8{record}};
+  endfunction
+
+  // One coding from pipe 0, a group sent as its two halves or a lone even
+  // half. It is kept when its words still fit in the segment's 512.
+  task automatic bound_push(int band, int row, int g, logic [231:0] records, int words, bit lone, string kind);
+    logic [127:0] even;
+    logic [127:0] odd;
+    bound_probe_t probe;
+    int           slice;
+    slice         = g / 16;
+    probe.band    = band;
+    probe.row     = row;
+    probe.group   = g;
+    probe.records = records;
+    probe.lone    = lone;
+    probe.start   = bound_length[band][slice];
+    probe.words   = words;
+    probe.kind    = kind;
+    probe.kept    = bound_length[band][slice] + words <= 512;
+    if (probe.kept) begin
+      bound_length[band][slice] += words;
+      for (int i = 0; i < (lone ? 4 : 8); i++) expect_record[band][row][8*g + i] = records[29*i +: 29];
+    end
+    wrote_group[band][row][g] = 1;
+    group_halves(row, g, records, even, odd);
+    plan_push(0, band, even);
+    if (!lone) plan_push(0, band, odd);
+    if (kind != "") bound_probes.push_back(probe);
+  endtask
+
+  // Pipe 0 fills band 0 of slice 2 with 127 raw groups, 508 words. Each
+  // later coding writes a position of its own and meets one edge of the
+  // bound: it fits with no word to spare, or it needs one word more than
+  // is left. The lone half is the band's last write, so the save end codes
+  // it. Band 1 starts its count afresh.
+  task automatic plan_bound();
+    directed_frame(512, 16, 4'h1, 1, 4000, 4000);
+    bound_probes.delete();
+    for (int b = 0; b < MAX_BANDS; b++) begin
+      for (int s = 0; s < 4; s++) bound_length[b][s] = 0;
+    end
+    for (int row = 0; row < 8; row++) begin
+      for (int g = 0; g < 16; g++) begin
+        if (row < 7 || g < 15) bound_push(0, row, 32 + g, make_records(STYLE_RAW), 4, 0, "");
+      end
+    end
+    bound_push(0, 0, 32, same_records(), 1, 0, "one-word rewrite");
+    bound_push(0, 0, 33, make_records(STYLE_RAW), 4, 0, "raw rewrite");
+    bound_push(0, 0, 34, make_records(STYLE_SMALL), 2, 0, "two-word rewrite");
+    bound_push(0, 0, 35, make_records(STYLE_SMALL), 2, 0, "two-word rewrite");
+    bound_push(0, 7, 47, same_records(), 1, 0, "one-word group");
+    bound_push(0, 0, 36, same_records(), 1, 0, "one-word rewrite");
+    bound_push(0, 0, 37, make_records(STYLE_RAW), 4, 0, "raw rewrite");
+    bound_push(0, 0, 38, make_records(STYLE_RAW), 2, 1, "lone half rewrite");
+    for (int g = 0; g < 16; g++) bound_push(1, 0, 32 + g, make_records(STYLE_RAW), 4, 0, g == 0 ? "raw group" : "");
+    bound_check = 1;
+  endtask
+
+  // Every length entry against the words kept, every coding sent near the
+  // bound against the decoded buffer
+  task automatic check_bound();
+    int sent;
+    int kept;
+    int unchecked;
+    for (int b = 0; b < bands; b++) begin
+      logic [127:0] lengths;
+      if (!saved_memory.exists(save_base + 16 * b)) continue;
+      lengths = saved_memory[save_base + 16 * b];
+      for (int s = 0; s < 4; s++) begin
+        if (int'(lengths[16*s +: 16]) != bound_length[b][s])
+          directed_summary($sformatf("band %0d slice %0d: length entry %0d words, where the 512-word bound keeps %0d", b, s,
+                                     lengths[16*s +: 16], bound_length[b][s]));
+      end
+    end
+
+    sent      = 0;
+    kept      = 0;
+    unchecked = 0;
+    foreach (bound_probes[i]) begin
+      bound_probe_t probe;
+      bit           found;
+      string        place;
+      probe = bound_probes[i];
+      sent += probe.words;
+      kept += probe.kept ? probe.words : 0;
+      if (!segment_decoded[probe.band][probe.group / 16]) begin
+        unchecked++;
+        continue;
+      end
+      found = 1;
+      for (int k = 0; k < (probe.lone ? 4 : 8); k++) begin
+        if (decoded_record[probe.band][probe.row][8*probe.group + k] !== probe.records[29*k +: 29]) found = 0;
+      end
+      if (found == probe.kept) continue;
+      place = $sformatf("the %s of band %0d row %0d columns %0d to %0d, sent with the segment at %0d words,", probe.kind,
+                        probe.band, probe.row, 8 * probe.group, 8 * probe.group + (probe.lone ? 3 : 7), probe.start);
+      if (probe.kept)
+        directed_summary($sformatf("%s is missing from the saved buffer, though it takes the segment only to %0d words", place,
+                                   probe.start + probe.words));
+      else
+        directed_summary($sformatf("%s decodes from the saved buffer, though it takes the segment to %0d words", place,
+                                   probe.start + probe.words));
+    end
+    if (unchecked != 0)
+      directed_summary($sformatf("%0d of %0d codings near the bound not checked, their segment was not decoded", unchecked,
+                                 bound_probes.size()));
+    $display("%s: %0d codings sent near the bound, %0d of their %0d words within it, band 0 slice 2 holds %0d words",
+             directed_name, bound_probes.size(), kept, sent, bound_length[0][2]);
+  endtask
+
   task automatic run_plan();
     bit finished;
     bit done;
@@ -2857,6 +2998,10 @@ module mfmv_tb;
     wait_pipes(write_limit, finished);
     if (finished) wait_done(end_limit, done);
     if (save_on) check_directed_save();
+    if (bound_check) begin
+      bound_check = 0;
+      check_bound();
+    end
     if (context_check) begin
       context_check = 0;
       if (context_late != 0)
@@ -2877,6 +3022,7 @@ module mfmv_tb;
           "band_end": plan_band_end(3 + part);
           "apart":    plan_apart();
           "overrun":  plan_overrun();
+          "bound":    plan_bound();
           default:    plan_context();
         endcase
         phase = $sformatf("%s, %0d bands", names[i], bands);
@@ -2986,6 +3132,7 @@ module mfmv_tb;
     if (!$value$plusargs("also=%s", also_list)) also_list = "";
     directed_on     = 0;
     context_check   = 0;
+    bound_check     = 0;
     directed_budget = 0;
     begin
       string names [$];
