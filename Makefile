@@ -130,7 +130,7 @@ $(1)-drt: $(1)-grt
 # incremental reroute (ECO_ROUTE_REPAIRS in its layout.mk)
 $(1)-patch: $(1)-drt
 	$(STAGE) $$($(1)_DIR)/11_patch.odb $$($(1)_DIR)/11_drt.odb $(3) $$($(1)_LATE_INPUTS) \
-	  flow/eco_route.tcl flow/extract.tcl flow/route_layers.tcl -- $$(call $(1)_LATE,flow/eco_route.tcl) ECO_ROUTE_NAME=11_patch
+	  flow/eco_route.tcl flow/extract.tcl flow/route_layers.tcl -- $$(call $(1)_LATE,flow/eco_route.tcl) ECO_ROUTE_NAME=11_patch $$($(1)_PATCH_ARGS)
 
 # Threshold swaps on extracted parasitics, applied by the final stage
 $(1)-eco: $(1)-patch
@@ -173,6 +173,12 @@ top_GRT_REPAIR := GRT_REPAIR_PARASITICS=reroute
 # 2 to 4 minutes each after the first four had taken 68 minutes.
 slice_DRT_END_ITER := 20
 top_DRT_END_ITER   := 20
+
+# The slice's repair after routing also repairs slew, with no margin, so
+# that only nets over the limit get buffers: slice-l18's route had 5 misses
+# on the context memory's write data, which are not port nets. These
+# override flow/mfmv_slice/layout.mk for this stage alone.
+slice_PATCH_ARGS := ECO_ROUTE_REPAIRS="ports design" SLEW_MARGIN=0
 
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))

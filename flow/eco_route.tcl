@@ -336,7 +336,14 @@ puts "eco_route: non-default rule taken off $ndr_cleared kept nets"
 # A kept pin whose new access point misses its wire stops the router
 # with DRT-1231, on nets that were not touched. Those nets are routed
 # again from their global route and the router runs once more.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+# With no net changed the router has no guide to read (DRT-0626, slice-l18's
+# first patch), so it is not run
+set attempts [expr {[dict size $reroute] ? 3 : 0}]
+if {!$attempts} {
+  close [open $build_dir/${eco_name}_drc.rpt w]
+  puts "eco_route: no net changed, detailed routing skipped"
+}
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
@@ -348,7 +355,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   step_done "detailed_route $attempt"
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$message ne "DRT-1231" || $attempt == 3} {
+  if {$message ne "DRT-1231" || $attempt == $attempts} {
     error "detailed_route failed: $message"
   }
   read_guides $build_dir/${eco_name}.guide
