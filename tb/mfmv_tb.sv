@@ -2872,8 +2872,9 @@ module mfmv_tb;
     return {8{record}};
   endfunction
 
-  // One coding from pipe 0, a group sent as its two halves or a lone even
-  // half. It is kept when its words still fit in the segment's 512.
+  // One coding from the pipe of the group's slice, a group sent as its two
+  // halves or a lone even half. It is kept when its words still fit in the
+  // segment's 512.
   task automatic bound_push(int band, int row, int g, logic [231:0] records, int words, bit lone, string kind);
     logic [127:0] even;
     logic [127:0] odd;
@@ -2895,36 +2896,41 @@ module mfmv_tb;
     end
     wrote_group[band][row][g] = 1;
     group_halves(row, g, records, even, odd);
-    plan_push(0, band, even);
-    if (!lone) plan_push(0, band, odd);
+    plan_push(slice, band, even);
+    if (!lone) plan_push(slice, band, odd);
     if (kind != "") bound_probes.push_back(probe);
   endtask
 
-  // Pipe 0 fills band 0 of slice 2 with 127 raw groups, 508 words. Each
+  // Pipe s fills band 0 of slice s with 127 raw groups, 508 words, in
+  // every slice, since each slice's coder counts its own segment. Each
   // later coding writes a position of its own and meets one edge of the
   // bound: it fits with no word to spare, or it needs one word more than
-  // is left. The lone half is the band's last write, so the save end codes
-  // it. Band 1 starts its count afresh.
+  // is left. The lone half is each pipe's last write of the band, so the
+  // save end codes it. Band 1 starts its count afresh.
   task automatic plan_bound();
-    directed_frame(512, 16, 4'h1, 1, 4000, 4000);
+    directed_frame(512, 16, 4'hF, 1, 4000, 4000);
     bound_probes.delete();
     for (int b = 0; b < MAX_BANDS; b++) begin
       for (int s = 0; s < 4; s++) bound_length[b][s] = 0;
     end
-    for (int row = 0; row < 8; row++) begin
-      for (int g = 0; g < 16; g++) begin
-        if (row < 7 || g < 15) bound_push(0, row, 32 + g, make_records(STYLE_RAW), 4, 0, "");
+    for (int s = 0; s < 4; s++) begin
+      int base;
+      base = 16 * s;
+      for (int row = 0; row < 8; row++) begin
+        for (int g = 0; g < 16; g++) begin
+          if (row < 7 || g < 15) bound_push(0, row, base + g, make_records(STYLE_RAW), 4, 0, "");
+        end
       end
+      bound_push(0, 0, base, same_records(), 1, 0, "one-word rewrite");
+      bound_push(0, 0, base + 1, make_records(STYLE_RAW), 4, 0, "raw rewrite");
+      bound_push(0, 0, base + 2, make_records(STYLE_SMALL), 2, 0, "two-word rewrite");
+      bound_push(0, 0, base + 3, make_records(STYLE_SMALL), 2, 0, "two-word rewrite");
+      bound_push(0, 7, base + 15, same_records(), 1, 0, "one-word group");
+      bound_push(0, 0, base + 4, same_records(), 1, 0, "one-word rewrite");
+      bound_push(0, 0, base + 5, make_records(STYLE_RAW), 4, 0, "raw rewrite");
+      bound_push(0, 0, base + 6, make_records(STYLE_RAW), 2, 1, "lone half rewrite");
+      for (int g = 0; g < 16; g++) bound_push(1, 0, base + g, make_records(STYLE_RAW), 4, 0, g == 0 ? "raw group" : "");
     end
-    bound_push(0, 0, 32, same_records(), 1, 0, "one-word rewrite");
-    bound_push(0, 0, 33, make_records(STYLE_RAW), 4, 0, "raw rewrite");
-    bound_push(0, 0, 34, make_records(STYLE_SMALL), 2, 0, "two-word rewrite");
-    bound_push(0, 0, 35, make_records(STYLE_SMALL), 2, 0, "two-word rewrite");
-    bound_push(0, 7, 47, same_records(), 1, 0, "one-word group");
-    bound_push(0, 0, 36, same_records(), 1, 0, "one-word rewrite");
-    bound_push(0, 0, 37, make_records(STYLE_RAW), 4, 0, "raw rewrite");
-    bound_push(0, 0, 38, make_records(STYLE_RAW), 2, 1, "lone half rewrite");
-    for (int g = 0; g < 16; g++) bound_push(1, 0, 32 + g, make_records(STYLE_RAW), 4, 0, g == 0 ? "raw group" : "");
     bound_check = 1;
   endtask
 
@@ -2976,8 +2982,9 @@ module mfmv_tb;
     if (unchecked != 0)
       directed_summary($sformatf("%0d of %0d codings near the bound not checked, their segment was not decoded", unchecked,
                                  bound_probes.size()));
-    $display("%s: %0d codings sent near the bound, %0d of their %0d words within it, band 0 slice 2 holds %0d words",
-             directed_name, bound_probes.size(), kept, sent, bound_length[0][2]);
+    $display("%s: %0d codings sent near the bound, %0d of their %0d words within it, band 0 holds %0d, %0d, %0d and %0d words",
+             directed_name, bound_probes.size(), kept, sent, bound_length[0][0], bound_length[0][1], bound_length[0][2],
+             bound_length[0][3]);
   endtask
 
   task automatic run_plan();
