@@ -61,14 +61,14 @@
     "plusargs": [
       "+test=workload",
       "+test=comp4 +then=raw",
-      "+test=narrow",
+      "+test=narrow +also=context",
       "+test=tiles960 +then=d9",
       "+test=d1 +then=edges",
       "+test=stalls +seed=3 +then=workload",
-      "+test=rst_core",
-      "+test=rst_axil",
-      "+test=d2",
-      "+test=d4",
+      "+test=rst_core +also=band_end",
+      "+test=rst_axil +also=apart",
+      "+test=d2 +also=overrun",
+      "+test=d4 +also=bound",
       "+test=late +then=late0",
       "+test=contend"
     ],
