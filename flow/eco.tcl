@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 set slvt_cap [expr {int($logic_cells * ($::env(SLVT_LIMIT_PCT) - 1.0) / 100.0)}]
 
 set swapped 0
+set swaps   {}
 # Hold buffers and the clock network keep their threshold, so that hold
 # and the port registers' skew stay as they were (a path's pins include
 # its clock path).
