@@ -153,6 +153,13 @@ top-l23    top    1      final    +0.4      0         -3.0   0        361     7,
 top-l23    top    1      signoff  +0.4      0         -3.0   0        361     7,905.2
 slice-l17  slice  1      patch    -0.2      0         +5.0   0        0       8,038.6
 slice-l17  slice  1      signoff  +3.6      0         +5.0   0        0       8,042.0
+slice-l18  slice  1      dpl      +18.0     0         +14.4  --       --      7,513.2
+slice-l18  slice  1      cts      +10.0     0         +14.8  --       --      8,280.3
+slice-l18  slice  1      grt      -2.8      -5        +3.3   0        --      8,288.7
+slice-l18  slice  1      patch    +11.6     0         +1.1   0        0       8,289.1
+slice-l18  slice  1      final    +11.6     0         +1.1   0        0       8,289.1
+top-l26    top    1      gpl      -77.8     -5,349    +17.9  --       --      7,162.8
+top-l26    top    1      dpl      +0.7      0         +18.0  --       --      7,162.3
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over
@@ -224,6 +231,10 @@ The records explain the runs that decided something:
   sign-off stopped on 695 nets that the repair after routing left
   unrouted), top-l24b (that repair run again and signed off) and top-l25
   (pipe wires under a spacing rule, stopped in its detailed route);
+* :doc:`save-path-mends` covers the RTL change after freeze for the save
+  path and the context writes, its bench tests and mutants, slice-l18 (the
+  slice of the new RTL, routed and signed off) and top-l26 (the top of the
+  new RTL, placed);
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 
@@ -241,6 +252,7 @@ first full RTL                     2      1,723         7                   1,72
 first full RTL                     1      2,879         7                   1,440
 after the slice timing rework      1      2,885         7                   1,443
 after the top timing rework        1      2,887         8                   1,444
+after the save path mends          1      2,887         8                   1,444
 =================================  =====  ============  ==================  ================
 
 The goal value is ``sbrow_cycles * LANES / 2``, as the locked limits define

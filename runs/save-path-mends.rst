@@ -91,7 +91,90 @@ in which two pipes write the two halves of groups 12 and 24, now expects half
 groups: its band-0 segment lengths fell from 0x126, 0x115 and 0x18 words to
 0x115, 0x104 and 0x10.
 
-The first mutant run on the merged RTL passed both bars at both levels, with
-coverage above 90%. Among its survivors were the decompressor's second fetch
-of a split group and one bit of the window writer's parsed entry: no bench
-case loaded a source that holds half groups.
+Mutants showed two gaps, each closed by a test:
+
+* No bench run loaded a source that holds half groups, so the
+  decompressor's second fetch of a split group (``head_second`` stuck at 1)
+  survived. The generator now saves the sources of the ``tiles960`` and
+  ``narrow`` cases through the model's save path from a write order with
+  halves sent apart, rewritten halves and full groups before and after half
+  groups; six runs load them. A copy of the RTL with the second fetch
+  skipped hangs all six (watchdog), and one with the side-0 merge rule broken
+  fails ``tiles960`` with 46 field mismatches. Both pass with the old data.
+* No run reached the 512-word bound, so the group coder's word count stuck
+  at zero survived. The ``bound`` test (``+test=d4 +also=bound``) fills each
+  slice's band-0 segment to 508 words with raw groups and then sends nine
+  codings that each meet one edge of the bound. A coder whose count never
+  grows gives a 525-word segment, and one with the one-word bound off by one
+  word a 511 or 513-word segment; both fail. The test first filled slice 2
+  alone, and the same mutants in slices 1 and 3 survived, so it now fills
+  all four.
+
+The slice's design file had kept its twelve runs without the directed
+tests, so its own mutant run missed the bound test too; it now has the
+same runs as the top's.
+
+=========================  =============  =============  ==================
+Run (figure)               Lines          Branches       Mutants (all,
+                                                         control)
+=========================  =============  =============  ==================
+top, before the mends      98.8%          95.5%          26 of 30, 18 of 20
+top, after                 98.8%          96.6%          26 of 30, 18 of 20
+slice, after               99.8%          99.7%          26 of 30, 20 of 20
+=========================  =============  =============  ==================
+
+The survivors left at the top are those of runs/bench.rst (a bank queue's
+deeper entries, the lanes' table busy flag, a window bank written on every
+access, the field's valid-bit set on an empty queue, the write-back band
+counter with saving off, the decompressor's drain of its second half). At
+the slice, besides those of runs/bench.rst, bit 19 of a parsed index entry
+(mask bit 7 of a group parsed from a beat's high word) stuck at 1 survives:
+the decompressor rebuilds the mask from the decoded records, so the stuck
+bit only stops an all-empty group from being skipped, which costs cycles
+and changes no output.
+
+4 Layout
+========
+
+Both levels are laid out again from synthesis at the new RTL.
+
+Slice-l18 went through the whole flow. Synthesis gave 51,066 cells (48,610
+before the change). Global routing had no overflow and missed setup by
+2.8 ps on 2 endpoints; the detailed route ended with no violation after
+1,921 s on 12 threads. The repair after routing first stopped::
+
+    [ERROR DRT-0626] Guide loading failed.
+    Error: eco_route.tcl, 365 detailed_route failed: DRT-0626
+
+Its port repair had changed no net, since the route's 5 slew misses lay on
+the context memory's write data (``u_context/u_macro/wd_in[55]`` and
+others), not on port nets, and the router had no guide to read. The stage
+now skips the router when no net changed, and the slice's patch stage also
+runs the resizer's electrical repair with no slew margin: 5 cells, 10 nets
+routed again, no violation, no slew miss. The threshold swap stage then
+stopped on an unset swap list when no cell needed a swap, which is also
+mended.
+
+==============================  ==============  ==============
+Figure                          slice-l17       slice-l18
+==============================  ==============  ==============
+cells after synthesis           48,610          51,066
+cells in the final database     58,925 (1)      61,337
+setup WNS after the final stage --              +11.6 ps
+hold WNS after the final stage  --              +1.1 ps
+utilization                     58.7%           60.5%
+SLVT share                      19.2%           21.8%
+hold buffers                    4.88%           4.87% (5,537)
+scan chains, longest            16, 515         16, 526
+==============================  ==============  ==============
+
+(1) at sign-off.
+
+SLICE_SIGNOFF
+
+Top-l26 is the top of the new RTL on slice-l18's placed abstract: 38,616
+cells after synthesis (38,063 before), setup -77.8 ps after global
+placement and +0.7 ps after detailed placement. ``signoff run --early``
+passes at both levels.
+
+TOP_LATE

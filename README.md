@@ -21,77 +21,67 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. The B0 hold and slew ECO (hold uncertainty
-10 ps at the fast corner, a maximum transition of 75 ps on every net) follows
-A0's sign-off and has not been started: no constraint, limit or script of the
-project sets its targets yet, and the table below lists them without a figure. Both levels have been taken to a GDS and
-through a full `signoff run` in both modes. The slice passes (slice-l17);
-the top does not (top-l24b).
+The design is **not signed off**. The RTL changed after freeze to mend four
+faults of the save path and the context writes (see RTL freeze), and both
+levels are being laid out again from synthesis on the new RTL.
 
-The slice (slice-l17) is slice-l15's routed database, which carries the
-one RTL change made after freeze (see RTL freeze), with a BUFx12f beside
-the `scan_out[15]` and `clk` ports, whose nets had broken the slew limit
-(121.9 and 105.5 ps at SS in slice-l16), and threshold swaps on every
-path within 5 ps of failing. The repair after routing (`make
-slice-patch`, `flow/eco_route.tcl`) now ends clean: the router, reading
-the routed slice again, had kept spacing violations on the clock nets
-that carry the tree's double-spacing rule, and the kept nets now lose
-that rule (runs/layout-twelfth-pass.rst). Its `signoff run` ends SIGNOFF
-PASS: setup +3.6 ps, hold +5.0 ps, no slew over 100 ps.
+The slice of the new RTL (slice-l18, runs/save-path-mends.rst) is routed
+without violations, and its `signoff run` ends SIGNOFF FAIL with 26 checks
+passed: setup +7.2 ps, hold +1.1 ps, no slew over 100 ps, DRC and LVS clean,
+equivalence, gate-level simulation and the RTL comparison passed. Two checks
+fail: `ir`, whose static drop of 0.589% on VDD and 0.530% on VSS is over the
+slice's 0.5% (slice-l17 read 0.279% and 0.497%), and `record`, on figures
+since copied to runs/signoff.csv.
 
-The top of record is top-l24b: top-l22's placement built again from its
-tree on slice-l17's views (top-l24), with its repair after routing run a
-second time (runs/layout-thirteenth-pass.rst). Its global route stage
-now repairs slew and setup on the first route's parasitics and routes
-every net again (2,385 slew misses on the first route, 299 on the
-second; setup -47.2 ps on 24 endpoints against top-l22's -83.3 ps on
-211); the detailed route runs 20 iterations and ends with 2 violations
-(166 after 8 in top-l22); and clock leaves span at most 30 um. The
-repair after routing reroutes 1,476 nets and leaves 111 router
-violations at the strip's top rows (its first run, top-l24, had left 695
-nets without a wire, since the incremental global route strips the nets
-of threshold-swapped cells; the stage now routes those too). Its
-`signoff run` ends SIGNOFF FAIL with 20 checks passed. Three checks
-fail: `parasitics` and `levels` only on their stale pending rows (the
-top now stands on slice-l17 and `levels` passes), and `record` on
-figures not yet copied to runs/signoff.csv; all three rows and figures
-are now mended. Open: slack (setup -28.1 ps at SS on 7 endpoints, all on
-the DMA read router's window data into slice 0 at the die's west end;
-hold -2.8 ps at FF on one endpoint), electrical (879 slew misses at SS,
-against 4,114 in top-l22; 395 at the far ends of pipe wires that lie on
-adjacent tracks), routing (77 M2 shorts among 103 markers), LVS (75
-shorts), DRC (2 markers), and `power` and `ir`, which stop on the
-locked limits' `[power]` entry (it gives macro powers for the slices'
-SRAMs, which are not macros of the top's layout). `clocks` now passes.
-signoff/pending lists each miss with its figure.
+The top of the new RTL has been placed (top-l26: setup +0.7 ps at SS after
+detailed placement, 38,616 cells after synthesis; `signoff run --early`
+passes at both levels). Its clock tree, routing and sign-off wait for the
+routed slice's views and have not been run, so no top figure of the new RTL
+exists beyond placement. The top's narrowed constant-output allowance has
+not yet been judged either, since the `structure` check reads the top's
+final netlist.
 
-Before it, top-l22 (on slice-l16) signed off SIGNOFF FAIL with 18 checks
-passed, and top-l23, its routed database repaired for setup and hold,
-SIGNOFF OPEN with 20 passed but with 361 router violations and 347 nets
-on M8 (runs/layout-twelfth-pass.rst).
+On the RTL before the change (commit f7b8a85, which `make` rebuilds; no ECO
+script or patch outside the main flow was used), the slice signed off
+SIGNOFF PASS (slice-l17: setup +3.6 ps, hold +5.0 ps, no slew over 100 ps)
+and the top SIGNOFF FAIL with 20 checks passed (top-l24b,
+runs/layout-thirteenth-pass.rst): setup -28.1 ps at SS on 7 endpoints, all
+on the DMA read router's window data into slice 0 at the die's west end;
+hold -2.8 ps at FF on one endpoint; 879 slew misses at SS, 395 of them at
+the far ends of pipe wires that lie on adjacent tracks; 77 M2 shorts among
+103 router markers, 75 LVS shorts and 2 DRC markers. The top's `power` and
+`ir` checks stopped on the locked limits' old `[power]` entry, which named
+the slices' SRAMs; the entry now names only the top's `fakeram_256x64`, and
+no top sign-off has run since. signoff/pending lists each miss with its
+figure and run.
 
-The table gives the specification's targets against what has been measured.
+The B0 hold and slew ECO (hold uncertainty 10 ps at the fast corner, a
+maximum transition of 75 ps on every net) follows A0's sign-off and has not
+been started: no constraint, limit or script of the project sets its
+targets yet, and the table below lists them without a figure.
+
+The table gives the specification's targets against what has been measured. Figures of slice-l18 and top-l26 are of the current RTL; those of top-l22 to top-l24b were made on the RTL before the change after freeze.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +3.6 ps at sign-off; top -28.1 ps on 7 endpoints into slice 0's window input at sign-off (+10.0 ps after its tree, -47.2 ps at global route), -52.3 ps in flat timing | slice-l17, top-l24b |
-| Hold | 5 ps uncertainty, fast corner | slice +5.0 ps at sign-off; top -2.8 ps at FF on one endpoint at sign-off | slice-l17, top-l24b |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +7.2 ps at sign-off (slice-l18); top -28.1 ps on 7 endpoints into slice 0's window input at sign-off (+10.0 ps after its tree, -47.2 ps at global route), -52.3 ps in flat timing | slice-l18, top-l24b |
+| Hold | 5 ps uncertainty, fast corner | slice +1.1 ps at sign-off; top -2.8 ps at FF on one endpoint at sign-off | slice-l18, top-l24b |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice none over; top 879 pins over at SS at sign-off (4,114 in top-l22), 395 of them at the far ends of pipe wires | slice-l17, top-l24b |
-| Slice utilization | 56% | 58.7% in the final database, checks/physical_targets.tcl | slice-l17 |
+| Maximum transition | 100 ps on every net | slice none over; top 879 pins over at SS at sign-off (4,114 in top-l22), 395 of them at the far ends of pipe wires | slice-l18, top-l24b |
+| Slice utilization | 56% | 60.5% in the final database, checks/physical_targets.tcl | slice-l18 |
 | Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l24b |
-| SLVT share | at most 28% of cells | slice 19.2%, top 20.7% (final) | slice-l17, top-l24b |
-| Hold buffers | under 10% of cell area | slice 4.88% (5,379 cells); top 6.69% (5,686 cells, most of them HB4xp67); checks/physical_targets.tcl on the final databases | slice-l17, top-l24b |
-| Static IR drop | 2.5% a rail | slice 0.497% (VSS, at the register tree's first buffer) and 0.279% (VDD), within its own bar of 0.5%; top not measured (its ir check stops on the locked `[power]` entry) | slice-l17, top-l22 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7 with 2 violations after the detailed route and 111 after the repair on the routed database | slice-l17, top-l24, top-l24b |
+| SLVT share | at most 28% of cells | slice 21.8%, top 20.7% (final) | slice-l18, top-l24b |
+| Hold buffers | under 10% of cell area | slice 4.87% (5,537 cells); top 6.69% (5,686 cells, most of them HB4xp67); checks/physical_targets.tcl on the final databases | slice-l18, top-l24b |
+| Static IR drop | 2.5% a rail | slice 0.589% (VDD) and 0.530% (VSS), over its own bar of 0.5%; top not measured (its sign-off runs stopped on the old locked `[power]` entry) | slice-l18, top-l22 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7 with 2 violations after the detailed route and 111 after the repair on the routed database | slice-l18, top-l24, top-l24b |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) on the bench's workload case, compressed at 2:1, in which about 8% of the groups carry no motion and are skipped; about 1,560 with every record projected (functional specification, section 9.1) | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
-| Slice size | about 26,000 cells, ceiling 52,000 | 48,610 after synthesis, 58,925 placed at sign-off (over the ceiling) | slice-l17 |
-| Top size | about 15,000 cells, ceiling 30,000 | 38,063 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-l22 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | bench |
-| Coverage | 90% of lines and branches | 98.8% and 95.5% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 515; top 12 own chains, longest 581, plus the slices' 64; all 76 shift in checks/scan_shift.sh on the final netlists (1,225 cycles; the slice's 16 alone, 1,093 cycles) | slice-l17, top-l24 |
+| Slice size | about 26,000 cells, ceiling 52,000 | 50,930 after synthesis, 61,337 in the final database (over the ceiling) | slice-l18 |
+| Top size | about 15,000 cells, ceiling 30,000 | 38,616 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-l26 |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; slice 26 of 30, 20 of 20 | bench (runs/save-path-mends.rst) |
+| Coverage | 90% of lines and branches | top 98.8% and 96.6%; slice 99.8% and 99.7% | bench |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526, shifting in checks/scan_shift.sh on the final netlist (1,115 cycles); top 12 own chains, longest 581, plus the slices' 64, all 76 shifting on the RTL before the change (1,225 cycles) | slice-l18, top-l24 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 | B0 hold | 10 ps uncertainty, fast corner | not measured: the B0 ECO has not been started | none |
 | B0 maximum transition | 75 ps on every net | not measured: the B0 ECO has not been started | none |
@@ -104,9 +94,9 @@ throughput goal scaled to two lanes (the functional specification, section
 
 ## RTL freeze
 
-The RTL is frozen at commit 451912a (no RTL file has changed since). After
-freeze an RTL change needs a reason from a report, a review or a failing
-test. Coverage is part of CI from freeze on. The outlines are:
+The RTL was frozen at commit 451912a. After freeze an RTL change needs a
+reason from a report, a review or a failing test. Coverage is part of CI from
+freeze on. The outlines are:
 
 | Level | Die width | Die height | Die area | Utilization |
 |---|---|---|---|---|
@@ -125,10 +115,36 @@ the resolver) lay on logic behind those constant bits, which no repair
 touches. The slice's configuration now fixes the frozen outline, since the
 smaller netlist would otherwise have sized a smaller one.
 
+The second change after freeze mends four faults that directed bench tests
+showed (runs/save-path-mends.rst): a band whose save end arrived while an
+earlier band's flush was pending was never saved and the frame never ended; a
+group whose halves a pipe sent apart lost its first half; such halves could
+overrun a segment into its neighbours and the length table; and a context
+write could reach the memory more than 16 cycles after it was accepted, so a
+later scan read returned the old entry. Lone halves are now coded as two-word
+half groups, the group index joins a group's two halves, segments are bounded
+to 512 words, each save end closes exactly its own band, and a scan read waits
+in the crossbar behind an earlier context write of its column. Both levels are
+laid out again from synthesis for this change; the layout and sign-off
+figures of slice-l17 and top-l24b were made on the RTL before it, at commit
+f7b8a85.
+
 Open items:
 
-- The slice passes (slice-l17), but its VSS drop of 0.497% leaves 0.003%
-  under its bar of 0.5%, and its setup margin is 3.6 ps.
+- The top of the current RTL has been placed but not routed or signed off
+  (top-l26); every top figure after placement is of the RTL before the
+  change after freeze. The narrowed constant-output allowance is judged by
+  the `structure` check on the top's final netlist, which has not run since.
+- The slice's static drop is over its bar of 0.5% (slice-l18: 0.589% on VDD
+  and 0.530% on VSS, against 0.279% and 0.497% in slice-l17), with both
+  peaks near the east edge 41 um above the south edge; its hold margin is
+  1.1 ps.
+- A scan read waits in the crossbar while a context write of its column,
+  accepted before it, is on its way to the slice, so under write load its
+  latency has no bound (up to 18 cycles in the bench's context test).
+
+On the RTL before the change (top-l24b):
+
 - Setup misses by 28.1 ps on 7 paths from the DMA read router's window
   registers into slice 0 at the die's west end (top-l24b at sign-off,
   -52.3 ps in flat timing): the window data crosses the strip to each
