@@ -160,6 +160,8 @@ slice-l18  slice  1      patch    +11.6     0         +1.1   0        0       8,
 slice-l18  slice  1      final    +11.6     0         +1.1   0        0       8,289.1
 top-l26    top    1      gpl      -77.8     -5,349    +17.9  --       --      7,162.8
 top-l26    top    1      dpl      +0.7      0         +18.0  --       --      7,162.3
+top-l26    top    1      cts      -32.2     -4,321    +7.7   --       --      8,049.5
+top-l26    top    1      grt      -22.6     -121      -9.5   0        --      8,528.5
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over

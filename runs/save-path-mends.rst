@@ -138,8 +138,8 @@ and changes no output.
 
 Both levels are laid out again from synthesis at the new RTL.
 
-Slice-l18 went through the whole flow. Synthesis gave 51,066 cells (48,610
-before the change). Global routing had no overflow and missed setup by
+Slice-l18 went through the whole flow. Synthesis gave 50,930 cells by signoff's
+count (48,610 before the change). Global routing had no overflow and missed setup by
 2.8 ps on 2 endpoints; the detailed route ended with no violation after
 1,921 s on 12 threads. The repair after routing first stopped::
 
@@ -155,26 +155,64 @@ routed again, no violation, no slew miss. The threshold swap stage then
 stopped on an unset swap list when no cell needed a swap, which is also
 mended.
 
-==============================  ==============  ==============
-Figure                          slice-l17       slice-l18
-==============================  ==============  ==============
-cells after synthesis           48,610          51,066
-cells in the final database     58,925 (1)      61,337
-setup WNS after the final stage --              +11.6 ps
-hold WNS after the final stage  --              +1.1 ps
-utilization                     58.7%           60.5%
-SLVT share                      19.2%           21.8%
-hold buffers                    4.88%           4.87% (5,537)
-scan chains, longest            16, 515         16, 526
-==============================  ==============  ==============
+==================================  ==============  ==============
+Figure                              slice-l17       slice-l18
+==================================  ==============  ==============
+cells after synthesis (signoff)     48,610          50,930
+cells in the final database         58,925 (1)      61,337
+setup WNS after the final stage     --              +11.6 ps
+hold WNS after the final stage      --              +1.1 ps
+utilization                         58.7%           60.5%
+SLVT share                          19.2%           21.8%
+hold buffers                        4.88%           4.87% (5,537)
+scan chains, longest                16, 515         16, 526
+==================================  ==============  ==============
 
 (1) at sign-off.
 
-SLICE_SIGNOFF
+Its ``signoff run`` ended SIGNOFF FAIL with 26 checks passed: setup
++7.2 ps and hold +1.1 ps, no slew over 100 ps, DRC, LVS, equivalence, gate
+simulation and the RTL comparison clean, 56.0 mW. Two checks failed::
+
+    FAIL  ir           0 of 2 items passed, 1116 s
+            fail drop/VDD: 0.58929 % (at most 0.5), 4.12 mV at u_proj/u_east_out/head_data[23]$_DFFE_PP_ (108.027, 41.31)
+            fail drop/VSS: 0.53029 % (at most 0.5), 3.71 mV at clkbuf_4_5__f_clk_regs (106.002, 41.58)
+    FAIL  record       13 of 17 items passed, 0 s
+
+slice-l17 read 0.279% on VDD and 0.497% on VSS at 55.7 mW, so the drop on
+VDD doubled for 0.4 mW more. The cause has not been found and the item is
+pending. The ``record`` items were the new figures (cells, area, endpoints,
+wire length), which runs/signoff.csv now holds.
 
 Top-l26 is the top of the new RTL on slice-l18's placed abstract: 38,616
 cells after synthesis (38,063 before), setup -77.8 ps after global
 placement and +0.7 ps after detailed placement. ``signoff run --early``
 passes at both levels.
 
-TOP_LATE
+Its tree and global route then ran on slice-l18's routed views. After the
+tree, setup missed by 32.2 ps on 278 endpoints, on pipe 0's motion write
+input into its port's write buffer (``pipe0_mw_valid`` to
+``u_write_buffer/out_data``), where top-l24 had met it by 10.0 ps. The
+global route stage's repairs took that back::
+
+    global_route: setup WNS -160.2 ps after the electrical repair
+    global_route: setup WNS 9.9 ps after the setup repair
+    global_route: 1460 pins over the slew limit on the first route, 251 on the second after the repair
+
+==============================  ==============  ==============
+Figure (global route)           top-l24         top-l26
+==============================  ==============  ==============
+overflow                        0               0
+setup WNS                       -47.2 ps, 24    -22.6 ps, 14
+                                endpoints       endpoints
+slew misses (estimate)          299             251
+hold WNS                        --              -9.5 ps
+cells                           --              63,768
+==============================  ==============  ==============
+
+The worst paths run from the clock's delay buffer into pipe 0's scan
+response queue and into slice 0's window data, the west end of the die as
+before. The detailed route, the repairs after it and the top's sign-off
+have not been run on the new RTL, so the top's ``structure`` check, which
+judges the narrowed constant-output allowance on the final netlist, has not
+run either.

@@ -33,11 +33,13 @@ fail: `ir`, whose static drop of 0.589% on VDD and 0.530% on VSS is over the
 slice's 0.5% (slice-l17 read 0.279% and 0.497%), and `record`, on figures
 since copied to runs/signoff.csv.
 
-The top of the new RTL has been placed (top-l26: setup +0.7 ps at SS after
-detailed placement, 38,616 cells after synthesis; `signoff run --early`
-passes at both levels). Its clock tree, routing and sign-off wait for the
-routed slice's views and have not been run, so no top figure of the new RTL
-exists beyond placement. The top's narrowed constant-output allowance has
+The top of the new RTL (top-l26, on slice-l18's views) has been taken
+through its global route: 38,616 cells after synthesis, setup +0.7 ps after
+detailed placement, and at global route no overflow, setup -22.6 ps on 14
+endpoints and 251 slew misses by the router's estimate (top-l24: -47.2 ps on
+24 and 299). `signoff run --early` passes at both levels. Its detailed
+route, the repairs after it and its sign-off have not been run, so no top
+figure of the new RTL exists beyond global route. The top's narrowed constant-output allowance has
 not yet been judged either, since the `structure` check reads the top's
 final netlist.
 
@@ -64,11 +66,11 @@ The table gives the specification's targets against what has been measured. Figu
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +7.2 ps at sign-off (slice-l18); top -28.1 ps on 7 endpoints into slice 0's window input at sign-off (+10.0 ps after its tree, -47.2 ps at global route), -52.3 ps in flat timing | slice-l18, top-l24b |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +7.2 ps at sign-off (slice-l18); top -28.1 ps on 7 endpoints into slice 0's window input at sign-off (+10.0 ps after its tree, -47.2 ps at global route), -52.3 ps in flat timing; top of the current RTL -22.6 ps on 14 endpoints at global route | slice-l18, top-l24b, top-l26 |
 | Hold | 5 ps uncertainty, fast corner | slice +1.1 ps at sign-off; top -2.8 ps at FF on one endpoint at sign-off | slice-l18, top-l24b |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice none over; top 879 pins over at SS at sign-off (4,114 in top-l22), 395 of them at the far ends of pipe wires | slice-l18, top-l24b |
+| Maximum transition | 100 ps on every net | slice none over; top 879 pins over at SS at sign-off (4,114 in top-l22), 395 of them at the far ends of pipe wires; top of the current RTL 251 by the global route's estimate | slice-l18, top-l24b, top-l26 |
 | Slice utilization | 56% | 60.5% in the final database, checks/physical_targets.tcl | slice-l18 |
 | Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l24b |
 | SLVT share | at most 28% of cells | slice 21.8%, top 20.7% (final) | slice-l18, top-l24b |
@@ -131,9 +133,9 @@ f7b8a85.
 
 Open items:
 
-- The top of the current RTL has been placed but not routed or signed off
-  (top-l26); every top figure after placement is of the RTL before the
-  change after freeze. The narrowed constant-output allowance is judged by
+- The top of the current RTL has been taken through global route but not
+  routed or signed off (top-l26); every top figure after global route is of
+  the RTL before the change after freeze. The narrowed constant-output allowance is judged by
   the `structure` check on the top's final netlist, which has not run since.
 - The slice's static drop is over its bar of 0.5% (slice-l18: 0.589% on VDD
   and 0.530% on VSS, against 0.279% and 0.497% in slice-l17), with both
@@ -190,10 +192,11 @@ at both levels, the slice through global placement with the floorplan check,
 and `signoff run --early` on the placed slice and on the synthesised top. Most of a
 CI run is the slice's timing-driven global placement, which CI runs on 8
 threads (`CI_CORES`) instead of the layout's pinned 4; a run on 4 threads
-took 32 minutes. A CI run had stopped after 16 minutes in the top's
-synthesis, where ORFS's Yosys ran twice at once under the parallel make;
-synthesis now runs without the job server, and the next CI run passed in
-19 minutes (1,137 s), within the aim of 20 minutes.
+took 32 minutes. ORFS's synthesis runs without the job server, since its
+Yosys had run twice at once under the parallel make. A CI run on a fresh
+checkout with an empty HOME passed in 19 minutes (1,137 s) on an idle
+machine, and in 23.6 minutes on the current tree beside a sign-off run and a
+layout run, against the aim of 20 minutes.
 
 Other targets:
 
