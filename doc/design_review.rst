@@ -178,3 +178,102 @@ Each held for the plan as it stood, and the specification now settles it.
        ``rst_n``, and the unit issues no descriptor until its reset has ended
        (integration notes 4).
      - bench run ``d4``
+
+3 Save path review
+==================
+
+The change to the save path and context writes was reviewed in the same way,
+against the requirements and the plan, and gave the following cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - A pipe that saves each 32x32 quadrant of a superblock as it decodes it
+       sends rows 0 to 3 of a group's first half before any second half, so
+       every half is coded alone. Each group then takes four words whatever
+       its motion, a slice's segment 512 words and a source 1,024 DMA cycles
+       for the four slices, so a band of three sources takes at least 3,072
+       cycles at two lanes against 1,700 to 1,800 in specification 9.1. The
+       interface lets a pipe send a group's halves in any order.
+     - moderate
+     - The interface states that a pipe sends the two halves of a group in
+       consecutive motion writes to reach the compression of specification
+       9.1, and 9.1 gives the band time for halves sent apart, which the DMA
+       stream bounds at about 1,024 cycles a source.
+     - not covered
+   * - R7
+     - Slice 1's flush of band ``b-1`` waits on the write-back path. In one
+       case band ``b`` brings a single motion write to slice 1, which waits at
+       the compressor, and then band ``b``'s end arrives. In the other, band
+       ``b`` brings none, its end arrives and a write of band ``b+1`` follows.
+       A count of pending ends shows one end and one waiting write in both
+       cases, but the write must be taken before the end in the first and
+       after it in the second, or its records land in the other band's
+       segment (specification 4.7).
+     - moderate
+     - A write waiting at the compressor is marked when an end arrives behind
+       it. The compressor takes a marked write before the next pending end
+       and an unmarked one only when no end is pending.
+     - not covered
+   * - R8
+     - Pipe 0's context write of column ``c`` and a scan read of ``c`` are
+       accepted in one cycle, a cycle after pipe 1's motion write to the same
+       slice. Interface 3.4 requires the new entry, but the crossbar holds a
+       read only behind writes accepted before it (interface 3.2,
+       specification 5.2). The read reaches the context memory while the
+       write still waits for the slice's motion write port, so it returns the
+       old entry.
+     - moderate
+     - A scan read is held behind every context write of its column accepted
+       in the same cycle or earlier.
+     - not covered
+   * - R9
+     - Scan reads, which have priority, take a slice's context port every
+       cycle, so a context write of column ``a`` waits at the port. If the
+       slice then accepts a context write of column ``c``, the crossbar
+       releases a scan read of ``c`` accepted after it, and the read finds
+       only the write of ``a`` at the port and returns the old entry. The
+       slice boundary (specification 5.4) has no output by which the
+       crossbar sees a write reach the context port.
+     - moderate
+     - The slice accepts a context write only when the port's write register
+       is free and moves it there in a fixed number of cycles, which
+       specification 5.4 states and the crossbar counts.
+     - not covered
+   * - R10
+     - A two-word coding whose first word is the last word of an eight-beat
+       burst has its second word in the slice's next burst. Format 2 and a
+       half group share ``words`` 1, and bit 127, which tells them apart, is
+       in the second word. A window writer that parses first words only
+       (specification 5.1) writes a half group as a format 2 entry and loses
+       the other half's source.
+     - minor
+     - The window writer updates the index for a two-word coding when its
+       second word arrives, as specification 5.1 and 2.3 then state.
+     - not covered
+   * - R11
+     - A pipe sends again the same half of the group that it has staged.
+       Specification 4.7 codes a group when its second half arrives and codes
+       the staged half alone when a half of another group arrives, and
+       neither rule covers this case.
+     - minor
+     - A half of the staged side replaces the staged half, so the later write
+       is kept without spending words.
+     - not covered
+   * - R12
+     - Pipes 0 and 1 write half 0 of one group in a shared slice, pipe 0
+       first. Pipe 0's half stays staged until the band ends while pipe 1's
+       is coded when pipe 1 moves on to another group, so pipe 0's earlier
+       write is coded later and kept. Interface 3.4 has no row for two pipes
+       writing one position.
+     - minor
+     - Interface 3.4 gains the row "two pipes write one position in a band"
+       with the outcome that either write is kept for each half.
+     - not covered
