@@ -203,10 +203,9 @@ against the requirements and the plan, and gave the following cases.
        cycles at two lanes against 1,700 to 1,800 in specification 9.1. The
        interface lets a pipe send a group's halves in any order.
      - moderate
-     - The interface states that a pipe sends the two halves of a group in
-       consecutive motion writes to reach the compression of specification
-       9.1, and 9.1 gives the band time for halves sent apart, which the DMA
-       stream bounds at about 1,024 cycles a source.
+     - Open. Specification 9.1 now states the DMA bound for halves sent apart
+       (four words a group, about 1,024 cycles a source); half groups are
+       not compressed.
      - not covered
    * - R7
      - Slice 1's flush of band ``b-1`` waits on the write-back path. In one
@@ -218,10 +217,12 @@ against the requirements and the plan, and gave the following cases.
        after it in the second, or its records land in the other band's
        segment (specification 4.7).
      - moderate
-     - A write waiting at the compressor is marked when an end arrives behind
-       it. The compressor takes a marked write before the next pending end
-       and an unmarked one only when no end is pending.
-     - not covered
+     - The compressor keeps the ends that arrived behind a waiting write apart
+       from those ahead of it, takes the write after the ends ahead and
+       before those behind, as specification 4.7 now states.
+     - bench run ``rst_core`` (``band_end``) for ends
+       with no write waiting; the write-behind case is argued in the
+       compressor, not directed
    * - R8
      - Pipe 0's context write of column ``c`` and a scan read of ``c`` are
        accepted in one cycle, a cycle after pipe 1's motion write to the same
@@ -231,9 +232,11 @@ against the requirements and the plan, and gave the following cases.
        write still waits for the slice's motion write port, so it returns the
        old entry.
      - moderate
-     - A scan read is held behind every context write of its column accepted
-       in the same cycle or earlier.
-     - not covered
+     - The crossbar holds a read behind context writes of its column accepted
+       in the same cycle or before, as interface 3.2 and specification 5.2
+       now state.
+     - bench run ``narrow`` (``context``) for reads 16
+       or more cycles later; the same-cycle case is not directed
    * - R9
      - Scan reads, which have priority, take a slice's context port every
        cycle, so a context write of column ``a`` waits at the port. If the
@@ -243,9 +246,8 @@ against the requirements and the plan, and gave the following cases.
        slice boundary (specification 5.4) has no output by which the
        crossbar sees a write reach the context port.
      - moderate
-     - The slice accepts a context write only when the port's write register
-       is free and moves it there in a fixed number of cycles, which
-       specification 5.4 states and the crossbar counts.
+     - Open: the slice's hand-over of a context write from its motion register
+       to the context port has not yet been checked against this case.
      - not covered
    * - R10
      - A two-word coding whose first word is the last word of an eight-beat
@@ -255,18 +257,20 @@ against the requirements and the plan, and gave the following cases.
        (specification 5.1) writes a half group as a format 2 entry and loses
        the other half's source.
      - minor
-     - The window writer updates the index for a two-word coding when its
-       second word arrives, as specification 5.1 and 2.3 then state.
-     - not covered
+     - The window writer recognises a half group at its second word, across
+       beats, as specification 5.1 now states.
+     - bench runs that load saved sources (``tiles960``,
+       ``narrow``); a second word in the next burst is not directed
    * - R11
      - A pipe sends again the same half of the group that it has staged.
        Specification 4.7 codes a group when its second half arrives and codes
        the staged half alone when a half of another group arrives, and
        neither rule covers this case.
      - minor
-     - A half of the staged side replaces the staged half, so the later write
-       is kept without spending words.
-     - not covered
+     - A half of the staged side codes the staged half alone, so the later
+       write is kept for two more words (specification 4.7).
+     - the saved sources of ``tiles960`` and ``narrow``
+       (a half rewritten at once)
    * - R12
      - Pipes 0 and 1 write half 0 of one group in a shared slice, pipe 0
        first. Pipe 0's half stays staged until the band ends while pipe 1's
@@ -274,6 +278,6 @@ against the requirements and the plan, and gave the following cases.
        write is coded later and kept. Interface 3.4 has no row for two pipes
        writing one position.
      - minor
-     - Interface 3.4 gains the row "two pipes write one position in a band"
-       with the outcome that either write is kept for each half.
+     - Interface 3.4 has the row "Two pipes write one position in a band",
+       with either write kept.
      - not covered

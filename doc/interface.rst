@@ -202,8 +202,8 @@ A read is routed to the slice that owns its column: scan reads by
 response is presented at most 8 cycles after the request was accepted, counted
 in clock edges from the edge that accepts the request to the edge at which the
 response is valid, with the response's ready high. A scan read of a column
-waits in the crossbar while a context write of that column, accepted before
-it, has not reached the slice's context port.
+waits in the crossbar while a context write of that column, accepted in the
+same cycle or before it, has not reached the slice's context port.
 
 A field read of band ``B`` is handled according to the band ``P`` that the
 unit is projecting or has open:
@@ -252,6 +252,7 @@ Scan read and context write of one column       a read accepted in the cycle tha
                                                 entry; one accepted earlier returns the old
                                                 or new entry
 Two pipes' context writes of one column         either entry is kept
+Two pipes write one position in a band          either write is kept
 Field read of a band not yet open               waits at its port (3.2)
 Field read of an older band                     returns zero
 Register write during a frame                   changes only the next frame's parameters;

@@ -373,15 +373,18 @@ from the same pipe. A staged half that is not completed, because the pipe sent
 a half of another group or the band's save ended, is coded alone as a half
 group (2.2), and so is its partner when it arrives. When the segment is loaded
 as a source, the window writer joins the two (2.3), so a pipe may send a
-group's halves in any order within the band. The coded words go to the
-write-back path in order.
+group's halves in any order within the band. A half of the staged half's own
+side counts as a half of another group, so the staged half is coded alone and
+the later write is kept. The coded words go to the write-back path in order.
 
 Each save end closes exactly its own band's segment. The sequencer sends it
 once every write of the band has left the pipe ports and the crossbar, and
 the ports take the next band's writes only after it, so a write that waits at
 the compressor when the end arrives belongs to that band. The compressor
 counts the ends that wait behind an earlier band's flush, up to one for each
-band of a frame, and takes no write of a later band while an end is pending.
+band of a frame, in two parts: those that arrived before the write now
+waiting at its input, which are flushed before the write is taken, and those
+that arrived while it waited, which are flushed after it.
 
 The write-back path writes each slice's words of band ``b`` to its segment in
 bursts of up to eight beats, with one descriptor each, and, when all four
@@ -408,8 +411,9 @@ The slice contains the following units, in data-flow order.
 =====================  ==============================================================
 Unit                   Function
 =====================  ==============================================================
-window writer          takes DMA beats, writes the window banks, parses each group's
-                       first word and writes the group index
+window writer          takes DMA beats, writes the window banks, parses each
+                       coding (a half group at its second word, which may come in
+                       the next beat) and writes the group index
 decompressor           reads a group's words from the four banks in one cycle (two
                        for a group whose halves were coded apart) and unpacks
                        eight records
@@ -457,9 +461,9 @@ the merged word (2.3), so it takes three cycles of the index port.
 The context memory is shared by scan reads, which have priority, and context
 writes. A scan read that finds a context write of its column waiting at the
 port returns that write's entry. The crossbar holds a scan read back while a
-context write of the same column, accepted at a pipe port before the read, has
-not reached the slice's context port, so a read returns every context write of
-its column accepted before it.
+context write of the same column, accepted at a pipe port in the same cycle
+as the read or before it, has not reached the slice's context port, so a read
+returns every context write of its column accepted up to its own cycle.
 
 5.3 Projection pipeline
 -----------------------
@@ -770,7 +774,10 @@ cycles a band scaled to two lanes (``sbrow_cycles`` x ``LANES`` / 2). At 2:1
 compression a group averages two words, so a source is 256 words a slice and
 1,024 words for the four slices, which the 128-bit DMA stream delivers in 512
 cycles, the time that two lanes take for the source's records. The window
-therefore holds the next source while the current one is projected. With more
+therefore holds the next source while the current one is projected. A group
+whose halves a pipe sent apart is saved as two half groups of four words in
+all, so a source saved that way takes 1,024 DMA cycles for the four slices,
+which then sets the band time. With more
 than two lanes the DMA stream binds unless the data compresses better, so four
 lanes are measured on data compressed at 4:1.
 
