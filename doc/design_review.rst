@@ -246,9 +246,12 @@ against the requirements and the plan, and gave the following cases.
        slice boundary (specification 5.4) has no output by which the
        crossbar sees a write reach the context port.
      - moderate
-     - Open: the slice's hand-over of a context write from its motion register
-       to the context port has not yet been checked against this case.
-     - not covered
+     - No fault. The slice's one motion write register is the context port's
+       write slot, and the slice takes no other write while a context write
+       waits there (its ready follows that register), so a context write that
+       has left the crossbar is at the port, where a read of its column
+       returns its entry, or in the memory.
+     - bench run ``narrow`` (``context``)
    * - R10
      - A two-word coding whose first word is the last word of an eight-beat
        burst has its second word in the slice's next burst. Format 2 and a
