@@ -661,8 +661,8 @@ module mfmv_decompressor (
   // entry is still at the index queue head or its second coding is in a stage above.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      queue_holds[h] = ((index_queue_count != 2'd0) & (index_queue[0][20] == h[0]))
-                     | ((index_queue_count == 2'd2) & (index_queue[1][20] == h[0]));
+      queue_holds[h] = ((index_queue_count != 2'd0) & (index_queue[0][33] == h[0]))
+                     | ((index_queue_count == 2'd2) & (index_queue[1][33] == h[0]));
       half_busy[h] = (probe_valid & (probe_half == h[0]))
                    | (index_flight_valid & (index_flight_half == h[0]))
                    | queue_holds[h]

@@ -200,27 +200,60 @@ module mfmv_read_crossbar #(
   // Scan reads held behind context writes of their column
   // ----------------------------------------------------------------------
 
-  // A scan read waits while a context write of its column is at a port or in
-  // the slice's write register. No bound on the write's path is relied on,
+  // A scan read waits for the context writes of its column that were accepted
+  // no later than it: at most one at each port and one in the slice's write
+  // register. They are found in the cycle after the read reaches its port,
+  // the cycle of its first request, from copies of that cycle's ports, and
+  // each is then followed until the slice takes it: from its port (hold_port,
+  // until its grant) into the slice's write register (hold_slice, until the
+  // slice's ready). A port's write that has had its grant is left out, since
+  // it is already in the register. No bound on the write's path is relied on,
   // since a context write can wait without limit behind a saved-record write
-  // that the compressor holds in the slice. The port copies lag a cycle, as
-  // the read's own copy does, so a write accepted no later than the read holds
-  // it from its first arbitration. A write's port copy stays three cycles
-  // after the write enters the slice register, so a write found in neither has
-  // been taken by the slice at least two cycles before the read arrives there,
-  // and the slice's context port returns every write that the slice has taken.
+  // that the compressor holds in the slice. Writes accepted after the read
+  // are not followed, so they cannot keep it waiting. A write that the slice
+  // takes in a cycle still holds the read then, so the read reaches the slice
+  // at least two cycles later, and the slice's context port returns every
+  // write that the slice has taken.
   logic [3:0]        port_context_valid;
   logic [3:0][9:0]   port_context_column;
   logic [3:0][9:0]   scan_column;
-  logic [3:0]        scan_behind_port;
-  logic [3:0][3:0]   scan_behind_slice;
+  logic [3:0]        scan_seen;
+  logic [3:0]        scan_first;
+  logic [3:0]        write_granted_now;
+  logic [3:0]        write_granted_last;
+  logic [3:0]        scan_leaving;
+  logic [3:0][3:0]   hold_port;
+  logic [3:0]        hold_slice;
+  logic [3:0][3:0]   hold_port_now;
+  logic [3:0]        hold_slice_now;
+  logic [3:0]        scan_held;
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      write_granted_now[p]  = 1'b0;
+      write_granted_last[p] = 1'b0;
+      scan_leaving[p]       = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        write_granted_now[p]  = write_granted_now[p] | write_given[s][p];
+        write_granted_last[p] = write_granted_last[p] | write_given_last[s][p];
+        scan_leaving[p]       = scan_leaving[p] | scan_given_last[s][p];
+      end
+    end
+  end
+
+  // A port holds a read until the cycle after its grant came back
+  // (scan_given_last), and the next read is there two cycles later at the earliest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_context_valid <= 4'd0;
+      scan_seen          <= 4'd0;
+      scan_first         <= 4'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        port_context_valid[p] <= write_valid[p] & write_data[p][127];
+        port_context_valid[p] <= write_valid[p] & write_data[p][127]
+                               & ~write_granted_now[p] & ~write_granted_last[p];
+        scan_seen[p]          <= scan_valid[p] & ~scan_leaving[p];
+        scan_first[p]         <= scan_valid[p] & ~scan_seen[p];
       end
     end
   end
@@ -234,14 +267,33 @@ module mfmv_read_crossbar #(
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      scan_behind_port[p] = 1'b0;
-      for (int q = 0; q < 4; q++) begin
-        scan_behind_port[p] = scan_behind_port[p]
-                            | (port_context_valid[q] & (port_context_column[q] == scan_column[p]));
+      if (scan_first[p]) begin
+        for (int q = 0; q < 4; q++) begin
+          hold_port_now[p][q] = port_context_valid[q] & (port_context_column[q] == scan_column[p]);
+        end
+        hold_slice_now[p] = slice_mw_valid[scan_column[p][9:8]]
+                          & slice_mw_data[scan_column[p][9:8]][127]
+                          & (slice_mw_data[scan_column[p][9:8]][83:76] == scan_column[p][7:0]);
+      end else begin
+        hold_port_now[p]  = hold_port[p];
+        hold_slice_now[p] = hold_slice[p];
       end
-      for (int s = 0; s < 4; s++) begin
-        scan_behind_slice[s][p] = slice_mw_valid[s] & slice_mw_data[s][127]
-                                & (slice_mw_data[s][83:76] == scan_column[p][7:0]);
+      scan_held[p] = (hold_port_now[p] != 4'd0) | hold_slice_now[p];
+    end
+  end
+
+  // A followed write granted in a cycle is in the slice's write register from
+  // that cycle, which held nothing the cycle before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_port  <= '0;
+      hold_slice <= 4'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        hold_port[p]  <= hold_port_now[p] & ~write_granted_now;
+        hold_slice[p] <= (hold_slice_now[p]
+                          | ((hold_port_now[p] & write_given[scan_column[p][9:8]]) != 4'd0))
+                       & ~(slice_mw_valid[scan_column[p][9:8]] & slice_mw_ready[scan_column[p][9:8]]);
       end
     end
   end
@@ -259,7 +311,7 @@ module mfmv_read_crossbar #(
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       write_request[s] = write_copy[s] & {4{~slice_mw_valid[s]}};
-      scan_request[s]  = scan_copy[s] & ~scan_behind_port & ~scan_behind_slice[s];
+      scan_request[s]  = scan_copy[s] & ~scan_held;
       field_request[s] = field_copy[s];
     end
   end
