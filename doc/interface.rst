@@ -203,7 +203,8 @@ response is presented at most 8 cycles after the request was accepted, counted
 in clock edges from the edge that accepts the request to the edge at which the
 response is valid, with the response's ready high. A scan read of a column
 waits in the crossbar while a context write of that column, accepted in the
-same cycle or before it, has not reached the slice's context port.
+same cycle or before it, has not reached the slice's context port. Writes of
+the column accepted after the read do not hold it.
 
 A field read of band ``B`` is handled according to the band ``P`` that the
 unit is projecting or has open:

@@ -463,7 +463,10 @@ writes. A scan read that finds a context write of its column waiting at the
 port returns that write's entry. The crossbar holds a scan read back while a
 context write of the same column, accepted at a pipe port in the same cycle
 as the read or before it, has not reached the slice's context port, so a read
-returns every context write of its column accepted up to its own cycle.
+returns every context write of its column accepted up to its own cycle. In
+the cycle of the read's first request the crossbar notes those writes, at
+most one at each port and one in the slice's write register, and follows each
+until the slice takes it. Writes accepted after the read are not followed.
 
 5.3 Projection pipeline
 -----------------------
