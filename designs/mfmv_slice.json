@@ -60,8 +60,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=comp4 +then=raw",
-      "+test=narrow +also=context",
+      "+test=comp4 +then=raw +also=band_time",
+      "+test=narrow +also=context,scan_hold",
       "+test=tiles960 +then=d9",
       "+test=d1 +then=edges",
       "+test=stalls +seed=3 +then=workload",

@@ -787,9 +787,11 @@ lanes are measured on data compressed at 4:1.
 The following table gives the band time with three sources and every record
 projected. The scaled goal is met at ``LANES`` = 1 only. Three lanes have not
 been measured. The figures come from testbench runs with ``LANES`` set in the
-configuration package and cases in which every record carries motion, which
-are not among the committed bench runs (the committed workload gives 2,887
-cycles at one lane, with about 8% of its groups empty and skipped).
+configuration package and cases in which every record carries motion. Of these
+only the one-lane case is among the committed bench runs, as the directed test
+``band_time``, which checks each band of a three-band frame against the scaled
+goal (the committed workload gives 2,887 cycles at one lane, with about 8% of
+its groups empty and skipped).
 
 =========  ===========  ===============  ===================
 ``LANES``  Compression  Cycles a band    Scaled to two lanes
@@ -799,9 +801,14 @@ cycles at one lane, with about 8% of its groups empty and skipped).
 4          4:1          940 to 980       1,880 to 1,960
 =========  ===========  ===============  ===================
 
-The bench prints ``FIGURE lanes`` and ``FIGURE sbrow_cycles``, counted from
-the start of a band whose first source is prefetched, as in steady operation,
-to the last slice's completion, with a DMA model that never stalls.
+The bench prints ``FIGURE lanes`` and ``FIGURE sbrow_cycles``, the longest
+band of the workload's frame, with a DMA model that never stalls, and fails
+when that band exceeds the scaled goal. Each band is counted from the moment
+its first source is in the window to the last slice's completion. For a later
+band that moment is the previous band's barrier, since its first source is
+prefetched, as in steady operation. Band 0 is counted from the last beat of its
+first source. Sources fill the two window halves in turn, so with three sources
+the bands start from either half.
 
 9.2 Read latency
 ----------------

@@ -467,6 +467,17 @@ module mfmv_tb;
   localparam int STYLE_MEDIUM   = 3;
   localparam int DIRECTED_SHOWN = 6;
 
+  // Order hints of the source slots of directed tests. Reference j of each
+  // slot is saved at the slot's hint minus j, so every table entry is valid
+  // with ref_offset j.
+  localparam int SOURCE_HINT [3] = '{14, 18, 20};
+
+  // A scan read waits for at most five context writes of its column, one at
+  // each pipe port and one in the slice's write register, and the slice takes
+  // each in two cycles while no other read is at its context port, so the
+  // read returns within 2 x 5 cycles over the 8-cycle read latency.
+  localparam int HOLD_BOUND = 8 + 2 * 5;
+
   string        also_list;
   string        directed_name;
   bit           directed_on;
@@ -499,6 +510,11 @@ module mfmv_tb;
   int           context_late_max;
   bit           bound_check;
   int           bound_length [MAX_BANDS][4];
+  bit           hold_check;
+  int           hold_column;
+  int           hold_reader;
+  int           hold_record;
+  logic [75:0]  hold_answer;
 
   // Codings sent after the segment nears its bound
   typedef struct {
@@ -662,6 +678,7 @@ module mfmv_tb;
     else if (accepted - context_edge[column] >= 16) entry.mode = 1;
     else if (context_old_known[column]) entry.mode = 2;
     else entry.mode = 3;
+    if (hold_check) entry.mode = 5;
     if (context_check) begin
       entry.mode = 4;
       context_column[p].push_back(column);
@@ -1089,6 +1106,10 @@ module mfmv_tb;
                    fail($sformatf("pipe %0d: scan mismatch, got %h expected %h or %h", p, srr_data[p],
                                   scan_queue[p][0].data, scan_queue[p][0].other));
               4: check_context_read(p, srr_data[p]);
+              5: begin
+                hold_record = scan_queue[p][0].record;
+                hold_answer = srr_data[p];
+              end
               default: ;
             endcase
             void'(scan_queue[p].pop_front());
@@ -1139,6 +1160,7 @@ module mfmv_tb;
     bit           last;
     bit           first;
     int           band;
+    int           slot;
   } read_beat_t;
 
   typedef struct {
@@ -1163,6 +1185,7 @@ module mfmv_tb;
   bit          source_length_read [3][MAX_BANDS];
   int          segment_beats_saved [MAX_BANDS];
   int          last_source_beat [MAX_BANDS][4];
+  int          last_slot_beat [3][MAX_BANDS];
   int          late_slice;
   int          late_cycles;
   int          late_hold;
@@ -1182,6 +1205,7 @@ module mfmv_tb;
       segment_beats_saved[b] = 0;
       for (int s = 0; s < 4; s++) last_source_beat[b][s] = 0;
       for (int k = 0; k < 3; k++) begin
+        last_slot_beat[k][b] = 0;
         source_length_read[k][b] = 0;
         for (int s = 0; s < 4; s++) source_beats_read[k][b][s] = 0;
       end
@@ -1233,6 +1257,15 @@ module mfmv_tb;
     return -1;
   endfunction
 
+  function automatic int source_slot(longint address);
+    for (int k = 0; k < 3; k++) begin
+      longint offset;
+      offset = address - source_base[k];
+      if (source_on[k] && offset >= 'sh400 && offset < 'sh400 + 'sh4000 * bands) return k;
+    end
+    return -1;
+  endfunction
+
   // The length beat of a band follows every segment beat of the band
   function automatic void note_saved_beat(longint address, int tag);
     longint offset;
@@ -1275,8 +1308,10 @@ module mfmv_tb;
       write_descs.delete();
     end else begin
       if (dma_rd_valid && dma_rd_ready) begin
-        if (read_beats.size() != 0 && read_beats[0].band >= 0 && read_beats[0].tag < 4)
+        if (read_beats.size() != 0 && read_beats[0].band >= 0 && read_beats[0].tag < 4) begin
           last_source_beat[read_beats[0].band][read_beats[0].tag] = cyc + 1;
+          last_slot_beat[read_beats[0].slot][read_beats[0].band]  = cyc + 1;
+        end
         void'(read_beats.pop_front());
         read_taken = 1;
       end
@@ -1299,6 +1334,7 @@ module mfmv_tb;
           beat.last  = (i == count - 1);
           beat.first = (i == 0);
           beat.band  = source_band(address + 16 * i);
+          beat.slot  = source_slot(address + 16 * i);
           read_beats.push_back(beat);
         end
       end
@@ -1834,23 +1870,64 @@ module mfmv_tb;
     end
   endtask
 
-  task automatic report_band_time();
-    int start;
-    int finish;
-    start  = 0;
-    finish = 0;
-    for (int p = 0; p < 4; p++) begin
-      if (pipes[p] && mark_edge[0][p] > start) start = mark_edge[0][p];
-    end
-    for (int s = 0; s < 4; s++) begin
-      if (first_slice_read[1][s] == 0) begin
-        fail($sformatf("no band 1 field read reached slice %0d", s));
-      end else if (first_slice_read[1][s] > finish) begin
-        finish = first_slice_read[1][s];
+  // Goal of a band's cycles at two lanes, scaled by the lane count
+  localparam int GOAL_CYCLES = 1600;
+
+  int band_time [MAX_BANDS];
+
+  // A band counts from the moment its first source is in the window to the
+  // last slice's first field read of the band. A later band has that source
+  // prefetched at the previous band's barrier, while band 0 counts from the
+  // last beat of its first source. Sources fill the window halves in turn,
+  // so bands start from either half, and every band is measured.
+  function automatic void measure_bands(output string problem, output int worst);
+    int    first_slot;
+    int    sources;
+    string origin;
+    first_slot = -1;
+    sources    = 0;
+    for (int k = 2; k >= 0; k--) begin
+      if (source_on[k]) begin
+        first_slot = k;
+        sources++;
       end
     end
-    if (start != 0 && finish > start) $display("FIGURE sbrow_cycles %0d", finish - start);
-    else fail("band time not measured");
+    problem = first_slot < 0 ? "band time not measured, no source enabled" : "";
+    worst   = 0;
+    for (int b = 0; b < bands && problem == ""; b++) begin
+      int start;
+      int finish;
+      start  = b == 0 ? last_slot_beat[first_slot][0] : 0;
+      finish = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (b > 0 && pipes[p] && mark_edge[b - 1][p] > start) start = mark_edge[b - 1][p];
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (first_slice_read[b][s] == 0) problem = $sformatf("band time not measured, no band %0d field read reached slice %0d", b, s);
+        else if (first_slice_read[b][s] > finish) finish = first_slice_read[b][s];
+      end
+      if (problem == "" && (start == 0 || finish <= start)) problem = $sformatf("band %0d's time not measured", b);
+      if (problem != "") break;
+      band_time[b] = finish - start;
+      if (band_time[b] > band_time[worst]) worst = b;
+      origin = "the previous band's barrier";
+      if (b == 0) origin = "the last beat of its first source";
+      $display("band %0d: %0d cycles from %s, first source in window half %0d", b, band_time[b], origin, (b * sources) % 2);
+    end
+  endfunction
+
+  task automatic report_band_time();
+    string problem;
+    int    worst;
+    measure_bands(problem, worst);
+    if (problem != "") begin
+      fail(problem);
+      return;
+    end
+    $display("FIGURE sbrow_cycles %0d", band_time[worst]);
+    if (band_time[worst] * lanes > 2 * GOAL_CYCLES)
+      fail($sformatf("band %0d takes %0d cycles, over the goal of %0d cycles a band with LANES = %0d", worst, band_time[worst],
+                     2 * GOAL_CYCLES / lanes, lanes));
   endtask
 
   // ====================================================================
@@ -2168,12 +2245,14 @@ module mfmv_tb;
 
   function automatic int directed_cycles(string name);
     case (name)
-      "band_end": return 30000;
-      "apart":    return 14000;
-      "overrun":  return 24000;
-      "context":  return 8000;
-      "bound":    return 9000;
-      default:    return -1;
+      "band_end":  return 30000;
+      "apart":     return 14000;
+      "overrun":   return 24000;
+      "context":   return 8000;
+      "bound":     return 9000;
+      "band_time": return 24000;
+      "scan_hold": return 3000;
+      default:     return -1;
     endcase
   endfunction
 
@@ -2371,7 +2450,24 @@ module mfmv_tb;
     directed_on = 1;
   endtask
 
+  // Registers of the enabled source slots, slot 0 backward
+  function automatic void source_registers(ref logic [43:0] writes [$]);
+    writes.delete();
+    for (int k = 0; k < 3; k++) begin
+      if (!source_on[k]) continue;
+      writes.push_back({12'h020 + 12'(32 * k), 16'd0, 8'(SOURCE_HINT[k]), 6'd0, 1'(k == 0), 1'b1});
+      writes.push_back({12'h024 + 12'(32 * k), 8'(SOURCE_HINT[k] - 4), 8'(SOURCE_HINT[k] - 3), 8'(SOURCE_HINT[k] - 2),
+                        8'(SOURCE_HINT[k] - 1)});
+      writes.push_back({12'h028 + 12'(32 * k), 8'd0, 8'(SOURCE_HINT[k] - 7), 8'(SOURCE_HINT[k] - 6), 8'(SOURCE_HINT[k] - 5)});
+      writes.push_back({12'h02C + 12'(32 * k), source_base[k][31:0]});
+      writes.push_back({12'h030 + 12'(32 * k), 16'd0, source_base[k][47:32]});
+    end
+  endfunction
+
   task automatic directed_start();
+    logic [43:0] writes [$];
+    source_registers(writes);
+    foreach (writes[i]) axil_write(writes[i][43:32], writes[i][31:0]);
     axil_write(REG_FRAME, {7'd0, 9'(rows), 6'd0, 10'(cols)});
     axil_write(REG_ORDER, {12'd0, pipes, 4'd0, 4'd8, 8'd16});
     axil_write(REG_SAVE_LO, save_base[31:0]);
@@ -2863,6 +2959,254 @@ module mfmv_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Band time with every record projected
+  // ------------------------------------------------------------------
+
+  // Components within +-15 move a record by less than one position at
+  // every scale of these tables, so each record lands on its own position.
+  // Kept as a call, as make_records is.
+  function automatic logic [231:0] still_records();
+    /* verilator no_inline_task */
+    logic [231:0] records;
+    logic [2:0]   ref_frame;
+    ref_frame = 3'(spread(1, 7));
+    for (int i = 0; i < 8; i++) records[29*i +: 29] = {ref_frame, 13'(spread(-15, 15)), 13'(spread(-15, 15))};
+    return records;
+  endfunction
+
+  // Format 2, two words
+  function automatic logic [127:0] two_word_coding(int row, int g, logic [231:0] records);
+    /* verilator no_inline_task */
+    logic [127:0] bits;
+    bits        = '0;
+    bits[1:0]   = 2'd1;
+    bits[4:2]   = 3'(row);
+    bits[8:5]   = 4'(g);
+    bits[37:9]  = records[28:0];
+    for (int i = 1; i < 8; i++) begin
+      bits[38 + 12*(i - 1) +: 6] = 6'(int'($signed(records[29*i +: 13])) - int'($signed(records[29*(i - 1) +: 13])));
+      bits[44 + 12*(i - 1) +: 6] = 6'(int'($signed(records[29*i + 13 +: 13])) - int'($signed(records[29*(i - 1) + 13 +: 13])));
+    end
+    return bits;
+  endfunction
+
+  // Field position that slot 2, projected last, leaves at a column
+  function automatic logic [32:0] last_source_position(int band, int row, int column);
+    logic [28:0] record;
+    record = expect_record[band][row][column];
+    return {1'b1, 3'd0, record};
+  endfunction
+
+  // One group of a source's band, numbered 128 slice + 16 row + group
+  function automatic void still_group(int k, int band, int number);
+    logic [231:0] records;
+    int           slice;
+    int           row;
+    int           g;
+    slice   = number / 128;
+    row     = (number / 16) % 8;
+    g       = number % 16;
+    records = still_records();
+    if (k == 2) begin
+      for (int i = 0; i < 8; i++) expect_record[band][row][128*slice + 8*g + i] = records[29*i +: 29];
+    end
+    source_memory[source_base[k] + 'h400 + 'h1000 * (4 * band + slice) + 16 * (16 * row + g)] = two_word_coding(row, g, records);
+  endfunction
+
+  // Three bands, three sources, every group of every band coded in two
+  // words and every record with a reference, so that each source takes 512
+  // DMA cycles and each slice projects 3,072 records a band
+  task automatic plan_band_time();
+    directed_frame(512, 24, 4'hF, 0, 22000, 2000);
+    source_memory.delete();
+    for (int k = 0; k < 3; k++) begin
+      source_on[k]   = 1;
+      source_base[k] = 64'h0000_0510_0000 + 64'h0000_0010_0000 * k;
+      for (int b = 0; b < bands; b++) begin
+        source_memory[source_base[k] + 16 * b] = {64'd0, {4{16'd256}}};
+        for (int group = 0; group < 512; group++) still_group(k, b, group);
+      end
+    end
+  endtask
+
+  // One field read a band in the pipe's own slice, then the band mark about
+  // 2,600 cycles after its response, long after the next band's first
+  // source is in the window
+  task automatic band_time_pipe(int p);
+    drivers_alive++;
+    for (int b = 0; b < bands && !core_abort; b++) begin
+      int row;
+      int pair;
+      row  = (2 * b + p) % 8;
+      pair = 64 * p + 9 + 13 * b;
+      field_read(p, b, row, pair, {last_source_position(b, row, 2 * pair + 1), last_source_position(b, row, 2 * pair)}, 1);
+      field_stop(p);
+      wait_responses(p);
+      cycles(2600);
+      motion_write(p, b, context_write(256 * p + b, b) | (128'd1 << 126));
+      motion_stop(p);
+    end
+    drivers_alive--;
+  endtask
+
+  task automatic band_time_test();
+    string problem;
+    int    worst;
+    int    deadline;
+    bit    done;
+    plan_band_time();
+    phase = $sformatf("band_time, %0d bands", bands);
+    directed_start();
+    for (int p = 0; p < 4; p++) begin
+      fork
+        automatic int q = p;
+        band_time_pipe(q);
+      join_none
+    end
+    #0;
+
+    // Frame end
+    deadline = cyc + write_limit;
+    while (drivers_alive != 0 && cyc < deadline) drive_point();
+    if (drivers_alive != 0) begin
+      directed_fail($sformatf("pipes not through their bands %0d cycles into the frame", write_limit));
+      directed_abort();
+      return;
+    end
+    wait_done(end_limit, done);
+
+    // Every source beat read
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < bands; b++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (source_beats_read[k][b][s] != 128)
+            directed_fail($sformatf("source %0d band %0d slice %0d: %0d of its 128 beats read", k, b, s, source_beats_read[k][b][s]));
+        end
+      end
+    end
+
+    // Band times against the goal
+    measure_bands(problem, worst);
+    if (problem != "") begin
+      directed_summary(problem);
+      return;
+    end
+    for (int b = 0; b < bands; b++) begin
+      if (band_time[b] * lanes > 2 * GOAL_CYCLES)
+        directed_summary($sformatf("band %0d takes %0d cycles, over the goal of %0d cycles a band with LANES = %0d", b,
+                                   band_time[b], 2 * GOAL_CYCLES / lanes, lanes));
+    end
+    $display("%s: longest band %0d cycles (band %0d), goal %0d cycles a band with LANES = %0d", directed_name, band_time[worst],
+             worst, 2 * GOAL_CYCLES / lanes, lanes);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scan read behind context writes of its column
+  // ------------------------------------------------------------------
+
+  // Pipes 1 to 3 write one column 40 times each, starting together, and 40
+  // cycles later pipe 0, or pipe 1 between its own writes, reads the column
+  task automatic plan_scan_hold(int reader);
+    directed_frame(512, 8, 4'hF, 0, 2000, 2000);
+    hold_reader = reader;
+    hold_column = 256 + 37;
+    hold_record = -1;
+  endtask
+
+  task automatic hold_writer(int p);
+    drivers_alive++;
+    for (int i = 0; i < 40 && !core_abort; i++) motion_write(p, 0, context_write(hold_column, 40 * p + i));
+    motion_stop(p);
+    drivers_alive--;
+  endtask
+
+  task automatic scan_hold_test(int reader);
+    int start;
+    int accepted;
+    int latency;
+    int earlier;
+    int newest [4];
+    bit good;
+    bit finished;
+    bit done;
+    plan_scan_hold(reader);
+    phase = $sformatf("scan_hold, read from pipe %0d", reader);
+    directed_start();
+
+    // Writes, then the read
+    for (int p = 1; p < 4; p++) begin
+      fork
+        automatic int q = p;
+        hold_writer(q);
+      join_none
+    end
+    #0;
+    cycles(40);
+    hold_check = 1;
+    scan_read(hold_reader, hold_column);
+    scan_stop(hold_reader);
+    hold_check = 0;
+    wait_responses(hold_reader);
+    wait_pipes(write_limit, finished);
+    start = context_edges[hold_column].size() != 0 ? context_edges[hold_column][0] : 0;
+    if (hold_record < 0) begin
+      directed_fail($sformatf("pipe %0d's scan read of column %0d never answered", hold_reader, hold_column));
+      return;
+    end
+
+    // Latency against the bound
+    accepted = latency_accept[hold_record];
+    latency  = latency_valid[hold_record] - accepted;
+    earlier  = 0;
+    foreach (newest[q]) newest[q] = -1;
+    foreach (context_edges[hold_column][i]) begin
+      if (context_edges[hold_column][i] <= accepted) begin
+        earlier++;
+        newest[context_pipes[hold_column][i]] = i;
+      end
+    end
+    $display("%s: pipe %0d's scan read accepted at edge %0d, %0d cycles after the first write, with %0d of %0d writes of column %0d accepted, answered in %0d cycles with %s",
+             directed_name, hold_reader, accepted, accepted - start, earlier, context_edges[hold_column].size(), hold_column, latency,
+             entry_origin(hold_column, hold_answer));
+    if (latency > HOLD_BOUND)
+      directed_fail($sformatf("pipe %0d's scan read of column %0d accepted at edge %0d answered after %0d cycles, over %0d, with %0d writes of the column accepted after it by then",
+                              hold_reader, hold_column, accepted, latency, HOLD_BOUND, writes_between(accepted, accepted + latency)));
+
+    // Writes of two pipes to one column may reach the slice in either order,
+    // so any pipe's newest write up to the read, or any later write, is right
+    good = 0;
+    foreach (context_values[hold_column][i]) begin
+      if (hold_answer === context_values[hold_column][i] &&
+          (context_edges[hold_column][i] > accepted || newest[context_pipes[hold_column][i]] == i)) good = 1;
+    end
+    if (!good)
+      directed_fail($sformatf("pipe %0d's scan read of column %0d accepted at edge %0d returned %s, which neither a pipe's newest write up to the read nor a later write carried",
+                              hold_reader, hold_column, accepted, entry_origin(hold_column, hold_answer)));
+
+    // Band marks end the frame
+    if (!finished) return;
+    for (int p = 0; p < 4; p++) plan_push(p, 0, context_write(512 + p, p) | (128'd1 << 126));
+    start_plans();
+    wait_pipes(write_limit, finished);
+    if (finished) wait_done(end_limit, done);
+  endtask
+
+  function automatic int writes_between(int first, int last);
+    int count;
+    count = 0;
+    foreach (context_edges[hold_column][i]) count += context_edges[hold_column][i] > first && context_edges[hold_column][i] <= last;
+    return count;
+  endfunction
+
+  function automatic string entry_origin(int column, logic [75:0] entry);
+    foreach (context_values[column][i]) begin
+      if (entry === context_values[column][i])
+        return $sformatf("the entry of pipe %0d's write accepted at edge %0d", context_pipes[column][i], context_edges[column][i]);
+    end
+    return "an entry that no write of the column carried";
+  endfunction
+
+  // ------------------------------------------------------------------
   // Segment bound
   // ------------------------------------------------------------------
 
@@ -3023,8 +3367,25 @@ module mfmv_tb;
     split_list(also_list, names);
     foreach (names[i]) begin
       directed_begin(names[i]);
-      for (int part = 0; part < (names[i] == "band_end" ? 2 : 1); part++) begin
+      for (int part = 0; part < (names[i] inside {"band_end", "scan_hold"} ? 2 : 1); part++) begin
         reset_both();
+
+        // Tests with a flow of their own run as threads, which the compiler
+        // builds apart from the main block, so the bench's compile time
+        // stays down
+        if (names[i] == "band_time") begin
+          fork
+            band_time_test();
+          join
+          continue;
+        end
+        if (names[i] == "scan_hold") begin
+          fork
+            scan_hold_test(part);
+          join
+          continue;
+        end
+
         case (names[i])
           "band_end": plan_band_end(3 + part);
           "apart":    plan_apart();
@@ -3140,6 +3501,7 @@ module mfmv_tb;
     directed_on     = 0;
     context_check   = 0;
     bound_check     = 0;
+    hold_check      = 0;
     directed_budget = 0;
     begin
       string names [$];
