@@ -785,20 +785,21 @@ than two lanes the DMA stream binds unless the data compresses better, so four
 lanes are measured on data compressed at 4:1.
 
 The following table gives the band time with three sources and every record
-projected. The scaled goal is met at ``LANES`` = 1 only. Three lanes have not
-been measured. The figures come from testbench runs with ``LANES`` set in the
-configuration package and cases in which every record carries motion. Of these
-only the one-lane case is among the committed bench runs, as the directed test
-``band_time``, which checks each band of a three-band frame against the scaled
-goal (the committed workload gives 2,887 cycles at one lane, with about 8% of
-its groups empty and skipped).
+projected, for each band of a three-band frame. The scaled goal is met at
+``LANES`` = 1 only. Two lanes miss it by 16 cycles on the bands after the
+first. Three lanes have not been measured. The figures come from the directed
+test ``band_time`` at commit 438c23d, with ``LANES`` set in the configuration
+package and, at four lanes, every group coded in format 1 (one word). Only the
+one-lane case is among the committed bench runs, where the test checks each
+band against the scaled goal (the committed workload gives 2,887 cycles at
+one lane, with about 8% of its groups empty and skipped).
 
 =========  ===========  ===============  ===================
 ``LANES``  Compression  Cycles a band    Scaled to two lanes
 =========  ===========  ===============  ===================
-1          2:1          about 3,120      about 1,560
-2          2:1          1,700 to 1,800   1,700 to 1,800
-4          4:1          940 to 980       1,880 to 1,960
+1          2:1          3,108 to 3,118   1,554 to 1,559
+2          2:1          1,592 to 1,616   1,592 to 1,616
+4          4:1          950 to 965       1,900 to 1,930
 =========  ===========  ===============  ===================
 
 The bench prints ``FIGURE lanes`` and ``FIGURE sbrow_cycles``, the longest
