@@ -2,18 +2,18 @@ name,figure,value
 mfmv_slice,bench_idle_read_latency,8
 mfmv_slice,bench_lanes,1
 mfmv_slice,bench_sbrow_cycles,2887
-mfmv_slice,cell_area_um2,8291.92
+mfmv_slice,cell_area_um2,8268.96
 mfmv_slice,core_area_um2,19927.2
 mfmv_slice,die_area_um2,20237.7
 mfmv_slice,excepted_endpoints,0
 mfmv_slice,exceptions,4
-mfmv_slice,hold_slack_ns,0.001053
+mfmv_slice,hold_slack_ns,0.004424
 mfmv_slice,period_ns,0.8889
-mfmv_slice,power_mw,56.023
-mfmv_slice,setup_slack_ns,0.007231
-mfmv_slice,synth_cells,50930
+mfmv_slice,power_mw,55.9599
+mfmv_slice,setup_slack_ns,0.022633
+mfmv_slice,synth_cells,50894
 mfmv_slice,timed_endpoints,35466
-mfmv_slice,wire_length_um,347671
+mfmv_slice,wire_length_um,344998
 mfmv_top,bench_idle_read_latency,8
 mfmv_top,bench_lanes,1
 mfmv_top,bench_sbrow_cycles,2887
