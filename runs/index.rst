@@ -162,6 +162,14 @@ top-l26    top    1      gpl      -77.8     -5,349    +17.9  --       --      7,
 top-l26    top    1      dpl      +0.7      0         +18.0  --       --      7,162.3
 top-l26    top    1      cts      -32.2     -4,321    +7.7   --       --      8,049.5
 top-l26    top    1      grt      -22.6     -121      -9.5   0        --      8,528.5
+slice-l19  slice  1      dpl      +21.0     0         +11.2  --       --      7,493.8
+slice-l19  slice  1      cts      +10.5     0         +14.9  --       --      8,258.4
+slice-l19  slice  1      grt      -4.4      -23       +5.1   0        --      8,266.1
+slice-l19  slice  1      patch    -7.6      -274      +4.4   0        0       8,266.1
+slice-l19  slice  1      final    +22.6     0         +4.4   0        0       8,266.1
+top-l27    top    1      gpl      -44.8     -3,224    +15.0  --       --      7,125.1
+top-l27    top    1      dpl      -3.2      -11       +15.0  --       --      7,124.9
+top-l27    top    1      cts      -28.3     -2,652    +7.7   --       --      7,998.1
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over
@@ -237,6 +245,9 @@ The records explain the runs that decided something:
   path and the context writes, its bench tests and mutants, slice-l18 (the
   slice of the new RTL, routed and signed off) and top-l26 (the top of the
   new RTL, placed);
+* :doc:`band-time-scan-hold` covers the RTL change for the slow second band
+  and the held scan reads, its bench tests, the slice's row-end grid
+  straps, slice-l19 and top-l27;
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 
@@ -255,6 +266,7 @@ first full RTL                     1      2,879         7                   1,44
 after the slice timing rework      1      2,885         7                   1,443
 after the top timing rework        1      2,887         8                   1,444
 after the save path mends          1      2,887         8                   1,444
+after the band time mends          1      2,887         8                   1,444
 =================================  =====  ============  ==================  ================
 
 The goal value is ``sbrow_cycles * LANES / 2``, as the locked limits define

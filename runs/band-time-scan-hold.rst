@@ -1,0 +1,166 @@
+.. ----------------------------------------------------------------------
+.. band-time-scan-hold.rst  Band time and scan hold mends, slice-l19, top-l27
+.. ----------------------------------------------------------------------
+
+===========================================
+Band time and scan hold mends
+===========================================
+
+1 Faults
+========
+
+The RTL change for the save path (commit f7b8a85 to 213e4bf, see
+:doc:`save-path-mends`) broke two rules, which two new directed tests show.
+Both are extra phases of existing runs, so the bench keeps its twelve runs.
+
+=========================  ==========================  ==================================================
+Run                        Test                        Rule
+=========================  ==========================  ==================================================
+``+test=comp4``            ``band_time``               every band of a three-band frame within the goal,
+                                                       3,200 cycles at ``LANES`` = 1 (specification 9.1)
+``+test=narrow``           ``scan_hold``               a scan read waits only for context writes of its
+                                                       column accepted up to it (interface 3.2)
+=========================  ==========================  ==================================================
+
+On commit 213e4bf both failed with the fault's symptom::
+
+    BENCH FAIL: band_time: band 0 takes 3583 cycles, over the goal of 3200 cycles a band with LANES = 1
+    BENCH FAIL: band_time: band 2 takes 3617 cycles, over the goal of 3200 cycles a band with LANES = 1
+    BENCH FAIL: scan_hold at cycle 18198: pipe 0's scan read of column 293 accepted at edge 17988 answered after 210 cycles, over 18, with 99 writes of the column accepted after it by then
+    BENCH FAIL: scan_hold at cycle 18560: pipe 1's scan read of column 293 accepted at edge 18350 answered after 210 cycles, over 18, with 99 writes of the column accepted after it by then
+
+2 Causes and mends
+==================
+
+**Slow band.** The decompressor counts the index entries queued for each
+window half, so that a half is released only once its last entry has left.
+The count took the half from bit 20 of a queue entry. Since the index word
+gained ``second_start`` and ``split``, an entry is the half followed by the
+33-bit word, so the half is bit 33 and bit 20 is the low bit of
+``second_start``. Every unsplit entry counted as one of half 0, which then
+stayed busy while half 1 was walked. A band whose first source lay in half 0
+could load its third source only after the second source's walk, about 500
+cycles late. Sources alternate between the halves, so every second band was
+slow. Both terms now read bit 33. No other use of the entry's fields has the
+old layout: the window writer's merge and the decompressor's head fields take
+the word as a whole.
+
+**Held scan read.** The crossbar held a scan read while any context write of
+its column stood at a port or in the slice's write register, so a stream of
+later writes kept it waiting. It now notes, in the cycle of the read's first
+request, the context writes of its column at the ports (from copies of the
+cycle in which the read reached its port, less those already granted) and in
+the slice's write register, and follows each from its grant into the register
+until the slice takes it. A write that the slice takes in a cycle still holds
+the read in that cycle, so the read reaches the slice at least two cycles
+later, as before.
+
+3 Results
+=========
+
+On commit 4a781f6 both tests pass, and the full bench passes at both levels.
+
+==========================  ==============  ==============
+Figure                      213e4bf         4a781f6
+==========================  ==============  ==============
+band 0 (first source in     3,583           3,108
+half 0)
+band 1 (half 1)             3,118           3,118
+band 2 (half 0)             3,617           3,118
+scan read from pipe 0       210 cycles      10 cycles
+scan read from pipe 1       210 cycles      10 cycles
+==========================  ==============  ==============
+
+The bound of 18 cycles for the scan read is the 8-cycle read latency and two
+cycles for each of the at most five writes that it waits for. Both reads
+returned the entry of a pipe 1 write accepted a cycle after the read, which
+the rule allows.
+
+``FIGURE sbrow_cycles`` is now the longest band of the workload's frame, and
+the bench fails when it exceeds the scaled goal. The workload has two bands,
+of 2,881 and 2,887 cycles, so the figure stays 2,887 on both commits. Only
+``band_time`` sees the fault. Why the workload's second band escaped it (its
+groups include empty ones, which the decompressor skips) was not examined. The band times of
+specification 9.1 were measured again with ``band_time`` at two and four
+lanes (on a copy of the RTL with ``LANES`` changed, not committed): two lanes
+take 1,592 to 1,616 cycles on 2:1 data and four lanes 950 to 965 on 4:1 data
+coded in format 1, where the old table gave 1,700 to 1,800 and 940 to 980.
+
+======================  =============  =============  ==================
+Run                     Lines          Branches       Mutants (all,
+                                                      control)
+======================  =============  =============  ==================
+top, before             98.8%          96.6%          26 of 30, 18 of 20
+top, after              99.0%          97.0%          26 of 30, 19 of 20
+slice, after            99.8%          99.7%          26 of 30, 19 of 20
+======================  =============  =============  ==================
+
+The RTL change redraws the mutants. The top's survivors are among those of
+runs/bench.rst. At the slice a new control mutant survives, bit 33 of the
+second index queue entry stuck at 1 (``index_queue[1][33] == h[0]``): the
+second entry then always counts for half 1. Entries of one source are queued
+in walk order, so half 0 is never released early, and half 1 is released a
+few cycles late, only while the queue holds two entries of half 0.
+
+4 Slice static drop
+===================
+
+Slice-l18's drop peaked at one rail segment 41.31 um above the south edge,
+from x 104 to 108.8 um, where the rows end at field bank 3's halo::
+
+    u_proj/u_east_out/head_data\[23\]$_DFFE_PP_,VDD,M1,108.0270,41.3100,0.695875
+    clkbuf_4_5__f_clk_regs,VDD,M1,106.0020,41.3100,0.695943
+
+The M5 strap pair at x 108.8 um lies in the halo, so the grid cuts it there,
+and those rows were fed from the pair at x 103.4 um alone, 5.4 um from their
+end, with a leaf clock buffer of the register tree near the end. Inside a
+row a point is at most 2.7 um from a pair, fed from both sides. The slice's
+grid now adds an M5 pair at every row end more than half a pitch from its
+last pair. Five ends qualify, at x 19.5, 52.6, 100.6, 108.2 and 119.0 um,
+each pair kept 0.3 um clear of the regular pairs::
+
+    Extra M5 pair at x 19.538
+    Extra M5 pair at x 52.630
+    Extra M5 pair at x 100.582
+    Extra M5 pair at x 108.228
+    Extra M5 pair at x 119.028
+
+==================  =============  =============  =============
+Rail                slice-l17      slice-l18      slice-l19
+==================  =============  =============  =============
+VDD                 0.279%         0.589%         0.28%
+VSS                 0.497%         0.530%         0.30%
+==================  =============  =============  =============
+
+5 Layout
+========
+
+Slice-l19 went through the whole flow on the new RTL and grid: 50,894 cells
+after synthesis by signoff's count, no overflow at global route (setup
+-4.4 ps on 16 endpoints), no violation after the detailed route (2,552 s on
+12 threads, beside the top's placement). The repair after routing changed no
+net, and the threshold swaps moved 132 cells to SLVT.
+
+==================================  ==============  ==============
+Figure                              slice-l18       slice-l19
+==================================  ==============  ==============
+cells after synthesis (signoff)     50,930          50,894
+cells in the final database         61,337          61,222
+setup WNS after the final stage     +11.6 ps        +22.6 ps
+hold WNS after the final stage      +1.1 ps         +4.4 ps
+utilization                         60.5%           60.4%
+SLVT share                          21.8%           21.4%
+hold buffers                        4.87% (5,537)   4.89% (5,549)
+scan chains, longest                16, 526         16, 526
+==================================  ==============  ==============
+
+Its first ``signoff run`` ended SIGNOFF FAIL with 27 checks passed, setup
++22.6 ps, hold +4.4 ps and 55.96 mW, on one item::
+
+    FAIL  ir           2 of 3 items passed, 1416 s
+            fail pending/*: nothing fails under the pending row mfmv_slice:ir: remove the row
+
+The row left signoff/pending, and the figures went to runs/signoff.csv. The
+second ``signoff run`` on the same database ended SIGNOFF PASS with 28
+checks passed (drop 0.28% on VDD and 0.30% on VSS). The scan shift (checks/scan_shift.sh, 16 chains, 1,115 cycles) and the
+physical targets pass on the final database.

@@ -22,26 +22,25 @@ that decided something is recorded in [runs/](runs/index.rst).
 ## Status
 
 The design is **not signed off**. The RTL changed after freeze to mend four
-faults of the save path and the context writes (see RTL freeze), and both
-levels are being laid out again from synthesis on the new RTL.
+faults of the save path and the context writes, and again to mend two faults
+of that change (see RTL freeze). Both levels are being laid out again from
+synthesis on the current RTL.
 
-The slice of the new RTL (slice-l18, runs/save-path-mends.rst) is routed
-without violations, and its `signoff run` ends SIGNOFF FAIL with 26 checks
-passed: setup +7.2 ps, hold +1.1 ps, no slew over 100 ps, DRC and LVS clean,
-equivalence, gate-level simulation and the RTL comparison passed. Two checks
-fail: `ir`, whose static drop of 0.589% on VDD and 0.530% on VSS is over the
-slice's 0.5% (slice-l17 read 0.279% and 0.497%), and `record`, on figures
-since copied to runs/signoff.csv.
+The slice of the current RTL (slice-l19, runs/band-time-scan-hold.rst) is
+signed off: its `signoff run` ends SIGNOFF PASS with 28 checks passed, setup
++22.6 ps, hold +4.4 ps, no slew over 100 ps, static drop 0.28% on VDD and
+0.30% on VSS, 55.96 mW. Its grid now has an M5 strap pair at every row end
+that lies more than half a pitch from the last pair, which halved the drop of
+slice-l18 (0.589%, over the slice's 0.5%).
 
-The top of the new RTL (top-l26, on slice-l18's views) has been taken
-through its global route: 38,616 cells after synthesis, setup +0.7 ps after
-detailed placement, and at global route no overflow, setup -22.6 ps on 14
-endpoints and 251 slew misses by the router's estimate (top-l24: -47.2 ps on
-24 and 299). `signoff run --early` passes at both levels. Its detailed
-route, the repairs after it and its sign-off have not been run, so no top
-figure of the new RTL exists beyond global route. The top's narrowed constant-output allowance has
-not yet been judged either, since the `structure` check reads the top's
-final netlist.
+The top of the current RTL (top-l27, on slice-l19's views) has been taken
+through its global route: no overflow, setup -87.0 ps on 20 endpoints, 13
+of them on the DMA read router's window and source table data into the
+slices, hold -16.7 ps, 246 slew misses by the router's estimate. Its detailed
+route is running; the repairs after it and its sign-off have not been run,
+so no top figure of the current RTL exists beyond global route. The top's
+narrowed constant-output allowance has not yet been judged either, since the
+`structure` check reads the top's final netlist.
 
 On the RTL before the change (commit f7b8a85, which `make` rebuilds; no ECO
 script or patch outside the main flow was used), the slice signed off
@@ -62,28 +61,28 @@ maximum transition of 75 ps on every net) follows A0's sign-off and has not
 been started: no constraint, limit or script of the project sets its
 targets yet, and the table below lists them without a figure.
 
-The table gives the specification's targets against what has been measured. Figures of slice-l18 and top-l26 are of the current RTL; those of top-l22 to top-l24b were made on the RTL before the change after freeze.
+The table gives the specification's targets against what has been measured. Figures of slice-l19 and top-l27 are of the current RTL; those of top-l22 to top-l24b were made on the RTL before the changes after freeze.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +7.2 ps at sign-off (slice-l18); top -28.1 ps on 7 endpoints into slice 0's window input at sign-off (+10.0 ps after its tree, -47.2 ps at global route), -52.3 ps in flat timing; top of the current RTL -22.6 ps on 14 endpoints at global route | slice-l18, top-l24b, top-l26 |
-| Hold | 5 ps uncertainty, fast corner | slice +1.1 ps at sign-off; top -2.8 ps at FF on one endpoint at sign-off | slice-l18, top-l24b |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off (slice-l19); top -28.1 ps on 7 endpoints into slice 0's window input at sign-off (+10.0 ps after its tree, -47.2 ps at global route), -52.3 ps in flat timing; top of the current RTL -87.0 ps on 20 endpoints at global route | slice-l19, top-l24b, top-l27 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top -2.8 ps at FF on one endpoint at sign-off | slice-l19, top-l24b |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice none over; top 879 pins over at SS at sign-off (4,114 in top-l22), 395 of them at the far ends of pipe wires; top of the current RTL 251 by the global route's estimate | slice-l18, top-l24b, top-l26 |
-| Slice utilization | 56% | 60.5% in the final database, checks/physical_targets.tcl | slice-l18 |
+| Maximum transition | 100 ps on every net | slice none over; top 879 pins over at SS at sign-off (4,114 in top-l22), 395 of them at the far ends of pipe wires; top of the current RTL 246 by the global route's estimate | slice-l19, top-l24b, top-l27 |
+| Slice utilization | 56% | 60.4% in the final database, checks/physical_targets.tcl | slice-l19 |
 | Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l24b |
-| SLVT share | at most 28% of cells | slice 21.8%, top 20.7% (final) | slice-l18, top-l24b |
-| Hold buffers | under 10% of cell area | slice 4.87% (5,537 cells); top 6.69% (5,686 cells, most of them HB4xp67); checks/physical_targets.tcl on the final databases | slice-l18, top-l24b |
-| Static IR drop | 2.5% a rail | slice 0.589% (VDD) and 0.530% (VSS), over its own bar of 0.5%; top not measured (its sign-off runs stopped on the old locked `[power]` entry) | slice-l18, top-l22 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7 with 2 violations after the detailed route and 111 after the repair on the routed database | slice-l18, top-l24, top-l24b |
-| Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,444 (2,887 cycles at one lane) on the bench's workload case, compressed at 2:1, in which about 8% of the groups carry no motion and are skipped; about 1,560 with every record projected (functional specification, section 9.1) | bench |
+| SLVT share | at most 28% of cells | slice 21.4%, top 20.7% (final) | slice-l19, top-l24b |
+| Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 6.69% (5,686 cells, most of them HB4xp67); checks/physical_targets.tcl on the final databases | slice-l19, top-l24b |
+| Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top not measured (its sign-off runs stopped on the old locked `[power]` entry) | slice-l19, top-l22 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7 with 2 violations after the detailed route and 111 after the repair on the routed database | slice-l19, top-l24, top-l24b |
+| Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,559 (3,108 to 3,118 cycles at one lane on every band of a three-band frame, 2:1 data, every record projected: the bench's `band_time` test); 1,444 (2,887 cycles, the longest band) on the bench's workload case, in which about 8% of the groups carry no motion and are skipped | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
-| Slice size | about 26,000 cells, ceiling 52,000 | 50,930 after synthesis, 61,337 in the final database (over the ceiling) | slice-l18 |
+| Slice size | about 26,000 cells, ceiling 52,000 | 50,894 after synthesis, 61,222 in the final database (over the ceiling) | slice-l19 |
 | Top size | about 15,000 cells, ceiling 30,000 | 38,616 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-l26 |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; slice 26 of 30, 20 of 20 | bench (runs/save-path-mends.rst) |
-| Coverage | 90% of lines and branches | top 98.8% and 96.6%; slice 99.8% and 99.7% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526, shifting in checks/scan_shift.sh on the final netlist (1,115 cycles); top 12 own chains, longest 581, plus the slices' 64, all 76 shifting on the RTL before the change (1,225 cycles) | slice-l18, top-l24 |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; slice 26 of 30, 19 of 20 | bench (runs/band-time-scan-hold.rst) |
+| Coverage | 90% of lines and branches | top 99.0% and 97.0%; slice 99.8% and 99.7% | bench |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526, shifting in checks/scan_shift.sh on the final netlist (1,115 cycles); top 12 own chains, longest 581, plus the slices' 64, all 76 shifting on the RTL before the changes (1,225 cycles) | slice-l19, top-l24 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 | B0 hold | 10 ps uncertainty, fast corner | not measured: the B0 ECO has not been started | none |
 | B0 maximum transition | 75 ps on every net | not measured: the B0 ECO has not been started | none |
@@ -126,24 +125,37 @@ write could reach the memory more than 16 cycles after it was accepted, so a
 later scan read returned the old entry. Lone halves are now coded as two-word
 half groups, the group index joins a group's two halves, segments are bounded
 to 512 words, each save end closes exactly its own band, and a scan read waits
-in the crossbar behind an earlier context write of its column. Both levels are
-laid out again from synthesis for this change; the layout and sign-off
-figures of slice-l17 and top-l24b were made on the RTL before it, at commit
-f7b8a85.
+in the crossbar behind an earlier context write of its column. The layout and
+sign-off figures of slice-l17 and top-l24b were made on the RTL before it, at
+commit f7b8a85.
+
+The third change after freeze mends two faults of the second, which directed
+bench tests showed (runs/band-time-scan-hold.rst). The decompressor took a
+queued index entry's window half from bit 20 instead of bit 33, so every
+second band of a frame took about 3,617 cycles at one lane instead of about
+3,118, and the crossbar held a scan read for context writes of its column
+accepted after it too, so that a stream of writes could hold it without
+bound. Both levels are laid out again from synthesis for the second and
+third changes together.
 
 Open items:
 
 - The top of the current RTL has been taken through global route but not
-  routed or signed off (top-l26); every top figure after global route is of
-  the RTL before the change after freeze. The narrowed constant-output allowance is judged by
-  the `structure` check on the top's final netlist, which has not run since.
-- The slice's static drop is over its bar of 0.5% (slice-l18: 0.589% on VDD
-  and 0.530% on VSS, against 0.279% and 0.497% in slice-l17), with both
-  peaks near the east edge 41 um above the south edge; its hold margin is
-  1.1 ps.
+  routed or signed off (top-l27); every top figure after global route is of
+  the RTL before the changes after freeze. The narrowed constant-output
+  allowance is judged by the `structure` check on the top's final netlist,
+  which has not run since.
+- The slice's hold margin at sign-off is 4.4 ps (slice-l19).
+- The slice's mutant bit 33 of the second index queue entry stuck at 1
+  survives (runs/band-time-scan-hold.rst): it delays the release of window
+  half 1 while the queue holds two entries of half 0, which no bench run
+  makes long enough to change a band's time.
 - A scan read waits in the crossbar while a context write of its column,
-  accepted before it, is on its way to the slice, so under write load its
-  latency has no bound (up to 18 cycles in the bench's context test).
+  accepted up to its own cycle, is on its way to the slice: at most five
+  writes, 10 cycles in the bench's `scan_hold` test against its bound of
+  18. The bound rests on the slice taking a context write every second
+  cycle with no other scan read at that slice; a saved-record write that the
+  compressor holds can delay a context write without a bound.
 
 On the RTL before the change (top-l24b):
 
