@@ -60,7 +60,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=comp4 +then=raw +also=band_time",
+      "+test=comp4 +then=raw +also=band_time,half_swap",
       "+test=narrow +also=context,scan_hold",
       "+test=tiles960 +then=d9",
       "+test=d1 +then=edges",

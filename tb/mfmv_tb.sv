@@ -2252,6 +2252,7 @@ module mfmv_tb;
       "bound":     return 9000;
       "band_time": return 24000;
       "scan_hold": return 3000;
+      "half_swap": return 12000;
       default:     return -1;
     endcase
   endfunction
@@ -3101,6 +3102,193 @@ module mfmv_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Band time from either window half, with the lanes held
+  // ------------------------------------------------------------------
+
+  int swap_words [3][MAX_BANDS][4];
+
+  // Record of slot k with reference 1, moved by shift positions along its
+  // row. Entry 1 of every slot's table doubles a component, and slot 0
+  // projects backward, so its component is negated.
+  function automatic logic [28:0] shifted_record(int k, int shift);
+    int mv_col;
+    mv_col = shift == 0 ? 0 : 32 * shift + (shift > 0 ? 4 : -4);
+    if (k == 0) mv_col = -mv_col;
+    return {3'd1, 13'd0, 13'(mv_col)};
+  endfunction
+
+  // Format 4, four words
+  function automatic logic [255:0] raw_coding(int row, int g, logic [231:0] records);
+    /* verilator no_inline_task */
+    logic [255:0] bits;
+    bits       = '0;
+    bits[1:0]  = 2'd3;
+    bits[4:2]  = 3'(row);
+    bits[8:5]  = 4'(g);
+    bits[37:9] = records[28:0];
+    for (int i = 1; i < 8; i++) bits[38 + 29*(i - 1) +: 29] = records[29*i +: 29];
+    return bits;
+  endfunction
+
+  function automatic void swap_group(int k, int band, int slice, int row, int g, logic [231:0] records);
+    logic [255:0] bits;
+    longint       address;
+    bits    = raw_coding(row, g, records);
+    address = source_base[k] + 'h400 + 'h1000 * (4 * band + slice) + 8 * swap_words[k][band][slice];
+    source_memory[address]      = bits[127:0];
+    source_memory[address + 16] = bits[255:128];
+    swap_words[k][band][slice] += 4;
+    if (k == 2) begin
+      for (int i = 0; i < 8; i++) expect_record[band][row][128*slice + 8*g + i] = records[29*i +: 29];
+    end
+  endfunction
+
+  // Column pair that pipe p reads in band b, in its own slice
+  function automatic int swap_pair(int p, int b);
+    return 64 * p + 9 + 7 * b;
+  endfunction
+
+  // Seven bands, three sources. Slice 1 aims every record of slot 0 at bank
+  // 0, so that a vector from slice 0 for its columns 0 to 7, all in bank 0,
+  // waits at slice 1's exchange port until slice 1 has projected slot 0.
+  // Slice 0 sends its last vectors of slot 0 there, which holds its lanes
+  // for some 130 cycles with slot 1's first groups queued in the
+  // decompressor. Slot 2 then fills slice 0's window half, 256 DMA cycles,
+  // longer than the rest of slot 1, so the band waits for that load; its
+  // groups carry one record each, which keeps the bands short.
+  //
+  // Where slot 0's last record is when the lanes stop depends on the
+  // pipeline to the cycle, so each pair of bands puts a different number of
+  // records, 3 to 5, after the vectors.
+  task automatic plan_half_swap();
+    logic [231:0] records;
+    directed_frame(512, 56, 4'hF, 0, 12000, 2000);
+    source_memory.delete();
+    for (int k = 0; k < 3; k++) begin
+      source_on[k]   = 1;
+      source_base[k] = 64'h0000_0510_0000 + 64'h0000_0010_0000 * k;
+      for (int b = 0; b < bands; b++) begin
+        for (int s = 0; s < 4; s++) swap_words[k][b][s] = 0;
+      end
+    end
+
+    for (int b = 0; b < bands; b++) begin
+      int tail;
+      tail = b == 0 ? 4 : 3 + (b - 1) / 2;
+
+      // Slot 0: 32 groups of slice 1 on bank 0; slice 0 ends on row 6
+      // group 15, moved into slice 1, and a few records of row 7 group 0
+      for (int n = 0; n < 32; n++) begin
+        for (int i = 0; i < 8; i++) records[29*i +: 29] = shifted_record(0, -(i % 4));
+        swap_group(0, b, 1, n / 16, n % 16, records);
+      end
+      for (int g = 0; g < 15; g++) swap_group(0, b, 0, 6, g, still_records());
+      for (int i = 0; i < 8; i++) records[29*i +: 29] = shifted_record(0, 8 - i);
+      swap_group(0, b, 0, 6, 15, records);
+      records = still_records();
+      for (int i = tail; i < 8; i++) records[29*i +: 29] = '0;
+      swap_group(0, b, 0, 7, 0, records);
+      for (int s = 2; s < 4; s++) swap_group(0, b, s, 0, 0, still_records());
+
+      // Slot 1: enough groups in slice 0 to fill its decompressor
+      for (int n = 0; n < 9; n++) swap_group(1, b, 0, 0, n, still_records());
+      for (int s = 1; s < 4; s++) swap_group(1, b, s, 0, 0, still_records());
+
+      // Slot 2: the group that each pipe reads, and in slice 0 one record
+      // of every other group
+      for (int s = 0; s < 4; s++) begin
+        int read_group;
+        read_group = 16 * ((2 * b + s) % 8) + 2 * (swap_pair(s, b) % 64) / 8;
+        for (int n = 0; n < 128; n++) begin
+          records = still_records();
+          if (n != read_group) records[231:29] = '0;
+          if (n == read_group || s == 0) swap_group(2, b, s, n / 16, n % 16, records);
+        end
+      end
+
+      for (int k = 0; k < 3; k++) begin
+        source_memory[source_base[k] + 16 * b] = {64'd0, 16'(swap_words[k][b][3]), 16'(swap_words[k][b][2]),
+                                                  16'(swap_words[k][b][1]), 16'(swap_words[k][b][0])};
+      end
+    end
+  endtask
+
+  // One field read a band in the pipe's own slice, then the band mark
+  task automatic half_swap_pipe(int p);
+    drivers_alive++;
+    for (int b = 0; b < bands && !core_abort; b++) begin
+      int row;
+      int pair;
+      row  = (2 * b + p) % 8;
+      pair = swap_pair(p, b);
+      field_read(p, b, row, pair, {last_source_position(b, row, 2 * pair + 1), last_source_position(b, row, 2 * pair)}, 1);
+      field_stop(p);
+      wait_responses(p);
+      cycles(200);
+      motion_write(p, b, context_write(256 * p + b, b) | (128'd1 << 126));
+      motion_stop(p);
+    end
+    drivers_alive--;
+  endtask
+
+  // Bands 2j + 1 and 2j + 2 hold the same sources, from opposite window
+  // halves. The halves are built alike and either is reloaded once its
+  // source has left the lanes, so the two bands take the same time within
+  // a few cycles.
+  localparam int SWAP_MARGIN = 16;
+
+  task automatic half_swap_test();
+    string problem;
+    int    worst;
+    int    deadline;
+    bit    done;
+    plan_half_swap();
+    phase = $sformatf("half_swap, %0d bands", bands);
+    directed_start();
+    for (int p = 0; p < 4; p++) begin
+      fork
+        automatic int q = p;
+        half_swap_pipe(q);
+      join_none
+    end
+    #0;
+
+    // Frame end
+    deadline = cyc + write_limit;
+    while (drivers_alive != 0 && cyc < deadline) drive_point();
+    if (drivers_alive != 0) begin
+      directed_fail($sformatf("pipes not through their bands %0d cycles into the frame", write_limit));
+      directed_abort();
+      return;
+    end
+    wait_done(end_limit, done);
+
+    // Every source beat read
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < bands; b++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (source_beats_read[k][b][s] != swap_words[k][b][s] / 2)
+            directed_fail($sformatf("source %0d band %0d slice %0d: %0d of its %0d beats read", k, b, s,
+                                    source_beats_read[k][b][s], swap_words[k][b][s] / 2));
+        end
+      end
+    end
+
+    // Band pairs
+    measure_bands(problem, worst);
+    if (problem != "") begin
+      directed_summary(problem);
+      return;
+    end
+    for (int b = 1; b + 1 < bands; b += 2) begin
+      if (band_time[b] > band_time[b + 1] + SWAP_MARGIN || band_time[b + 1] > band_time[b] + SWAP_MARGIN)
+        directed_summary($sformatf("band %0d takes %0d cycles from window half 1 and band %0d %0d cycles from half 0, over %0d apart",
+                                   b, band_time[b], b + 1, band_time[b + 1], SWAP_MARGIN));
+    end
+    $display("%s: longest band %0d cycles (band %0d)", directed_name, band_time[worst], worst);
+  endtask
+
+  // ------------------------------------------------------------------
   // Scan read behind context writes of its column
   // ------------------------------------------------------------------
 
@@ -3376,6 +3564,12 @@ module mfmv_tb;
         if (names[i] == "band_time") begin
           fork
             band_time_test();
+          join
+          continue;
+        end
+        if (names[i] == "half_swap") begin
+          fork
+            half_swap_test();
           join
           continue;
         end
