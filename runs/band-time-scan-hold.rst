@@ -97,10 +97,26 @@ slice, after            99.8%          99.7%          26 of 30, 19 of 20
 
 The RTL change redraws the mutants. The top's survivors are among those of
 runs/bench.rst. At the slice a new control mutant survives, bit 33 of the
-second index queue entry stuck at 1 (``index_queue[1][33] == h[0]``): the
-second entry then always counts for half 1. Entries of one source are queued
-in walk order, so half 0 is never released early, and half 1 is released a
-few cycles late, only while the queue holds two entries of half 0.
+second index queue entry stuck at 1 in the term for half 0 of
+``queue_holds`` (``index_queue[1][33] == h[0]``), so that half 0 ignores the
+second entry. Entries are queued in walk order and sources are walked in the
+order they were accepted, so an entry of half 1 ahead of one of half 0
+belongs to the older source, and only the oldest source may finish: half 0
+cannot be released at that moment in any case. A temporary check bound into
+every decompressor (not committed) saw the case for 2 to 42 cycles a slice
+over the twelve runs, never with half 0 walked and otherwise free. The
+survivor is judged to change no output; no proof of equivalence was run.
+
+The same fault in both terms (half 1 held by entries of half 0) is caught by
+a further directed test, ``half_swap`` (``+test=comp4 +also=band_time,half_swap``).
+Over seven bands, three pairs of bands carry alike sources from opposite
+window halves and must take the same time within 16 cycles. A stall at
+slice 1's exchange port holds slice 0's lanes for about 130 cycles with the
+next source's first groups queued. On the RTL the pairs take 695/694,
+697/698 and 698/700 cycles. With the source line changed to ``1'b1 == h[0]``
+band 3 takes 836 cycles against band 4's 698 and the run fails. Which pair
+catches the fault depends on the pipeline to the cycle, so a later pipeline
+change can make the test stop catching it.
 
 4 Slice static drop
 ===================

@@ -146,10 +146,10 @@ Open items:
   allowance is judged by the `structure` check on the top's final netlist,
   which has not run since.
 - The slice's hold margin at sign-off is 4.4 ps (slice-l19).
-- The slice's mutant bit 33 of the second index queue entry stuck at 1
-  survives (runs/band-time-scan-hold.rst): it delays the release of window
-  half 1 while the queue holds two entries of half 0, which no bench run
-  makes long enough to change a band's time.
+- The slice's control mutant that sticks bit 33 of the second index queue
+  entry in half 0's busy term survives. It is judged to change no output,
+  since only the oldest source may finish, but no proof of equivalence has
+  run (runs/band-time-scan-hold.rst).
 - A scan read waits in the crossbar while a context write of its column,
   accepted up to its own cycle, is on its way to the slice: at most five
   writes, 10 cycles in the bench's `scan_hold` test against its bound of
