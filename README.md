@@ -207,8 +207,8 @@ threads (`CI_CORES`) instead of the layout's pinned 4; a run on 4 threads
 took 32 minutes. ORFS's synthesis runs without the job server, since its
 Yosys had run twice at once under the parallel make. A CI run on a fresh
 checkout with an empty HOME passed in 19 minutes (1,137 s) on an idle
-machine, and in 23.6 minutes on the current tree beside a sign-off run and a
-layout run, against the aim of 20 minutes.
+machine, and in 41.6 minutes (2,495 s) on commit 137650d at low priority
+beside the top's 12-thread detailed route, against the aim of 20 minutes.
 
 Other targets:
 
