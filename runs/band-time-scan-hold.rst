@@ -178,5 +178,6 @@ Its first ``signoff run`` ended SIGNOFF FAIL with 27 checks passed, setup
 
 The row left signoff/pending, and the figures went to runs/signoff.csv. The
 second ``signoff run`` on the same database ended SIGNOFF PASS with 28
-checks passed (drop 0.28% on VDD and 0.30% on VSS). The scan shift (checks/scan_shift.sh, 16 chains, 1,115 cycles) and the
+checks passed (drop 0.28% on VDD and 0.30% on VSS), and so did a third
+at commit 8f8edca, whose bench holds ``half_swap``. The scan shift (checks/scan_shift.sh, 16 chains, 1,115 cycles) and the
 physical targets pass on the final database.
