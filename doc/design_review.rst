@@ -200,7 +200,7 @@ against the requirements and the plan, and gave the following cases.
        every half is coded alone. Each group then takes four words whatever
        its motion, a slice's segment 512 words and a source 1,024 DMA cycles
        for the four slices, so a band of three sources takes at least 3,072
-       cycles at two lanes against 1,700 to 1,800 in specification 9.1. The
+       cycles at two lanes against 1,592 to 1,616 in specification 9.1. The
        interface lets a pipe send a group's halves in any order.
      - moderate
      - Open. Specification 9.1 now states the DMA bound for halves sent apart
