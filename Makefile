@@ -180,6 +180,14 @@ top_DRT_END_ITER   := 20
 # override flow/mfmv_slice/layout.mk for this stage alone.
 slice_PATCH_ARGS := ECO_ROUTE_REPAIRS="ports design" SLEW_MARGIN=0
 
+# The top's repair after routing stopped top-l27 in the setup repair's
+# rebuffering, on a net whose global route reached one of its four pins:
+#   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+#   'u_read_crossbar/_13665_/Y' and net 'u_read_crossbar/_02935_'
+# The top now passes its routed database on unchanged, so its setup, hold
+# and slew misses after the route stand at sign-off.
+top_PATCH_ARGS := ECO_ROUTE_REPAIRS=
+
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))
 
