@@ -181,3 +181,37 @@ second ``signoff run`` on the same database ended SIGNOFF PASS with 28
 checks passed (drop 0.28% on VDD and 0.30% on VSS), and so did a third
 at commit 8f8edca, whose bench holds ``half_swap``. The scan shift (checks/scan_shift.sh, 16 chains, 1,115 cycles) and the
 physical targets pass on the final database.
+
+Top-l27 is the top of the current RTL on slice-l19's views: 37,929 cells in
+the synthesis report, setup -44.8 ps after global placement and -3.2 ps
+after detailed placement, -28.3 ps on 212 endpoints after the tree (top-l26:
+-32.2 ps on 278). Global routing had no overflow, and its repairs left
+setup at -80.7 ps::
+
+    global_route: setup WNS -180.7 ps after the electrical repair
+    global_route: setup WNS -80.7 ps after the setup repair
+    global_route: 1409 pins over the slew limit on the first route, 246 on the second after the repair
+
+The stage's report read -87.0 ps on 20 endpoints and hold -16.7 ps. Thirteen
+of the endpoints are the DMA read router's window and source table data
+into the slices, on which a 53.6 fF wire from a BUFx12f takes 245 ps::
+
+    2   53.6   15.0   36.3  915.1 v load_slew43549/Y (BUFx12f_ASAP7_75t_SL)
+    2   15.0   41.8  245.3 1160.5 v place39314/Y (BUFx12f_ASAP7_75t_SL)
+
+The detailed route ended with no violation after 1 h 55 min on 12 threads.
+On its extracted parasitics setup missed by 124.3 ps on 208 endpoints, hold
+by 22.0 ps, and 1,205 pins were over the slew limit. The repair after
+routing then stopped in the setup repair's rebuffering::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_read_crossbar/_13665_/Y' and net 'u_read_crossbar/_02935_' at grid (298395, 32775): found route to 1 pins, expected 4
+    Error: eco_route.tcl, 219 RSZ-0074
+
+The incremental global route that the repair starts from had a route to
+one of the net's four pins. The cause was not examined further. The top's
+patch stage now passes the routed database on unchanged (Makefile
+``top_PATCH_ARGS``), so no repair after routing was made. The threshold
+swaps moved 1,806 cells to SLVT, 415 of them slew drivers, and left setup at
+-78.5 ps on 14 endpoints, hold at -24.8 ps and 851 slew misses on extracted
+parasitics. The physical targets pass on the final database (channels 9.40
+to 9.72 um, SLVT 19.9% of 63,107 cells, hold buffers 6.76% of cell area).

@@ -170,6 +170,8 @@ slice-l19  slice  1      final    +22.6     0         +4.4   0        0       8,
 top-l27    top    1      gpl      -44.8     -3,224    +15.0  --       --      7,125.1
 top-l27    top    1      dpl      -3.2      -11       +15.0  --       --      7,124.9
 top-l27    top    1      cts      -28.3     -2,652    +7.7   --       --      7,998.1
+top-l27    top    1      grt      -87.0     -343      -16.7  0        --      8,447.2
+top-l27    top    1      final    -78.5     -401      -24.8  0        0       8,447.2
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over
