@@ -11,7 +11,7 @@ the sequencer, the DMA streams with two write-back buffers, the read crossbar
 to the four tile-column pipes and the edge exchange between slices. The target
 is the ASAP7 kit at 1.125 GHz.
 
-![Top after detailed routing, run top-l24b](runs/top-l24b.png)
+![Top after detailed routing, run top-l27](runs/top-l27.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
@@ -33,14 +33,14 @@ signed off: its `signoff run` ends SIGNOFF PASS with 28 checks passed, setup
 that lies more than half a pitch from the last pair, which halved the drop of
 slice-l18 (0.589%, over the slice's 0.5%).
 
-The top of the current RTL (top-l27, on slice-l19's views) has been taken
-through its global route: no overflow, setup -87.0 ps on 20 endpoints, 13
-of them on the DMA read router's window and source table data into the
-slices, hold -16.7 ps, 246 slew misses by the router's estimate. Its detailed
-route is running; the repairs after it and its sign-off have not been run,
-so no top figure of the current RTL exists beyond global route. The top's
-narrowed constant-output allowance has not yet been judged either, since the
-`structure` check reads the top's final netlist.
+The top of the current RTL (top-l27, on slice-l19's views) is routed with no
+violation and written to GDS. Its repair after routing stopped on a resizer
+error (RSZ-0074, a net whose incremental global route reached one of its
+four pins), so the top's patch stage now passes the routed database on
+unchanged, and the final database misses setup by 78.5 ps on 14 endpoints,
+most of them the DMA read router's window data into the slices, and hold by
+24.8 ps, with 851 pins over the slew limit (flow figures after the
+threshold swaps). Its sign-off is running.
 
 On the RTL before the change (commit f7b8a85, which `make` rebuilds; no ECO
 script or patch outside the main flow was used), the slice signed off
