@@ -48,10 +48,10 @@ reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties 
 [[allow]]
 what   = "constant_output"
 names  = ["axil_bresp*", "axil_rresp*",
-          "dma_rd_desc_data[0]", "dma_rd_desc_data[1]", "dma_rd_desc_data[2]", "dma_rd_desc_data[3]", "dma_rd_desc_data[51]", "dma_rd_desc_data[52]", "dma_rd_desc_data[53]", "dma_rd_desc_data[54]", "dma_rd_desc_data[55]", "dma_rd_desc_data[59]", "dma_rd_desc_data[60]", "dma_rd_desc_data[61]", "dma_rd_desc_data[62]", "dma_rd_desc_data[63]",
-          "dma_wr_desc_data[0]", "dma_wr_desc_data[1]", "dma_wr_desc_data[2]", "dma_wr_desc_data[3]", "dma_wr_desc_data[51]", "dma_wr_desc_data[52]", "dma_wr_desc_data[53]", "dma_wr_desc_data[54]", "dma_wr_desc_data[55]", "dma_wr_desc_data[59]", "dma_wr_desc_data[60]", "dma_wr_desc_data[61]", "dma_wr_desc_data[62]", "dma_wr_desc_data[63]",
+          "dma_rd_desc_data[0]", "dma_rd_desc_data[1]", "dma_rd_desc_data[2]", "dma_rd_desc_data[3]", "dma_rd_desc_data[52]", "dma_rd_desc_data[53]", "dma_rd_desc_data[54]", "dma_rd_desc_data[55]", "dma_rd_desc_data[59]", "dma_rd_desc_data[60]", "dma_rd_desc_data[61]", "dma_rd_desc_data[62]", "dma_rd_desc_data[63]",
+          "dma_wr_desc_data[0]", "dma_wr_desc_data[1]", "dma_wr_desc_data[2]", "dma_wr_desc_data[52]", "dma_wr_desc_data[53]", "dma_wr_desc_data[54]", "dma_wr_desc_data[55]", "dma_wr_desc_data[59]", "dma_wr_desc_data[60]", "dma_wr_desc_data[61]", "dma_wr_desc_data[62]", "dma_wr_desc_data[63]",
           "dma_wr_tag[3]"]
-reason = "every AXI4-Lite access responds OKAY; descriptor addresses are 16-byte aligned (bits 3 to 0), bursts are at most eight beats (beat count bits 55 to 51), tags run from 0 to 4 (tag bit 59 and the write tag's bit 3) and descriptor bits 63 to 60 are zero"
+reason = "every AXI4-Lite access responds OKAY; read addresses are built 16-byte aligned (bits 3 to 0) and write addresses from a word count (bits 2 to 0 tied, bit 3 live logic); a burst's beat count less one is at most 7 in a four-bit field (bits 55 to 52 tied, bit 51 live logic); tags run from 0 to 4 (tag bit 59 and the write tag's bit 3) and descriptor bits 63 to 60 are zero"
 
 [[crossing]]
 scheme = "static"
