@@ -208,8 +208,13 @@ foreach repair $repairs {
       repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
     }
     setup {
-      # Hold buffers are kept: removing one to gain setup would undo hold
-      repair_timing -setup -skip_buffer_removal
+      # Hold buffers are kept: removing one to gain setup would undo hold.
+      # ECO_SETUP_ARGS adds the level's own options (none by default).
+      set setup_args {}
+      if {[info exists ::env(ECO_SETUP_ARGS)]} {
+        set setup_args $::env(ECO_SETUP_ARGS)
+      }
+      repair_timing -setup -skip_buffer_removal {*}$setup_args
     }
     hold {
       repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
