@@ -191,6 +191,16 @@ top_PATCH_ARGS := ECO_ROUTE_REPAIRS=
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))
 
+# Trial of the top's setup and hold repair after routing with the setup
+# repair's buffering left out, off the main chain: it reads the routed
+# database that the detailed route left and is not made by the targets
+# above
+.PHONY: top-patch-trial
+top-patch-trial:
+	$(STAGE) $(top_DIR)/11_patch_trial.odb $(top_DIR)/11_drt.odb $(SLICE_FINAL_VIEWS) $(top_LATE_INPUTS) \
+	  flow/eco_route.tcl flow/extract.tcl flow/route_layers.tcl -- $(call top_LATE,flow/eco_route.tcl) \
+	  ECO_ROUTE_NAME=11_patch_trial ECO_ROUTE_REPAIRS="setup hold" ECO_SETUP_ARGS=-skip_buffering
+
 # The top's floorplan holds the placed slice's LEF, which must equal the
 # routed slice's
 .PHONY: top-slice-lef
