@@ -172,6 +172,8 @@ top-l27    top    1      dpl      -3.2      -11       +15.0  --       --      7,
 top-l27    top    1      cts      -28.3     -2,652    +7.7   --       --      7,998.1
 top-l27    top    1      grt      -87.0     -343      -16.7  0        --      8,447.2
 top-l27    top    1      final    -78.5     -401      -24.8  0        0       8,447.2
+slice-l19  slice  1      signoff  +22.6     0         +4.4   0        0       8,269.0
+top-l27    top    1      signoff  -78.5     -399      -25.3  0        0       8,452.8
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over
@@ -250,6 +252,10 @@ The records explain the runs that decided something:
 * :doc:`band-time-scan-hold` covers the RTL change for the slow second band
   and the held scan reads, its bench tests, the slice's row-end grid
   straps, slice-l19 and top-l27;
+* :doc:`top-l27-signoff` covers the rebuild of slice-l19 and top-l27 from
+  the committed files, the slice's sign-off, the top's first sign-off on the
+  corrected power entry, the top's own checks and a trial of the top's
+  repair after routing without the setup repair's buffering;
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

@@ -23,66 +23,61 @@ that decided something is recorded in [runs/](runs/index.rst).
 
 The design is **not signed off**. The RTL changed after freeze to mend four
 faults of the save path and the context writes, and again to mend two faults
-of that change (see RTL freeze). Both levels are being laid out again from
-synthesis on the current RTL.
+of that change (see RTL freeze). Both levels are laid out from synthesis on
+the current RTL (runs/band-time-scan-hold.rst, runs/top-l27-signoff.rst).
 
-The slice of the current RTL (slice-l19, runs/band-time-scan-hold.rst) is
-signed off: its `signoff run` ends SIGNOFF PASS with 28 checks passed, setup
-+22.6 ps, hold +4.4 ps, no slew over 100 ps, static drop 0.28% on VDD and
-0.30% on VSS, 55.96 mW. Its grid now has an M5 strap pair at every row end
-that lies more than half a pitch from the last pair, which halved the drop of
-slice-l18 (0.589%, over the slice's 0.5%).
+The slice (slice-l19) is signed off: its `signoff run` ends SIGNOFF PASS with
+28 checks passed, setup +22.6 ps, hold +4.4 ps, no slew over 100 ps, static
+drop 0.28% on VDD and 0.30% on VSS, 55.96 mW. Its grid has an M5 strap pair
+at every row end that lies more than half a pitch from the last pair.
 
-The top of the current RTL (top-l27, on slice-l19's views) is routed with no
-violation and written to GDS. Its repair after routing stopped on a resizer
-error (RSZ-0074, a net whose incremental global route reached one of its
-four pins), so the top's patch stage now passes the routed database on
-unchanged, and the final database misses setup by 78.5 ps on 14 endpoints,
-most of them the DMA read router's window data into the slices, and hold by
-24.8 ps, with 851 pins over the slew limit (flow figures after the
-threshold swaps). Its sign-off is running.
+The top (top-l27, on slice-l19's views) is routed with no violation. Its
+first `signoff run` ended SIGNOFF FAIL with 22 checks passed. Routing, LVS,
+DRC, power (252.62 mW with the four slices) and static drop (1.43% on VDD
+and 1.42% on VSS; 1.71% and 1.72% with the slice's own drop added) were
+within their limits and failed only on pending rows written before these
+checks could run, which are now removed, and `record` on the figures of the
+RTL before the change. Two checks stay open. Setup misses by 78.5 ps at SS on 13 endpoints, the DMA read router's
+window data into slices 0 and 1; hold misses by 25.3 ps at SS on 51
+endpoints, 41 of them pipe 2's motion write inputs, and by 20.3 ps on 5 scan
+outputs of slice 2; 851 pins are over the slew limit at SS. The repair after
+routing, which would take the hold misses, stopped on a resizer error in its
+setup repair (RSZ-0074, a net whose incremental global route reached one of
+its four pins), so the top's patch stage passes the routed database on
+unchanged. signoff/pending lists each miss with its figure and run.
 
 On the RTL before the change (commit f7b8a85, which `make` rebuilds; no ECO
 script or patch outside the main flow was used), the slice signed off
-SIGNOFF PASS (slice-l17: setup +3.6 ps, hold +5.0 ps, no slew over 100 ps)
-and the top SIGNOFF FAIL with 20 checks passed (top-l24b,
-runs/layout-thirteenth-pass.rst): setup -28.1 ps at SS on 7 endpoints, all
-on the DMA read router's window data into slice 0 at the die's west end;
-hold -2.8 ps at FF on one endpoint; 879 slew misses at SS, 395 of them at
-the far ends of pipe wires that lie on adjacent tracks; 77 M2 shorts among
-103 router markers, 75 LVS shorts and 2 DRC markers. The top's `power` and
-`ir` checks stopped on the locked limits' old `[power]` entry, which named
-the slices' SRAMs; the entry now names only the top's `fakeram_256x64`, and
-no top sign-off has run since. signoff/pending lists each miss with its
-figure and run.
+SIGNOFF PASS (slice-l17) and the top SIGNOFF FAIL with 20 checks passed
+(top-l24b, runs/layout-thirteenth-pass.rst).
 
 The B0 hold and slew ECO (hold uncertainty 10 ps at the fast corner, a
 maximum transition of 75 ps on every net) follows A0's sign-off and has not
 been started: no constraint, limit or script of the project sets its
 targets yet, and the table below lists them without a figure.
 
-The table gives the specification's targets against what has been measured. Figures of slice-l19 and top-l27 are of the current RTL; those of top-l22 to top-l24b were made on the RTL before the changes after freeze.
+The table gives the specification's targets against what has been measured. Every figure is of the current RTL unless its run is named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off (slice-l19); top -28.1 ps on 7 endpoints into slice 0's window input at sign-off (+10.0 ps after its tree, -47.2 ps at global route), -52.3 ps in flat timing; top of the current RTL -87.0 ps on 20 endpoints at global route | slice-l19, top-l24b, top-l27 |
-| Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top -2.8 ps at FF on one endpoint at sign-off | slice-l19, top-l24b |
-| Register clock | 1,777.8 ps | in the top's timing above | top-l1 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off; top -78.5 ps at sign-off on 13 endpoints into slices 0 and 1's window input (-28.3 ps after its tree, -87.0 ps at global route), -108.7 ps in flat timing | slice-l19, top-l27 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top -21.6 ps at FF on 70 endpoints and -25.3 ps at SS on 51, most of them pipe 2's motion write inputs, at sign-off | slice-l19, top-l27 |
+| Register clock | 1,777.8 ps | in the top's timing above | top-l27 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice none over; top 879 pins over at SS at sign-off (4,114 in top-l22), 395 of them at the far ends of pipe wires; top of the current RTL 246 by the global route's estimate | slice-l19, top-l24b, top-l27 |
+| Maximum transition | 100 ps on every net | slice none over; top 851 pins over at SS, 546 at FF, at sign-off | slice-l19, top-l27 |
 | Slice utilization | 56% | 60.4% in the final database, checks/physical_targets.tcl | slice-l19 |
-| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l24b |
-| SLVT share | at most 28% of cells | slice 21.4%, top 20.7% (final) | slice-l19, top-l24b |
-| Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 6.69% (5,686 cells, most of them HB4xp67); checks/physical_targets.tcl on the final databases | slice-l19, top-l24b |
-| Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top not measured (its sign-off runs stopped on the old locked `[power]` entry) | slice-l19, top-l22 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 without violations; top on M2 to M7 with 2 violations after the detailed route and 111 after the repair on the routed database | slice-l19, top-l24, top-l24b |
+| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l27 |
+| SLVT share | at most 28% of cells | slice 21.4%, top 19.9% (final) | slice-l19, top-l27 |
+| Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 6.76% (5,706 cells); checks/physical_targets.tcl on the final databases | slice-l19, top-l27 |
+| Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top 1.43% and 1.42%; both added 1.71% and 1.72% (checks/ir_drop_sum.py) | slice-l19, top-l27 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 and top on M2 to M7, both without violations; routing, LVS and DRC pass at sign-off at both levels | slice-l19, top-l27 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,559 (3,108 to 3,118 cycles at one lane on every band of a three-band frame, 2:1 data, every record projected: the bench's `band_time` test); 1,444 (2,887 cycles, the longest band) on the bench's workload case, in which about 8% of the groups carry no motion and are skipped | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
 | Slice size | about 26,000 cells, ceiling 52,000 | 50,894 after synthesis, 61,222 in the final database (over the ceiling) | slice-l19 |
-| Top size | about 15,000 cells, ceiling 30,000 | 38,616 after synthesis (over the ceiling; signoff's size check allows 45,000) | top-l26 |
+| Top size | about 15,000 cells, ceiling 30,000 | 37,923 after synthesis (over the ceiling; signoff's size check allows 45,000), 63,235 placed | top-l27 |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; slice 26 of 30, 19 of 20 | bench (runs/band-time-scan-hold.rst) |
 | Coverage | 90% of lines and branches | top 99.0% and 97.0%; slice 99.8% and 99.7% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526, shifting in checks/scan_shift.sh on the final netlist (1,115 cycles); top 12 own chains, longest 581, plus the slices' 64, all 76 shifting on the RTL before the changes (1,225 cycles) | slice-l19, top-l24 |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526; top 12 own chains plus the slices' 64, longest 591; all shift in checks/scan_shift.sh on the final netlists (1,115 and 1,245 cycles) | slice-l19, top-l27 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 | B0 hold | 10 ps uncertainty, fast corner | not measured: the B0 ECO has not been started | none |
 | B0 maximum transition | 75 ps on every net | not measured: the B0 ECO has not been started | none |
@@ -140,11 +135,6 @@ third changes together.
 
 Open items:
 
-- The top of the current RTL has been taken through global route but not
-  routed or signed off (top-l27); every top figure after global route is of
-  the RTL before the changes after freeze. The narrowed constant-output
-  allowance is judged by the `structure` check on the top's final netlist,
-  which has not run since.
 - The slice's hold margin at sign-off is 4.4 ps (slice-l19).
 - The slice's control mutant that sticks bit 33 of the second index queue
   entry in half 0's busy term survives. It is judged to change no output,
@@ -157,29 +147,28 @@ Open items:
   cycle with no other scan read at that slice; a saved-record write that the
   compressor holds can delay a context write without a bound.
 
-On the RTL before the change (top-l24b):
-
-- Setup misses by 28.1 ps on 7 paths from the DMA read router's window
-  registers into slice 0 at the die's west end (top-l24b at sign-off,
-  -52.3 ps in flat timing): the window data crosses the strip to each
-  slice in one cycle, on nets that span up to 240 um between buffers.
-  Hold misses by 2.8 ps on one path at FF.
-- The top has 879 slew misses at SS (top-l24b). 395 are at the far ends
-  of pipe wires, whose 168 um of M7 over a slice reach up to 47 fF when
-  the router lays them on adjacent tracks, and whose slew stays under
-  100 ps only with the neighbours three or more tracks away. A spacing
-  rule made the detailed router five times slower and was dropped. Most
-  of the rest lie on the strip's nets, where the extracted route reads
-  about four times the misses of the global route's estimate.
-- The repair after routing reroutes about 1,500 nets and leaves router
-  violations at the strip's top rows (111 after 20 iterations on
-  top-l24b), which give routing, LVS (75 shorts) and DRC (2 markers)
-  misses.
-- Flat timing across the levels (checks/flat_timing.tcl, on top-l24b
-  with slice-l17) misses setup by 52.3 ps at SS and hold by 2.8 ps at
-  FF; its port budgets now count from the same reference registers as
-  sign-off. The boundary registers' clock arrivals differ by up to
-  256.6 ps between a sequencer register and a clock gate in slice 1.
+- Setup at the top misses by 78.5 ps on 13 paths from the DMA read
+  router's window registers into slices 0 and 1 (top-l27 at sign-off,
+  -108.7 ps in flat timing): the window data crosses the strip to each
+  slice in one cycle, on nets that span up to 240 um between buffers (at
+  global route a 53.6 fF wire from a BUFx12f took 245 ps). A register stage on the way
+  to the western slices would be an RTL change after freeze.
+- Hold at the top misses by 25.3 ps at SS and 21.6 ps at FF, on pipe 2's
+  motion write inputs into its write buffer and on scan outputs of slice 2,
+  which no repair after routing has taken (top-l27).
+- The top's repair after routing stops in its setup repair on RSZ-0074 (a
+  net whose incremental global route reached one of its four pins). The
+  cause has not been examined; the main flow leaves the repair out.
+- The top has 851 slew misses at SS (top-l27; 879 on top-l24b, where 395
+  were at the far ends of pipe wires, whose 168 um of M7 over a slice reach
+  up to 47 fF when the router lays them on adjacent tracks). A spacing rule
+  made the detailed router five times slower and was dropped. Most of the
+  rest lie on the strip's nets, where the extracted route reads about four
+  times the misses of the global route's estimate.
+- Flat timing across the levels (checks/flat_timing.tcl, on top-l27 with
+  slice-l19) misses setup by 108.7 ps at SS and hold by 25.3 ps at SS. The
+  boundary registers' clock arrivals differ by up to 291.9 ps between a
+  sequencer register and a clock gate in slice 2.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
@@ -206,9 +195,8 @@ CI run is the slice's timing-driven global placement, which CI runs on 8
 threads (`CI_CORES`) instead of the layout's pinned 4; a run on 4 threads
 took 32 minutes. ORFS's synthesis runs without the job server, since its
 Yosys had run twice at once under the parallel make. A CI run on a fresh
-checkout with an empty HOME passed in 19 minutes (1,137 s) on an idle
-machine, and in 41.6 minutes (2,495 s) on commit 137650d at low priority
-beside the top's 12-thread detailed route, against the aim of 20 minutes.
+checkout with an empty HOME passed in 19.9 minutes (1,192 s) on commit 8e165f2,
+at low priority beside the slice's placement and tree, against the aim of 20 minutes.
 
 Other targets:
 
