@@ -63,9 +63,12 @@ passed ``structure`` (7 of 7 items). The figures:
 ==========================  ==================================================
 Figure                      top-l27 at sign-off
 ==========================  ==================================================
-setup, func/SS              -78.5 ps on 13 endpoints, TNS -398.5 ps, all into
+setup, func/SS              -78.5 ps on 13 endpoints, TNS -398.5 ps: 9 into
                             u_slice0/win_data and u_slice1/win_data from the
-                            DMA read router's window registers
+                            DMA read router's window registers, 3 from
+                            pipe1_srr_ready into pipe 1's scan response
+                            buffer (-20.1 ps), 1 from the sequencer's
+                            src_half into slice 3 (-5.2 ps)
 setup, TT and FF            +92.2 ps and +151.6 ps
 hold                        -25.3 ps at SS (51 endpoints, 41 of them
                             pipe2_mw_data into pipe 2's write buffer), -20.9 ps
@@ -106,7 +109,36 @@ worst from u_dma_read_router/win_data[83] into slice 0's window writer;
 its hold misses are the pipe input and scan output paths that sign-off
 reports.
 
-5 Continuous integration
+5 Trial of the repair after routing
+===================================
+
+``make top-patch-trial`` runs the top's repair after routing on
+top-l27's routed database with ``ECO_SETUP_ARGS=-skip_buffering``, so that
+the setup repair makes no rebuffering move, which is where RSZ-0074 had
+stopped it. It ran beside the top's first sign-off. Both repairs ran
+through, on the extracted route's parasitics and before any reroute::
+
+    eco_route: before repair, 1205 slew misses, WNS -124.3 ps, TNS -6326.7 ps, 208 failing endpoints, hold WNS -22.0 ps at fast
+    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed SizeUpMove SwapPinsMove CloneMove
+        final |       0 |     573 |        0 |      1 |     6 |    +0.0% |  -30.062 |    -1200.1 |      -45.8 |      3 | u_slice0/win_data[75]
+    [INFO RSZ-0051] Resized 573 instances: 227 up, 0 up match, 0 down, 346 VT
+    [INFO RSZ-0032] Inserted 362 hold buffers.
+    eco_route: 504 cells new or moved, 1002 nets to route again
+    eco_route: 427 more nets lost their wires in the global route and are routed again
+
+The hold repair ended at +10.0 ps. The detailed route of the 1,429 nets
+then stood at 4,652 violations 30% into its first iteration when the
+kernel stopped the router for want of memory (23.7 GB resident beside the
+sign-off's checks)::
+
+    Out of memory: Killed process 22426 (openroad.bin) total-vm:24881676kB, anon-rss:23695108kB
+
+So the trial gives no routed database and no figure after routing. It
+shows that the setup repair runs without its buffering moves, and what the
+two repairs reach on the routed parasitics; whether the reroute ends clean
+is not known. The main flow still leaves the repair out.
+
+6 Continuous integration
 ========================
 
 ``.ci/run`` on a fresh clone of commit 8e165f2, with an empty HOME, at low

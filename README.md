@@ -37,14 +37,13 @@ DRC, power (252.62 mW with the four slices) and static drop (1.43% on VDD
 and 1.42% on VSS; 1.71% and 1.72% with the slice's own drop added) were
 within their limits and failed only on pending rows written before these
 checks could run, which are now removed, and `record` on the figures of the
-RTL before the change. Two checks stay open. Setup misses by 78.5 ps at SS on 13 endpoints, the DMA read router's
-window data into slices 0 and 1; hold misses by 25.3 ps at SS on 51
+RTL before the change. Two checks stay open. Setup misses by 78.5 ps at SS on 13 endpoints, 9 of them the DMA read
+router's window data into slices 0 and 1; hold misses by 25.3 ps at SS on 51
 endpoints, 41 of them pipe 2's motion write inputs, and by 20.3 ps on 5 scan
 outputs of slice 2; 851 pins are over the slew limit at SS. The repair after
-routing, which would take the hold misses, stopped on a resizer error in its
-setup repair (RSZ-0074, a net whose incremental global route reached one of
-its four pins), so the top's patch stage passes the routed database on
-unchanged. signoff/pending lists each miss with its figure and run.
+routing stopped on a resizer error in its setup repair (RSZ-0074, a net
+whose incremental global route reached one of its four pins), so the top's
+patch stage passes the routed database on unchanged. signoff/pending lists each miss with its figure and run.
 
 On the RTL before the change (commit f7b8a85, which `make` rebuilds; no ECO
 script or patch outside the main flow was used), the slice signed off
@@ -60,7 +59,7 @@ The table gives the specification's targets against what has been measured. Ever
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off; top -78.5 ps at sign-off on 13 endpoints into slices 0 and 1's window input (-28.3 ps after its tree, -87.0 ps at global route), -108.7 ps in flat timing | slice-l19, top-l27 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off; top -78.5 ps at sign-off on 13 endpoints, 9 of them into slices 0 and 1's window input (-28.3 ps after its tree, -87.0 ps at global route), -108.7 ps in flat timing | slice-l19, top-l27 |
 | Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top -21.6 ps at FF on 70 endpoints and -25.3 ps at SS on 51, most of them pipe 2's motion write inputs, at sign-off | slice-l19, top-l27 |
 | Register clock | 1,777.8 ps | in the top's timing above | top-l27 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
@@ -147,18 +146,25 @@ Open items:
   cycle with no other scan read at that slice; a saved-record write that the
   compressor holds can delay a context write without a bound.
 
-- Setup at the top misses by 78.5 ps on 13 paths from the DMA read
-  router's window registers into slices 0 and 1 (top-l27 at sign-off,
-  -108.7 ps in flat timing): the window data crosses the strip to each
+- Setup at the top misses by 78.5 ps on 13 paths (top-l27 at sign-off,
+  -108.7 ps in flat timing). Nine run from the DMA read router's window
+  registers into slices 0 and 1, three from the input `pipe1_srr_ready`
+  into pipe 1's scan response buffer (-20.1 ps) and one from the
+  sequencer's `src_half` into slice 3 (-5.2 ps). On the first, the window data crosses the strip to each
   slice in one cycle, on nets that span up to 240 um between buffers (at
   global route a 53.6 fF wire from a BUFx12f took 245 ps). A register stage on the way
   to the western slices would be an RTL change after freeze.
 - Hold at the top misses by 25.3 ps at SS and 21.6 ps at FF, on pipe 2's
-  motion write inputs into its write buffer and on scan outputs of slice 2,
-  which no repair after routing has taken (top-l27).
+  motion write inputs into its write buffer and on scan outputs of slice 2
+  (top-l27), since the main flow has no repair after routing at the top.
 - The top's repair after routing stops in its setup repair on RSZ-0074 (a
-  net whose incremental global route reached one of its four pins). The
-  cause has not been examined; the main flow leaves the repair out.
+  net whose incremental global route reached one of its four pins), and the
+  main flow leaves the repair out. The cause has not been examined. A trial
+  without the setup repair's buffering moves (`make top-patch-trial`) ran
+  both repairs, to setup -30.1 ps on 3 endpoints and hold +10.0 ps with
+  362 buffers on the routed parasitics, but ran out of memory in the
+  reroute beside a sign-off run, so it has no routed result
+  (runs/top-l27-signoff.rst).
 - The top has 851 slew misses at SS (top-l27; 879 on top-l24b, where 395
   were at the far ends of pipe wires, whose 168 um of M7 over a slice reach
   up to 47 fF when the router lays them on adjacent tracks). A spacing rule
@@ -209,6 +215,7 @@ Other targets:
 | `make slice-stitch` ... `make slice-final`, `make slice-views` | slice scan chains, clock tree, routing, repair with new cells and an incremental reroute (`slice-patch`, the level's `ECO_ROUTE_REPAIRS`: port buffers at the slice, setup and hold at the top), threshold swaps on extracted parasitics (`slice-eco`), GDS and its routed views |
 | `make slice-eco-route` | trial repair of the whole routed slice with buffers and an incremental reroute (not in the main chain) |
 | `make top-stitch` ... `make top-final` | the same for the top |
+| `make top-patch-trial` | trial of the top's setup and hold repair on the routed database without the setup repair's buffering moves (not in the main chain; its reroute needs about 24 GB) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then `make checks` |
 | `make checks` | the own checks: four-state reset, scan shift, the scan inputs' cone, physical targets, IR sum, flat timing |
 | `make slice-image`, `make top-image` | layout pictures |
