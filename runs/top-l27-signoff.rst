@@ -133,10 +133,21 @@ sign-off's checks)::
 
     Out of memory: Killed process 22426 (openroad.bin) total-vm:24881676kB, anon-rss:23695108kB
 
+A second attempt, with the trial's processes marked to be stopped first
+for memory, ran beside the top's second sign-off and repeated the repairs
+exactly. Its reroute ended the first iteration with 14,443 violations and
+stood at 11,281, 30% into the second, when it was stopped to leave the
+machine to the sign-off (about 45 minutes into the route)::
+
+    [INFO DRT-0199]   Number of violations = 14443.
+        Completing 30% with 11281 violations.
+
 So the trial gives no routed database and no figure after routing. It
 shows that the setup repair runs without its buffering moves, and what the
-two repairs reach on the routed parasitics; whether the reroute ends clean
-is not known. The main flow still leaves the repair out.
+two repairs reach on the routed parasitics. The reroute of their 1,429 nets
+starts far worse than top-l24b's (781 nets, 109 violations left after 8
+iterations), and whether it ends clean is not known. The main flow still
+leaves the repair out.
 
 6 Continuous integration
 ========================

@@ -162,8 +162,9 @@ Open items:
   main flow leaves the repair out. The cause has not been examined. A trial
   without the setup repair's buffering moves (`make top-patch-trial`) ran
   both repairs, to setup -30.1 ps on 3 endpoints and hold +10.0 ps with
-  362 buffers on the routed parasitics, but ran out of memory in the
-  reroute beside a sign-off run, so it has no routed result
+  362 buffers on the routed parasitics. Its reroute of 1,429 nets ran out
+  of memory beside a sign-off run once, and a second attempt was stopped in
+  its second iteration at 11,281 violations, so it has no routed result
   (runs/top-l27-signoff.rst).
 - The top has 851 slew misses at SS (top-l27; 879 on top-l24b, where 395
   were at the far ends of pipe wires, whose 168 um of M7 over a slice reach
