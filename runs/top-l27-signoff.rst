@@ -91,7 +91,11 @@ wire                        1,102,924 um, 824,439 vias
 
 signoff/pending lost its rows for ``routing``, ``power``, ``ir``,
 ``drc`` and ``lvs``, and the top's route row; the slack and electrical rows
-give top-l27's figures; runs/signoff.csv holds the new top figures.
+give top-l27's figures; runs/signoff.csv holds the new top figures. The
+second ``make signoff-top`` on the same database (3,965 s in ``drc``)
+ended::
+
+    SIGNOFF OPEN mfmv_top (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 4 Own checks on the top
 =======================
@@ -137,7 +141,7 @@ A second attempt, with the trial's processes marked to be stopped first
 for memory, ran beside the top's second sign-off and repeated the repairs
 exactly. Its reroute ended the first iteration with 14,443 violations and
 stood at 11,281, 30% into the second, when it was stopped to leave the
-machine to the sign-off (about 45 minutes into the route)::
+machine to the sign-off (about half an hour into the route)::
 
     [INFO DRT-0199]   Number of violations = 14443.
         Completing 30% with 11281 violations.

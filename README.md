@@ -32,12 +32,10 @@ drop 0.28% on VDD and 0.30% on VSS, 55.96 mW. Its grid has an M5 strap pair
 at every row end that lies more than half a pitch from the last pair.
 
 The top (top-l27, on slice-l19's views) is routed with no violation. Its
-first `signoff run` ended SIGNOFF FAIL with 22 checks passed. Routing, LVS,
-DRC, power (252.62 mW with the four slices) and static drop (1.43% on VDD
-and 1.42% on VSS; 1.71% and 1.72% with the slice's own drop added) were
-within their limits and failed only on pending rows written before these
-checks could run, which are now removed, and `record` on the figures of the
-RTL before the change. Two checks stay open. Setup misses by 78.5 ps at SS on 13 endpoints, 9 of them the DMA read
+`signoff run` ends SIGNOFF OPEN with 28 checks passed, among them routing,
+LVS, DRC, structure, power (252.62 mW with the four slices) and static drop
+(1.43% on VDD and 1.42% on VSS; 1.71% and 1.72% with the slice's own drop
+added). Two checks are open, each under its pending row. Setup misses by 78.5 ps at SS on 13 endpoints, 9 of them the DMA read
 router's window data into slices 0 and 1; hold misses by 25.3 ps at SS on 51
 endpoints, 41 of them pipe 2's motion write inputs, and by 20.3 ps on 5 scan
 outputs of slice 2; 851 pins are over the slew limit at SS. The repair after
