@@ -784,23 +784,33 @@ which then sets the band time. With more
 than two lanes the DMA stream binds unless the data compresses better, so four
 lanes are measured on data compressed at 4:1.
 
-The following table gives the band time with three sources and every record
-projected, for each band of a three-band frame. The scaled goal is met at
-``LANES`` = 1 only. Two lanes miss it by 16 cycles on the bands after the
-first. Three lanes have not been measured. The figures come from the directed
-test ``band_time`` at commit 438c23d, with ``LANES`` set in the configuration
-package and, at four lanes, every group coded in format 1 (one word). Only the
-one-lane case is among the committed bench runs, where the test checks each
-band against the scaled goal (the committed workload gives 2,887 cycles at
-one lane, with about 8% of its groups empty and skipped).
+The band time depends on the motion and on the order of the groups in the
+segments, which follows the pipes' writes. The following table gives the band
+time with three sources and every record projected, for each band of a
+three-band frame, on 2:1 data (4:1 at four lanes, every group coded in format
+1, one word). The first column is the data of the directed test ``band_time``
+at commit 438c23d: vectors within 15, groups in raster order. The others were
+taken on the same set-up with the motion and the group order changed, in runs
+that are not part of the committed bench: small vectors (each component
+within 6, consecutive records of a group 1 to 3 apart in the column) and large
+vectors (up to 300, many of whose projections cross slice edges), with the
+groups of each segment in raster or in random order. The last column is the
+longest band of any of them, scaled to two lanes. The scaled goal is met at
+``LANES`` = 1 only. Two lanes miss it by up to about 120 cycles. Three lanes
+have not been measured.
 
-=========  ===========  ===============  ===================
-``LANES``  Compression  Cycles a band    Scaled to two lanes
-=========  ===========  ===============  ===================
-1          2:1          3,108 to 3,118   1,554 to 1,559
-2          2:1          1,592 to 1,616   1,592 to 1,616
-4          4:1          950 to 965       1,900 to 1,930
-=========  ===========  ===============  ===================
+=========  ===============  ===============  ===============  ===============  ===============
+``LANES``  ``band_time``    Small, raster    Small, random    Large, random    Longest, scaled
+=========  ===============  ===============  ===============  ===============  ===============
+1          3,108 to 3,118   not measured     3,114 to 3,118   3,118 to 3,146   1,573
+2          1,592 to 1,616   1,598 to 1,661   1,664 to 1,713   1,677 to 1,717   1,717
+4          950 to 965       not measured     925 to 952       924 to 972       1,944
+=========  ===============  ===============  ===============  ===============  ===============
+
+Only the one-lane case of ``band_time`` is among the committed bench runs,
+where the test checks each band against the scaled goal (the committed
+workload gives 2,887 cycles at one lane, with about 8% of its groups empty
+and skipped).
 
 The bench prints ``FIGURE lanes`` and ``FIGURE sbrow_cycles``, the longest
 band of the workload's frame, with a DMA model that never stalls, and fails

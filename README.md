@@ -68,7 +68,7 @@ The table gives the specification's targets against what has been measured. Ever
 | Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 6.76% (5,706 cells); checks/physical_targets.tcl on the final databases | slice-l19, top-l27 |
 | Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top 1.43% and 1.42%; both added 1.71% and 1.72% (checks/ir_drop_sum.py) | slice-l19, top-l27 |
 | Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 and top on M2 to M7, both without violations; routing, LVS and DRC pass at sign-off at both levels | slice-l19, top-l27 |
-| Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,559 (3,108 to 3,118 cycles at one lane on every band of a three-band frame, 2:1 data, every record projected: the bench's `band_time` test); 1,444 (2,887 cycles, the longest band) on the bench's workload case, in which about 8% of the groups carry no motion and are skipped | bench |
+| Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,573 (up to 3,146 cycles at one lane on every band of a three-band frame, 2:1 data, every record projected, over the motions and group orders of specification 9.1; the bench's `band_time` test gives 3,108 to 3,118); 1,444 (2,887 cycles, the longest band) on the bench's workload case, in which about 8% of the groups carry no motion and are skipped | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
 | Slice size | about 26,000 cells, ceiling 52,000 | 50,894 after synthesis, 61,222 in the final database (over the ceiling) | slice-l19 |
 | Top size | about 15,000 cells, ceiling 30,000 | 37,923 after synthesis (over the ceiling; signoff's size check allows 45,000), 63,235 placed | top-l27 |
