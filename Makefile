@@ -180,13 +180,14 @@ top_DRT_END_ITER   := 20
 # override flow/mfmv_slice/layout.mk for this stage alone.
 slice_PATCH_ARGS := ECO_ROUTE_REPAIRS="ports design" SLEW_MARGIN=0
 
-# The top's repair after routing stopped top-l27 in the setup repair's
-# rebuffering, on a net whose global route reached one of its four pins:
-#   [ERROR RSZ-0074] Failed to build tree from global routes for pin
-#   'u_read_crossbar/_13665_/Y' and net 'u_read_crossbar/_02935_'
-# The top now passes its routed database on unchanged, so its setup, hold
-# and slew misses after the route stand at sign-off.
-top_PATCH_ARGS := ECO_ROUTE_REPAIRS=
+# The top's repair after routing: slew, setup and hold repair on the
+# routed parasitics, the nets whose stored global route misses a pin
+# held from the rebuilding moves (RSZ-0074, flow/eco_route.tcl), then
+# every signal net routed again from its guides on the detailed route's
+# threads (the trial that rerouted only the changed nets among the kept
+# wires had 11,281 violations well into its second iteration). These
+# override flow/mfmv_top/layout.mk for this stage alone.
+top_PATCH_ARGS := ECO_ROUTE_REPAIRS="design setup hold" ECO_ROUTE_FULL=1 NUM_CORES=$(ROUTE_CORES)
 
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))

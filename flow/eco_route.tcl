@@ -9,8 +9,10 @@
 #   setup   the resizer's setup repair, hold buffers kept
 #   hold    the resizer's hold repair (HOLD_MARGIN)
 # New and changed cells are legalised, the nets whose pins changed or
-# moved are routed again, and the others keep their wires. With no
-# repair named, the routed database is written unchanged.
+# moved are routed again, and the others keep their wires. With
+# ECO_ROUTE_FULL = 1 every signal net is routed again instead, from its
+# global route (the kept nets' guides and the changed nets' new ones).
+# With no repair named, the routed database is written unchanged.
 
 set design_file 11_drt.odb
 set clock_tree_built 1
@@ -196,6 +198,44 @@ proc buffer_slow_ports {nets} {
   }
 }
 
+# The resizer rebuilds a net that it buffers as a tree from the net's
+# global route, matching each pin to the grid point (cell and layer) at
+# which the global router places it. A routed database's global routes
+# are read back from its stored guides, and on some nets they do not
+# reach that point for every pin; the resizer then stops with RSZ-0074
+# ("Failed to build tree from global routes ... found route to 1 pins,
+# expected 4" on u_read_crossbar/_02935_ of top-l27, whose guides cover
+# no grid cell at its load _13668_/B, which stands 29 nm left of a cell
+# edge). Which nets a repair rebuilds depends on its moves, so a repair
+# that stops so has the named net held (dont_touch), no move then
+# rebuilds it, and the repair runs again from where it stood. The held
+# nets are released after the repairs.
+set route_held {}
+proc repair_with_route_holds {name command} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $command} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074} $message]} {
+      error "eco_route: $name failed: $message"
+    }
+    if {![regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $log -> held]} {
+      error "eco_route: $name stopped on RSZ-0074 without naming a net"
+    }
+    set net [$::block findNet $held]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      error "eco_route: $name stopped on RSZ-0074 on net $held, which cannot be held"
+    }
+    $net setDoNotTouch 1
+    lappend ::route_held $net
+    puts "eco_route: $name stopped on RSZ-0074 on $held, held, repair run again"
+  }
+  error "eco_route: $name stopped on RSZ-0074 10 times"
+}
+
 foreach repair $repairs {
   switch $repair {
     ports {
@@ -205,7 +245,8 @@ foreach repair $repairs {
       # The resizer sees the routed nets through the SPEF and new nets
       # without parasitics (EST-0027), so its slews hold only until the
       # extraction
-      repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+      repair_with_route_holds design \
+        [list repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)]
     }
     setup {
       # Hold buffers are kept: removing one to gain setup would undo hold.
@@ -214,13 +255,17 @@ foreach repair $repairs {
       if {[info exists ::env(ECO_SETUP_ARGS)]} {
         set setup_args $::env(ECO_SETUP_ARGS)
       }
-      repair_timing -setup -skip_buffer_removal {*}$setup_args
+      repair_with_route_holds setup [concat repair_timing -setup -skip_buffer_removal $setup_args]
     }
     hold {
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+      repair_with_route_holds hold [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN)]
     }
   }
   step_done $repair
+}
+
+foreach net $route_held {
+  $net setDoNotTouch 0
 }
 
 # ----------------------------------------------------------------------
@@ -298,6 +343,32 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unwired more nets lost their wires in the global route and are routed again"
 
+# With ECO_ROUTE_FULL, every signal net loses its wires and is routed
+# again from its guides, as in the level's own detailed route. The kept
+# nets' wires would otherwise stand as obstacles that the router cannot
+# move: top-l27's repair trial kept them, rerouted 1,429 nets, and ended
+# the router's first iteration with 14,443 violations over the die, and
+# 30% into the second it still had 11,281.
+set full_reroute [expr {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL)}]
+if {$full_reroute} {
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getTermCount] < 2} continue
+    dict set reroute [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    error "eco_route: $unguided nets to route have no guide"
+  }
+  puts "eco_route: every signal net routed again from its guides, [dict size $reroute] nets"
+}
+
 # The router lays every stored guide on its tracks, whether or not the
 # net is routed (881,792 violations at half of the first iteration with
 # all guides kept). Kept nets lose their guides and stay as they are.
@@ -308,7 +379,9 @@ proc keep_guides_of {nets} {
     }
   }
 }
-keep_guides_of $reroute
+if {!$full_reroute} {
+  keep_guides_of $reroute
+}
 
 # ----------------------------------------------------------------------
 # Detailed route of the changed nets
@@ -324,6 +397,7 @@ keep_guides_of $reroute
 # nets keep it.
 set ndr_cleared 0
 foreach net [$block getNets] {
+  if {$full_reroute} break
   if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $reroute [$net getName]]} {
     $net setNonDefaultRule NULL
     incr ndr_cleared
