@@ -180,14 +180,17 @@ top_DRT_END_ITER   := 20
 # override flow/mfmv_slice/layout.mk for this stage alone.
 slice_PATCH_ARGS := ECO_ROUTE_REPAIRS="ports design" SLEW_MARGIN=0
 
-# The top's repair after routing: slew, setup and hold repair on the
-# routed parasitics, the nets whose stored global route misses a pin
-# held from the rebuilding moves (RSZ-0074, flow/eco_route.tcl), then
-# every signal net routed again from its guides on the detailed route's
-# threads (the trial that rerouted only the changed nets among the kept
-# wires had 11,281 violations well into its second iteration). These
-# override flow/mfmv_top/layout.mk for this stage alone.
-top_PATCH_ARGS := ECO_ROUTE_REPAIRS="design setup hold" ECO_ROUTE_FULL=1 NUM_CORES=$(ROUTE_CORES)
+# The top's repair after routing: setup and hold repair on the routed
+# parasitics, with the stored guides read back as global routes
+# (RSZ-0074, flow/eco_route.tcl), then every signal net routed again
+# from its guides on the detailed route's threads (the trial that rerouted only
+# the changed nets among the kept wires had 11,281 violations well into
+# its second iteration). No slew repair runs here: ahead of these, it
+# added 1,820 buffers on 1,805 nets of top-l27's route, and the
+# incremental global route of the 5,126 changed nets was still maze
+# routing on one thread after 22 minutes. These override
+# flow/mfmv_top/layout.mk for this stage alone.
+top_PATCH_ARGS := ECO_ROUTE_REPAIRS="setup hold" ECO_ROUTE_FULL=1 NUM_CORES=$(ROUTE_CORES)
 
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))

@@ -156,6 +156,19 @@ if {[info exists ::env(GRT_EMPTY_LAYER)]} {
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 global_route -start_incremental
+# On a database with detailed routes, the incremental start sets the
+# global router up afresh and holds no route for any net. The resizer
+# builds the tree of a net that it would buffer from that net's global
+# route, so every such move failed (RSZ-0075, 221 times in top-l27's
+# setup repair), and one on a net with a part route stopped the repair
+# (RSZ-0074 on u_read_crossbar/_02935_: "found route to 1 pins, expected
+# 4"). Reading the stored guides back as the routes mends both: on the
+# same database the setup repair then ran without either message and
+# ended at +0.02 ps by its estimate, with 12 buffers; with that net held
+# instead, it had ended at -30.1 ps, no move buffering.
+if {![grt::have_routes]} {
+  error "eco_route: the routed database holds no global routes"
+}
 step_done "global route start"
 
 # A port whose net breaks the slew limit gets a buffer beside it, which
@@ -198,44 +211,6 @@ proc buffer_slow_ports {nets} {
   }
 }
 
-# The resizer rebuilds a net that it buffers as a tree from the net's
-# global route, matching each pin to the grid point (cell and layer) at
-# which the global router places it. A routed database's global routes
-# are read back from its stored guides, and on some nets they do not
-# reach that point for every pin; the resizer then stops with RSZ-0074
-# ("Failed to build tree from global routes ... found route to 1 pins,
-# expected 4" on u_read_crossbar/_02935_ of top-l27, whose guides cover
-# no grid cell at its load _13668_/B, which stands 29 nm left of a cell
-# edge). Which nets a repair rebuilds depends on its moves, so a repair
-# that stops so has the named net held (dont_touch), no move then
-# rebuilds it, and the repair runs again from where it stood. The held
-# nets are released after the repairs.
-set route_held {}
-proc repair_with_route_holds {name command} {
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {uplevel #0 $command} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {RSZ-0074} $message]} {
-      error "eco_route: $name failed: $message"
-    }
-    if {![regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $log -> held]} {
-      error "eco_route: $name stopped on RSZ-0074 without naming a net"
-    }
-    set net [$::block findNet $held]
-    if {$net eq "NULL" || [$net isDoNotTouch]} {
-      error "eco_route: $name stopped on RSZ-0074 on net $held, which cannot be held"
-    }
-    $net setDoNotTouch 1
-    lappend ::route_held $net
-    puts "eco_route: $name stopped on RSZ-0074 on $held, held, repair run again"
-  }
-  error "eco_route: $name stopped on RSZ-0074 10 times"
-}
-
 foreach repair $repairs {
   switch $repair {
     ports {
@@ -245,8 +220,7 @@ foreach repair $repairs {
       # The resizer sees the routed nets through the SPEF and new nets
       # without parasitics (EST-0027), so its slews hold only until the
       # extraction
-      repair_with_route_holds design \
-        [list repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)]
+      repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
     }
     setup {
       # Hold buffers are kept: removing one to gain setup would undo hold.
@@ -255,17 +229,13 @@ foreach repair $repairs {
       if {[info exists ::env(ECO_SETUP_ARGS)]} {
         set setup_args $::env(ECO_SETUP_ARGS)
       }
-      repair_with_route_holds setup [concat repair_timing -setup -skip_buffer_removal $setup_args]
+      repair_timing -setup -skip_buffer_removal {*}$setup_args
     }
     hold {
-      repair_with_route_holds hold [list repair_timing -hold -hold_margin $::env(HOLD_MARGIN)]
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     }
   }
   step_done $repair
-}
-
-foreach net $route_held {
-  $net setDoNotTouch 0
 }
 
 # ----------------------------------------------------------------------
