@@ -174,6 +174,8 @@ top-l27    top    1      grt      -87.0     -343      -16.7  0        --      8,
 top-l27    top    1      final    -78.5     -401      -24.8  0        0       8,447.2
 slice-l19  slice  1      signoff  +22.6     0         +4.4   0        0       8,269.0
 top-l27    top    1      signoff  -78.5     -399      -25.3  0        0       8,452.8
+top-l28    top    1      patch    -57.5     -2,165    +6.6   0        0       8,477.9
+top-l28    top    1      final    -9.3      -22       +4.8   0        0       8,477.9
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over
@@ -256,6 +258,8 @@ The records explain the runs that decided something:
   the committed files, the slice's sign-off, the top's first sign-off on the
   corrected power entry, the top's own checks and a trial of the top's
   repair after routing without the setup repair's buffering;
+* :doc:`top-l28` covers the cause of RSZ-0074 in the top's repair after
+  routing, its mend, top-l28 and its sign-off;
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

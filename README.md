@@ -11,7 +11,7 @@ the sequencer, the DMA streams with two write-back buffers, the read crossbar
 to the four tile-column pipes and the edge exchange between slices. The target
 is the ASAP7 kit at 1.125 GHz.
 
-![Top after detailed routing, run top-l27](runs/top-l27.png)
+![Top after its repair and reroute, run top-l28](runs/top-l28.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
@@ -24,24 +24,30 @@ that decided something is recorded in [runs/](runs/index.rst).
 The design is **not signed off**. The RTL changed after freeze to mend four
 faults of the save path and the context writes, and again to mend two faults
 of that change (see RTL freeze). Both levels are laid out from synthesis on
-the current RTL (runs/band-time-scan-hold.rst, runs/top-l27-signoff.rst).
+the current RTL (runs/band-time-scan-hold.rst, runs/top-l27-signoff.rst,
+runs/top-l28.rst).
 
 The slice (slice-l19) is signed off: its `signoff run` ends SIGNOFF PASS with
 28 checks passed, setup +22.6 ps, hold +4.4 ps, no slew over 100 ps, static
 drop 0.28% on VDD and 0.30% on VSS, 55.96 mW. Its grid has an M5 strap pair
 at every row end that lies more than half a pitch from the last pair.
 
-The top (top-l27, on slice-l19's views) is routed with no violation. Its
-`signoff run` ends SIGNOFF OPEN with 28 checks passed, among them routing,
-LVS, DRC, structure, power (252.62 mW with the four slices) and static drop
-(1.43% on VDD and 1.42% on VSS; 1.71% and 1.72% with the slice's own drop
-added). Two checks are open, each under its pending row. Setup misses by 78.5 ps at SS on 13 endpoints, 9 of them the DMA read
-router's window data into slices 0 and 1; hold misses by 25.3 ps at SS on 51
-endpoints, 41 of them pipe 2's motion write inputs, and by 20.3 ps on 5 scan
-outputs of slice 2; 851 pins are over the slew limit at SS. The repair after
-routing stopped on a resizer error in its setup repair (RSZ-0074, a net
-whose incremental global route reached one of its four pins), so the top's
-patch stage passes the routed database on unchanged. signoff/pending lists each miss with its figure and run.
+The top (top-l28, on slice-l19's views) is routed with no violation. Its
+repair after routing mends setup and hold on the routed parasitics and then
+routes every signal net again from its guides; the repair had stopped on a
+resizer error (RSZ-0074) because the incremental global route's start on a
+routed database holds no route until the stored guides are read back. Its
+`signoff run` passed 27 checks, among them routing, LVS, DRC, structure,
+power (252.62 mW with the four slices) and static drop
+(1.43% on VDD and 1.42% on VSS; 1.71% and 1.72% with the slice's own
+drop added). It ended SIGNOFF FAIL on `record`, since runs/signoff.csv
+still held top-l27's slack, area and wire length; the file now holds
+top-l28's; `signoff run --only bench,size,placement,routing,parasitics,slack,power,record` then passed `record`, 13 of its items, the rest of the run not repeated. Two checks are open, each under its pending row. Setup misses
+by 9.0 ps at SS on 4 endpoints (the input `pipe1_srr_ready` into pipe 1's
+scan response buffer, the sequencer's `src_half` into slice 3 and two window
+data bits into slice 0); hold is met at every corner (+4.8 ps at worst); 833 pins are over the
+slew limit at SS and 580 at TT. signoff/pending lists each miss with its
+figure and run.
 
 On the RTL before the change (commit f7b8a85, which `make` rebuilds; no ECO
 script or patch outside the main flow was used), the slice signed off
@@ -57,24 +63,24 @@ The table gives the specification's targets against what has been measured. Ever
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off; top -78.5 ps at sign-off on 13 endpoints, 9 of them into slices 0 and 1's window input (-28.3 ps after its tree, -87.0 ps at global route), -108.7 ps in flat timing | slice-l19, top-l27 |
-| Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top -21.6 ps at FF on 70 endpoints and -25.3 ps at SS on 51, most of them pipe 2's motion write inputs, at sign-off | slice-l19, top-l27 |
-| Register clock | 1,777.8 ps | in the top's timing above | top-l27 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off; top -9.0 ps at sign-off on 4 endpoints (-28.3 ps after its tree, -87.0 ps at global route, -57.5 ps on the rerouted database after its repair), -39.1 ps in flat timing | slice-l19, top-l28 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top +4.8 ps at sign-off, met at every corner; -2.6 ps at SS on 1 endpoint in flat timing (slice 0's compressor output into the write-back input register) | slice-l19, top-l28 |
+| Register clock | 1,777.8 ps | in the top's timing above | top-l28 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice none over; top 851 pins over at SS, 546 at FF, at sign-off | slice-l19, top-l27 |
+| Maximum transition | 100 ps on every net | slice none over; top 833 pins over at SS, 580 at TT, 527 at FF, at sign-off | slice-l19, top-l28 |
 | Slice utilization | 56% | 60.4% in the final database, checks/physical_targets.tcl | slice-l19 |
-| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l27 |
-| SLVT share | at most 28% of cells | slice 21.4%, top 19.9% (final) | slice-l19, top-l27 |
-| Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 6.76% (5,706 cells); checks/physical_targets.tcl on the final databases | slice-l19, top-l27 |
-| Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top 1.43% and 1.42%; both added 1.71% and 1.72% (checks/ir_drop_sum.py) | slice-l19, top-l27 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 and top on M2 to M7, both without violations; routing, LVS and DRC pass at sign-off at both levels | slice-l19, top-l27 |
+| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l28 |
+| SLVT share | at most 28% of cells | slice 21.4%, top 19.3% (final) | slice-l19, top-l28 |
+| Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 7.04% (6,064 cells); checks/physical_targets.tcl on the final databases | slice-l19, top-l28 |
+| Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top 1.43% and 1.42%; both added 1.71% and 1.72% (checks/ir_drop_sum.py) | slice-l19, top-l28 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 and top on M2 to M7, both without violations; routing, LVS and DRC pass at sign-off at both levels | slice-l19, top-l28 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,573 (up to 3,146 cycles at one lane on every band of a three-band frame, 2:1 data, every record projected, over the motions and group orders of specification 9.1; the bench's `band_time` test gives 3,108 to 3,118); 1,444 (2,887 cycles, the longest band) on the bench's workload case, in which about 8% of the groups carry no motion and are skipped | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
 | Slice size | about 26,000 cells, ceiling 52,000 | 50,894 after synthesis, 61,222 in the final database (over the ceiling) | slice-l19 |
-| Top size | about 15,000 cells, ceiling 30,000 | 37,923 after synthesis (over the ceiling; signoff's size check allows 45,000), 63,235 placed | top-l27 |
+| Top size | about 15,000 cells, ceiling 30,000 | 37,923 after synthesis (over the ceiling; signoff's size check allows 45,000), 63,605 placed | top-l28 |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; slice 26 of 30, 19 of 20 | bench (runs/band-time-scan-hold.rst) |
 | Coverage | 90% of lines and branches | top 99.0% and 97.0%; slice 99.8% and 99.7% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526; top 12 own chains plus the slices' 64, longest 591; all shift in checks/scan_shift.sh on the final netlists (1,115 and 1,245 cycles) | slice-l19, top-l27 |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526; top 12 own chains plus the slices' 64, longest 591; all shift in checks/scan_shift.sh on the final netlists (1,115 and 1,245 cycles) | slice-l19, top-l28 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 | B0 hold | 10 ps uncertainty, fast corner | not measured: the B0 ECO has not been started | none |
 | B0 maximum transition | 75 ps on every net | not measured: the B0 ECO has not been started | none |
@@ -144,36 +150,35 @@ Open items:
   cycle with no other scan read at that slice; a saved-record write that the
   compressor holds can delay a context write without a bound.
 
-- Setup at the top misses by 78.5 ps on 13 paths (top-l27 at sign-off,
-  -108.7 ps in flat timing). Nine run from the DMA read router's window
-  registers into slices 0 and 1, three from the input `pipe1_srr_ready`
-  into pipe 1's scan response buffer (-20.1 ps) and one from the
-  sequencer's `src_half` into slice 3 (-5.2 ps). On the first, the window data crosses the strip to each
-  slice in one cycle, on nets that span up to 240 um between buffers (at
-  global route a 53.6 fF wire from a BUFx12f took 245 ps). A register stage on the way
-  to the western slices would be an RTL change after freeze.
-- Hold at the top misses by 25.3 ps at SS and 21.6 ps at FF, on pipe 2's
-  motion write inputs into its write buffer and on scan outputs of slice 2
-  (top-l27), since the main flow has no repair after routing at the top.
-- The top's repair after routing stops in its setup repair on RSZ-0074 (a
-  net whose incremental global route reached one of its four pins), and the
-  main flow leaves the repair out. The cause has not been examined. A trial
-  without the setup repair's buffering moves (`make top-patch-trial`) ran
-  both repairs, to setup -30.1 ps on 3 endpoints and hold +10.0 ps with
-  362 buffers on the routed parasitics. Its reroute of 1,429 nets ran out
-  of memory beside a sign-off run once, and a second attempt was stopped in
-  its second iteration at 11,281 violations, so it has no routed result
-  (runs/top-l27-signoff.rst).
-- The top has 851 slew misses at SS (top-l27; 879 on top-l24b, where 395
-  were at the far ends of pipe wires, whose 168 um of M7 over a slice reach
-  up to 47 fF when the router lays them on adjacent tracks). A spacing rule
-  made the detailed router five times slower and was dropped. Most of the
-  rest lie on the strip's nets, where the extracted route reads about four
-  times the misses of the global route's estimate.
-- Flat timing across the levels (checks/flat_timing.tcl, on top-l27 with
-  slice-l19) misses setup by 108.7 ps at SS and hold by 25.3 ps at SS. The
-  boundary registers' clock arrivals differ by up to 291.9 ps between a
-  sequencer register and a clock gate in slice 2.
+- Setup at the top misses by 9.0 ps on 4 paths (top-l28 at sign-off,
+  -39.1 ps on 143 in flat timing): the input `pipe1_srr_ready` into pipe 1's
+  scan response buffer, whose capture registers' clock arrives about 105 ps
+  before the reference register from which its port budget counts; the
+  sequencer's `src_half` into slice 3; and two window data bits into slice 0.
+  The window data crosses the strip to each slice in one cycle, on nets that
+  span up to 240 um between buffers. A register stage on the way to the
+  western slices would be an RTL change after freeze.
+- The top's repair after routing has no slew repair: ahead of the setup
+  repair it added 1,820 buffers on top-l27's route, and the incremental
+  global route of the changed nets was still maze routing after 22 minutes
+  (runs/top-l28.rst). The top has 833 slew misses at SS and 580 at TT
+  (top-l28; 879 at SS on top-l24b, where 395 were at the far ends of pipe
+  wires, whose 168 um of M7 over a slice reach up to 47 fF when the router
+  lays them on adjacent tracks). A spacing rule made the detailed router
+  five times slower and was dropped. Most of the rest lie on the strip's
+  nets, where the extracted route reads about four times the misses of the
+  global route's estimate.
+- The repair trial without the setup repair's buffering, `make
+  top-patch-trial`, stays in the Makefile outside the main flow and CI; it
+  ran at commit 4bf7db5 (runs/top-l27-signoff.rst).
+- Flat timing across the levels (checks/flat_timing.tcl, on top-l28 with
+  slice-l19) misses setup by 39.1 ps and hold by 2.6 ps on one path at SS
+  (slice 0's compressor output `cw_data[31]` into the write-back input
+  register, which sign-off with the slice's Liberty view finds met); TT and
+  FF meet. The boundary registers' clock arrivals differ by up to 292.8 ps
+  between a sequencer register and a clock gate in slice 2 (top-l24b: 256.6
+  ps); top-l28 keeps top-l27's clock tree, which only a new layout from the
+  tree on would change.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
@@ -200,8 +205,10 @@ CI run is the slice's timing-driven global placement, which CI runs on 8
 threads (`CI_CORES`) instead of the layout's pinned 4; a run on 4 threads
 took 32 minutes. ORFS's synthesis runs without the job server, since its
 Yosys had run twice at once under the parallel make. A CI run on a fresh
-checkout with an empty HOME passed in 19.9 minutes (1,192 s) on commit 8e165f2,
-at low priority beside the slice's placement and tree, against the aim of 20 minutes.
+checkout with an empty HOME passed in 26.3 minutes (1,576 s) on commit 9f45e8d,
+at low priority beside the top's detailed route on 12 threads and a sign-off
+run, against the aim of 20 minutes; on commit 8e165f2, beside lighter runs,
+it took 19.9 minutes (1,192 s).
 
 Other targets:
 
