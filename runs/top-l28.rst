@@ -125,6 +125,13 @@ into the write-back input register, 2.6 ps short; sign-off, which times
 the slice by its Liberty view, finds it met. The boundary skew is that of
 top-l27's clock tree, which this layout keeps.
 
+The slice's own checks on its final database (``make -k check-four-state
+check-scan-slice``, and ``check-physical`` above)::
+
+    four_state: PASS 32 control outputs known in every one of 64 idle cycles after 24 reset cycles (25 X before reset, 41 s)
+    scan_shift: PASS 16 chains shift back after their length, polarity as the length implies, netlist matches the chain file; longest 526, 1115 cycles (133 s)
+    physical_targets: PASS mfmv_slice 12_final.odb: utilization 60.4% (at least 56%), SLVT 21.4% of 61,222 cells (at most 28%), hold buffers 4.89% of cell area, 5,549 cells (under 10%)
+
 The slice's layout did not change; ``signoff run signoff/mfmv_slice.toml``
 ran again on its final database (written again by the new patch stage;
 its DEF, netlist and views came out byte for byte equal) and ended SIGNOFF PASS
