@@ -132,10 +132,11 @@ $(1)-patch: $(1)-drt
 	$(STAGE) $$($(1)_DIR)/11_patch.odb $$($(1)_DIR)/11_drt.odb $(3) $$($(1)_LATE_INPUTS) \
 	  flow/eco_route.tcl flow/extract.tcl flow/route_layers.tcl -- $$(call $(1)_LATE,flow/eco_route.tcl) ECO_ROUTE_NAME=11_patch $$($(1)_PATCH_ARGS)
 
-# Threshold swaps on extracted parasitics, applied by the final stage
-$(1)-eco: $(1)-patch
-	$(STAGE) $$($(1)_DIR)/11_eco_swaps.txt $$($(1)_DIR)/11_patch.odb $(3) $$($(1)_LATE_INPUTS) \
-	  flow/eco.tcl flow/extract.tcl -- $$(call $(1)_LATE,flow/eco.tcl)
+# Threshold swaps on extracted parasitics, applied by the final stage,
+# on the database of the stage that $(1)_ECO_FROM names
+$(1)-eco: $(1)-$$($(1)_ECO_FROM)
+	$(STAGE) $$($(1)_DIR)/11_eco_swaps.txt $$($(1)_DIR)/$$($(1)_ECO_INPUT).odb $(3) $$($(1)_LATE_INPUTS) \
+	  flow/eco.tcl flow/extract.tcl -- $$(call $(1)_LATE,flow/eco.tcl) ECO_INPUT=$$($(1)_ECO_INPUT)
 
 # Trial repair with buffers and an incremental reroute of the whole
 # design, off the main chain (runs/layout-fifth-pass.rst)
@@ -145,8 +146,8 @@ $(1)-eco-route: $(1)-drt
 	  ECO_ROUTE_NAME=11_eco_route ECO_ROUTE_REPAIRS="design setup" ECO_ROUTE_ITERATIONS=3
 
 $(1)-final: $(1)-eco
-	$(STAGE) $$($(1)_DIR)/12_final.odb $$($(1)_DIR)/11_patch.odb $$($(1)_DIR)/11_eco_swaps.txt $(3) $$($(1)_LATE_INPUTS) \
-	  flow/final.tcl flow/extract.tcl -- $$(call $(1)_LATE,flow/final.tcl)
+	$(STAGE) $$($(1)_DIR)/12_final.odb $$($(1)_DIR)/$$($(1)_ECO_INPUT).odb $$($(1)_DIR)/11_eco_swaps.txt $(3) $$($(1)_LATE_INPUTS) \
+	  flow/final.tcl flow/extract.tcl -- $$(call $(1)_LATE,flow/final.tcl) ECO_INPUT=$$($(1)_ECO_INPUT)
 	$(STAGE) $$($(1)_DIR)/12_final.gds $$($(1)_DIR)/12_final.def $(3) $$($(1)_CONFIG) $$($(1)_LAYOUT) \
 	  flow/stream.mk flow/stream.sh -- \
 	  $(MAKE) --no-print-directory -f flow/stage.mk -f $$($(1)_LAYOUT) -f flow/stream.mk DESIGN_CONFIG=$$($(1)_CONFIG) \
@@ -192,8 +193,25 @@ slice_PATCH_ARGS := ECO_ROUTE_REPAIRS="ports design" SLEW_MARGIN=0
 # flow/mfmv_top/layout.mk for this stage alone.
 top_PATCH_ARGS := ECO_ROUTE_REPAIRS="setup hold" ECO_ROUTE_FULL=1 NUM_CORES=$(ROUTE_CORES)
 
+# The stage whose database the threshold swaps and the final stage read:
+# the slice's patch, and the top's named edits after its patch (below)
+slice_ECO_FROM  := patch
+slice_ECO_INPUT := 11_patch
+top_ECO_FROM    := edit
+top_ECO_INPUT   := 11_edit
+
 $(eval $(call LAYOUT,slice,mfmv_slice,,$(SLICE_CORES)))
 $(eval $(call LAYOUT,top,mfmv_top,$(SLICE_FINAL_VIEWS),$(TOP_CORES)))
+
+# The top's named edits on its repaired, routed database (the list in
+# flow/mfmv_top/eco_edits.tcl gives each edit's cause); only the nets
+# that they change are routed again
+.PHONY: top-edit
+top-edit: top-patch
+	$(STAGE) $(top_DIR)/11_edit.odb $(top_DIR)/11_patch.odb $(SLICE_FINAL_VIEWS) $(top_LATE_INPUTS) \
+	  flow/eco_edit.tcl flow/mfmv_top/eco_edits.tcl flow/extract.tcl flow/route_layers.tcl -- \
+	  $(call top_LATE,flow/eco_edit.tcl) ECO_EDIT_INPUT=11_patch.odb ECO_EDIT_NAME=11_edit \
+	  ECO_EDIT_TCL=flow/mfmv_top/eco_edits.tcl
 
 # Trial of the top's setup and hold repair after routing with the setup
 # repair's buffering left out, off the main chain: it reads the routed

@@ -13,7 +13,9 @@
 # iteration), and with only the changed nets' guides kept it reached
 # 1,389,949.
 
-set design_file 11_patch.odb
+# ECO_INPUT names the routed database: the patch stage's, or the one
+# that the level's named edits wrote (flow/eco_edit.tcl)
+set design_file $::env(ECO_INPUT).odb
 set clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/load_corners.tcl
 source $::env(PROJECT_DIR)/flow/extract.tcl
@@ -81,7 +83,7 @@ proc swap_faster {inst} {
   return 1
 }
 
-extract_routed $build_dir/11_patch.spef
+extract_routed $build_dir/$::env(ECO_INPUT).spef
 set stage 11_eco_before
 source $::env(PROJECT_DIR)/flow/report_timing.tcl
 puts "eco: before the swaps, [llength [slew_violators]] slew misses"

@@ -2,7 +2,9 @@
 # final.tcl  Fill, final database, netlist, DEF and parasitics
 # ----------------------------------------------------------------------
 
-set design_file 11_patch.odb
+# The routed database that the threshold swaps were chosen on
+# (ECO_INPUT, flow/eco.tcl)
+set design_file $::env(ECO_INPUT).odb
 set clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/load_corners.tcl
 
