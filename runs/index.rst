@@ -176,6 +176,9 @@ slice-l19  slice  1      signoff  +22.6     0         +4.4   0        0       8,
 top-l27    top    1      signoff  -78.5     -399      -25.3  0        0       8,452.8
 top-l28    top    1      patch    -57.5     -2,165    +6.6   0        0       8,477.9
 top-l28    top    1      final    -9.3      -22       +4.8   0        0       8,477.9
+top-l29a   top    1      edit     -57.4     -2,147    -8.1   0        0       8,478.0
+top-l29    top    1      edit     -57.5     -2,132    +6.6   0        0       8,478.2
+top-l29    top    1      final    -9.3      -16       +4.8   0        0       8,478.2
 =========  =====  =====  =======  ========  ========  =====  =======  ======  ==========
 
 (1) with M7 as the global router's top layer, which then blocks M7 over
@@ -260,6 +263,9 @@ The records explain the runs that decided something:
   repair after routing without the setup repair's buffering;
 * :doc:`top-l28` covers the cause of RSZ-0074 in the top's repair after
   routing, its mend, top-l28 and its sign-off;
+* :doc:`top-l29` covers the named edits on the top's routed database (the
+  boundary clock skew and the flat hold miss), top-l29a and top-l29, and
+  top-l29's sign-off and own checks;
 * :doc:`own-checks-sim` and :doc:`own-checks-physical` cover the project's
   own checks and their failing demonstrations.
 

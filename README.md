@@ -11,7 +11,7 @@ the sequencer, the DMA streams with two write-back buffers, the read crossbar
 to the four tile-column pipes and the edge exchange between slices. The target
 is the ASAP7 kit at 1.125 GHz.
 
-![Top after its repair and reroute, run top-l28](runs/top-l28.png)
+![Top after its repair, reroute and named edits, run top-l29](runs/top-l29.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
@@ -25,29 +25,34 @@ The design is **not signed off**. The RTL changed after freeze to mend four
 faults of the save path and the context writes, and again to mend two faults
 of that change (see RTL freeze). Both levels are laid out from synthesis on
 the current RTL (runs/band-time-scan-hold.rst, runs/top-l27-signoff.rst,
-runs/top-l28.rst).
+runs/top-l28.rst, runs/top-l29.rst).
 
 The slice (slice-l19) is signed off: its `signoff run` ends SIGNOFF PASS with
 28 checks passed, setup +22.6 ps, hold +4.4 ps, no slew over 100 ps, static
 drop 0.28% on VDD and 0.30% on VSS, 55.96 mW. Its grid has an M5 strap pair
 at every row end that lies more than half a pitch from the last pair.
 
-The top (top-l28, on slice-l19's views) is routed with no violation. Its
+The top (top-l29, on slice-l19's views) is routed with no violation. Its
 repair after routing mends setup and hold on the routed parasitics and then
 routes every signal net again from its guides; the repair had stopped on a
 resizer error (RSZ-0074) because the incremental global route's start on a
-routed database holds no route until the stored guides are read back. Its
-`signoff run` passed 27 checks, among them routing, LVS, DRC, structure,
-power (252.62 mW with the four slices) and static drop
-(1.43% on VDD and 1.42% on VSS; 1.71% and 1.72% with the slice's own
-drop added). It ended SIGNOFF FAIL on `record`, since runs/signoff.csv
-still held top-l27's slack, area and wire length; the file now holds
-top-l28's; `signoff run --only bench,size,placement,routing,parasitics,slack,power,record` then passed `record`, 13 of its items, the rest of the run not repeated. Two checks are open, each under its pending row. Setup misses
-by 9.0 ps at SS on 4 endpoints (the input `pipe1_srr_ready` into pipe 1's
-scan response buffer, the sequencer's `src_half` into slice 3 and two window
-data bits into slice 0); hold is met at every corner (+4.8 ps at worst); 833 pins are over the
-slew limit at SS and 580 at TT. signoff/pending lists each miss with its
-figure and run.
+routed database holds no route until the stored guides are read back. A
+short list of named edits then follows on the routed database
+(flow/mfmv_top/eco_edits.tcl, `make top-edit`), each with the figures that
+called for it: three sequencer registers that enable the slices'
+half-buffer clock gates are clocked one level up the top's tree, which
+brings the boundary clock skew within top-l24b's, and three delay cells
+mend hold (one path that flat timing found short, two scan paths that the
+earlier clock shortened). Only the changed nets are routed again.
+Its `signoff run` ends SIGNOFF OPEN: 28 checks pass, among them routing,
+LVS, DRC, structure, `record`, power (252.62 mW with the four slices) and
+static drop (1.43% on VDD and 1.42% on VSS; 1.71% and 1.72% with the
+slice's own drop added), and two are open, each under its pending row.
+Setup misses by 9.1 ps at SS on 3 endpoints (the input `pipe1_srr_ready`
+into pipe 1's scan response buffer and two window data bits into slice 0);
+hold is met at every corner (+4.8 ps at worst); 834 pins are over the slew limit
+at SS and 580 at TT. signoff/pending lists each miss with its figure and
+run.
 
 On the RTL before the change (commit f7b8a85, which `make` rebuilds; no ECO
 script or patch outside the main flow was used), the slice signed off
@@ -63,24 +68,24 @@ The table gives the specification's targets against what has been measured. Ever
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off; top -9.0 ps at sign-off on 4 endpoints (-28.3 ps after its tree, -87.0 ps at global route, -57.5 ps on the rerouted database after its repair), -39.1 ps in flat timing | slice-l19, top-l28 |
-| Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top +4.8 ps at sign-off, met at every corner; -2.6 ps at SS on 1 endpoint in flat timing (slice 0's compressor output into the write-back input register) | slice-l19, top-l28 |
-| Register clock | 1,777.8 ps | in the top's timing above | top-l28 |
+| Core clock, slow corner | 888.9 ps, 5% OCV, 25 ps uncertainty | slice +22.6 ps at sign-off; top -9.1 ps at sign-off on 3 endpoints (-28.3 ps after its tree, -87.0 ps at global route, -57.5 ps on the rerouted database after its repair and its edits), -39.2 ps in flat timing | slice-l19, top-l29 |
+| Hold | 5 ps uncertainty, fast corner | slice +4.4 ps at sign-off; top +4.8 ps at sign-off, met at every corner; flat timing +7.8 ps at SS, +7.2 ps at TT, +1.7 ps at FF | slice-l19, top-l29 |
+| Register clock | 1,777.8 ps | in the top's timing above | top-l29 |
 | Port budgets | pipe 355 ps, DMA 445 ps, AXI4-Lite 800 ps | in the SDC; `signoff run --early` passes `sdc` at the slice and `sdc`, `constrained`, `exceptions` at the top | CI |
-| Maximum transition | 100 ps on every net | slice none over; top 833 pins over at SS, 580 at TT, 527 at FF, at sign-off | slice-l19, top-l28 |
+| Maximum transition | 100 ps on every net | slice none over; top 834 pins over at SS, 580 at TT, 527 at FF, at sign-off | slice-l19, top-l29 |
 | Slice utilization | 56% | 60.4% in the final database, checks/physical_targets.tcl | slice-l19 |
-| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l28 |
-| SLVT share | at most 28% of cells | slice 21.4%, top 19.3% (final) | slice-l19, top-l28 |
-| Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 7.04% (6,064 cells); checks/physical_targets.tcl on the final databases | slice-l19, top-l28 |
-| Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top 1.43% and 1.42%; both added 1.71% and 1.72% (checks/ir_drop_sum.py) | slice-l19, top-l28 |
-| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 and top on M2 to M7, both without violations; routing, LVS and DRC pass at sign-off at both levels | slice-l19, top-l28 |
+| Top channels | at most 10 um | 9.40 to 9.72 um, checks/physical_targets.tcl on the final database | top-l29 |
+| SLVT share | at most 28% of cells | slice 21.4%, top 19.3% (final) | slice-l19, top-l29 |
+| Hold buffers | under 10% of cell area | slice 4.89% (5,549 cells); top 7.04% (6,064 cells; the three delay cells of the named edits are not among them); checks/physical_targets.tcl on the final databases | slice-l19, top-l29 |
+| Static IR drop | 2.5% a rail | slice 0.28% (VDD) and 0.30% (VSS), under its own bar of 0.5%; top 1.43% and 1.42%; both added 1.71% and 1.72% (checks/ir_drop_sum.py) | slice-l19, top-l29 |
+| Routing layers | slice M1 to M6, top M1 to M7 | slice routed on M2 to M6 and top on M2 to M7, both without violations; routing, LVS and DRC pass at sign-off at both levels | slice-l19, top-l29 |
 | Throughput | `sbrow_cycles` x LANES / 2 at most 1,600 | 1,573 (up to 3,146 cycles at one lane on every band of a three-band frame, 2:1 data, every record projected, over the motions and group orders of specification 9.1; the bench's `band_time` test gives 3,108 to 3,118); 1,444 (2,887 cycles, the longest band) on the bench's workload case, in which about 8% of the groups carry no motion and are skipped | bench |
 | Idle read latency | at most 8 cycles | 8 | bench |
 | Slice size | about 26,000 cells, ceiling 52,000 | 50,894 after synthesis, 61,222 in the final database (over the ceiling) | slice-l19 |
-| Top size | about 15,000 cells, ceiling 30,000 | 37,923 after synthesis (over the ceiling; signoff's size check allows 45,000), 63,605 placed | top-l28 |
+| Top size | about 15,000 cells, ceiling 30,000 | 37,923 after synthesis (over the ceiling; signoff's size check allows 45,000), 63,608 placed | top-l29 |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20; slice 26 of 30, 19 of 20 | bench (runs/band-time-scan-hold.rst) |
 | Coverage | 90% of lines and branches | top 99.0% and 97.0%; slice 99.8% and 99.7% | bench |
-| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526; top 12 own chains plus the slices' 64, longest 591; all shift in checks/scan_shift.sh on the final netlists (1,115 and 1,245 cycles) | slice-l19, top-l28 |
+| Scan | full scan, chains of at most 600 | slice 16 chains, longest 526; top 12 own chains plus the slices' 64, longest 591; all shift in checks/scan_shift.sh on the final netlists (1,115 and 1,245 cycles) | slice-l19, top-l29 |
 | Four-state reset | no control output unknown after reset | 32 control outputs known, checks/four_state.sh | own checks |
 | B0 hold | 10 ps uncertainty, fast corner | not measured: the B0 ECO has not been started | none |
 | B0 maximum transition | 75 ps on every net | not measured: the B0 ECO has not been started | none |
@@ -150,19 +155,19 @@ Open items:
   cycle with no other scan read at that slice; a saved-record write that the
   compressor holds can delay a context write without a bound.
 
-- Setup at the top misses by 9.0 ps on 4 paths (top-l28 at sign-off,
-  -39.1 ps on 143 in flat timing): the input `pipe1_srr_ready` into pipe 1's
+- Setup at the top misses by 9.1 ps on 3 paths (top-l29 at sign-off,
+  -39.2 ps on 144 in flat timing): the input `pipe1_srr_ready` into pipe 1's
   scan response buffer, whose capture registers' clock arrives about 105 ps
-  before the reference register from which its port budget counts; the
-  sequencer's `src_half` into slice 3; and two window data bits into slice 0.
+  before the reference register from which its port budget counts, and two
+  window data bits into slice 0.
   The window data crosses the strip to each slice in one cycle, on nets that
   span up to 240 um between buffers. A register stage on the way to the
   western slices would be an RTL change after freeze.
 - The top's repair after routing has no slew repair: ahead of the setup
   repair it added 1,820 buffers on top-l27's route, and the incremental
   global route of the changed nets was still maze routing after 22 minutes
-  (runs/top-l28.rst). The top has 833 slew misses at SS and 580 at TT
-  (top-l28; 879 at SS on top-l24b, where 395 were at the far ends of pipe
+  (runs/top-l28.rst). The top has 834 slew misses at SS and 580 at TT
+  (top-l29; 879 at SS on top-l24b, where 395 were at the far ends of pipe
   wires, whose 168 um of M7 over a slice reach up to 47 fF when the router
   lays them on adjacent tracks). A spacing rule made the detailed router
   five times slower and was dropped. Most of the rest lie on the strip's
@@ -171,14 +176,19 @@ Open items:
 - The repair trial without the setup repair's buffering, `make
   top-patch-trial`, stays in the Makefile outside the main flow and CI; it
   ran at commit 4bf7db5 (runs/top-l27-signoff.rst).
-- Flat timing across the levels (checks/flat_timing.tcl, on top-l28 with
-  slice-l19) misses setup by 39.1 ps and hold by 2.6 ps on one path at SS
-  (slice 0's compressor output `cw_data[31]` into the write-back input
-  register, which sign-off with the slice's Liberty view finds met); TT and
-  FF meet. The boundary registers' clock arrivals differ by up to 292.8 ps
-  between a sequencer register and a clock gate in slice 2 (top-l24b: 256.6
-  ps); top-l28 keeps top-l27's clock tree, which only a new layout from the
-  tree on would change.
+- Flat timing across the levels (checks/flat_timing.tcl, on top-l29 with
+  slice-l19) misses setup by 39.2 ps on 144 endpoints at SS, the worst from
+  the DMA read router's window register into slice 1; hold is met at every
+  corner (+7.8 ps at SS, +1.7 ps at FF). The boundary registers' clock
+  arrivals differ by up to 250.9 ps at SS, between the sequencer's
+  `src_valid[2]` and a half-buffer clock gate in slice 2 (top-l24b: 256.6
+  ps), after the named edits moved that register and two others one level
+  up the top's tree.
+- The stage of named edits routes only the changed nets, but the detailed
+  router's first two iterations still sweep the whole die: the stage took
+  55 minutes for 9 nets (runs/top-l29.rst). Its global-route start repeats
+  six lines of flow/eco_route.tcl, which the top's repair stage reads; a
+  shared file would have re-run that stage (1.6 hours) for no change.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
@@ -205,10 +215,10 @@ CI run is the slice's timing-driven global placement, which CI runs on 8
 threads (`CI_CORES`) instead of the layout's pinned 4; a run on 4 threads
 took 32 minutes. ORFS's synthesis runs without the job server, since its
 Yosys had run twice at once under the parallel make. A CI run on a fresh
-checkout with an empty HOME passed in 26.3 minutes (1,576 s) on commit 9f45e8d,
-at low priority beside the top's detailed route on 12 threads and a sign-off
-run, against the aim of 20 minutes; on commit 8e165f2, beside lighter runs,
-it took 19.9 minutes (1,192 s).
+checkout with an empty HOME passed in 37.2 minutes on commit 5bb62ec, at low
+priority beside the top's sign-off run and the own checks, against the aim of
+20 minutes; on commit 8e165f2, beside lighter runs, it took 19.9 minutes
+(1,192 s).
 
 Other targets:
 
@@ -220,7 +230,7 @@ Other targets:
 | `make top-dpl` | top through detailed placement |
 | `make slice-stitch` ... `make slice-final`, `make slice-views` | slice scan chains, clock tree, routing, repair with new cells and an incremental reroute (`slice-patch`, the level's `ECO_ROUTE_REPAIRS`: port buffers at the slice, setup and hold at the top), threshold swaps on extracted parasitics (`slice-eco`), GDS and its routed views |
 | `make slice-eco-route` | trial repair of the whole routed slice with buffers and an incremental reroute (not in the main chain) |
-| `make top-stitch` ... `make top-final` | the same for the top |
+| `make top-stitch` ... `make top-final` | the same for the top, with `top-edit` between its repair and its threshold swaps: the named edits of flow/mfmv_top/eco_edits.tcl on the routed database, only the changed nets routed again |
 | `make top-patch-trial` | trial of the top's setup and hold repair on the routed database without the setup repair's buffering moves (not in the main chain; its reroute needs about 24 GB) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then `make checks` |
 | `make checks` | the own checks: four-state reset, scan shift, the scan inputs' cone, physical targets, IR sum, flat timing |
