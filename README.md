@@ -186,9 +186,10 @@ Open items:
   up the top's tree.
 - The stage of named edits routes only the changed nets, but the detailed
   router's first two iterations still sweep the whole die: the stage took
-  55 minutes for 9 nets (runs/top-l29.rst). Its global-route start repeats
-  six lines of flow/eco_route.tcl, which the top's repair stage reads; a
-  shared file would have re-run that stage (1.6 hours) for no change.
+  55 minutes for 9 nets (runs/top-l29.rst). Its global-route start (eight
+  lines) and its router call repeat flow/eco_route.tcl, which the top's
+  repair stage reads; a shared file would have re-run that stage (1.6
+  hours) for no change.
 - The cell counts are over the plan's ceilings at both levels; the scan
   enable's buffering alone added 2,289 cells to the slice.
 - The idle read latency is exactly the bound of 8 cycles, with none in
